@@ -10,21 +10,51 @@
     "rtl/dpe_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "reset", "active": "high", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "reset",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "dpe_tile_tb",
-    "files": ["tb/dpe_check_pkg.sv", "tb/dpe_tile_tb.sv"],
+    "files": [
+      "tb/dpe_check_pkg.sv",
+      "tb/dpe_tile_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 10,
-    "plusargs": ["+test=basic"]
+    "plusargs": [
+      "+test=basic",
+      "+test=random +seed=1",
+      "+test=stall +seed=2",
+      "+test=edges +seed=3",
+      "+test=reset_enable +seed=4"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dpe_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/common.mk", "sdc": ["constraints/dpe_tile.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/common.mk",
+    "sdc": [
+      "constraints/dpe_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
