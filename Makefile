@@ -6,9 +6,9 @@ include flow/common.mk
 include flow/tile/tile.mk
 -include flow/top.mk
 
-CI_TARGETS += ci-tile
-
 .PHONY: all ci
 all: tile
 
-ci: $(CI_TARGETS)
+# Landing checks, as CI runs them
+ci:
+	bash flow/ci.sh

@@ -71,7 +71,7 @@ exist yet.
      - Serious
      - The west strip is 20 um and the east strip 18 um wide, and any
        shorter row that holds cells gets taps from our own script.
-     - signoff placement on the top, floorplan check in CI (planned)
+     - signoff placement on the top, the floorplan check in CI (flow/check_floorplan.py)
    * - R6
      - Against an ideal clock, a result output leaves about 600 ps after the
        edge against 470 ps allowed, and input hold at the fast corner fails

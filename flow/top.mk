@@ -1,0 +1,116 @@
+# dpe: synthesis to placement, with the 16 tiles as macros from their views
+
+TOP := dpe
+TOP_DIR := $(BUILD)/$(TOP)
+
+# Tile views from the tile flow
+TOP_TILE_VIEWS ?= $(BUILD)/dpe_tile/views
+TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/dpe_tile.lef
+TOP_TILE_LIB_SLOW ?= $(TOP_TILE_VIEWS)/dpe_tile_slow.lib
+TOP_TILE_LIB_FAST ?= $(TOP_TILE_VIEWS)/dpe_tile_fast.lib
+
+# Synthesis
+TOP_RTL := $(addprefix rtl/,dpe_sync.sv dpe_clock_gate.sv dpe_skid.sv dpe_broadcast.sv dpe_weight_seq.sv \
+	dpe_stall_ctrl.sv dpe_drain.sv dpe_apb_regs.sv dpe.sv)
+TOP_CLOCK_PERIOD := 1000
+TOP_CELL_ESTIMATE := 14000
+
+# Floorplan, in um
+TOP_WEST_STRIP := 20
+TOP_EAST_STRIP := 18
+TOP_SOUTH_STRIP := 10
+TOP_CHANNEL := 12
+TOP_ROW_HALO := 1.08
+TOP_MIN_ROW := 14
+TOP_TAP_DISTANCE := 25
+
+# Routing and power layers
+TOP_MIN_LAYER := M2
+TOP_MAX_LAYER := M7
+TOP_POWER_LAYERS := M8 M9
+
+# Placement
+TOP_PLACE_DENSITY := 0.55
+
+TOP_SDC_FUNC := constraints/dpe.func.sdc
+TOP_SDC_SHIFT := constraints/dpe.shift.sdc
+
+# The picture reads the LEFs itself
+TOP_IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(TOP_TILE_LEF)
+
+top_env = DESIGN_NAME=$(TOP) BUILD_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_DIR) \
+	TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
+	TOP_RTL="$(TOP_RTL)" TOP_CLOCK_PERIOD=$(TOP_CLOCK_PERIOD) TOP_CELL_ESTIMATE=$(TOP_CELL_ESTIMATE) \
+	TOP_WEST_STRIP=$(TOP_WEST_STRIP) TOP_EAST_STRIP=$(TOP_EAST_STRIP) TOP_SOUTH_STRIP=$(TOP_SOUTH_STRIP) \
+	TOP_CHANNEL=$(TOP_CHANNEL) TOP_ROW_HALO=$(TOP_ROW_HALO) TOP_MIN_ROW=$(TOP_MIN_ROW) \
+	TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_MIN_LAYER=$(TOP_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
+	TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_SDC_FUNC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT)
+top_sources = $(call content,$(COMMON_SOURCES) flow/top.mk flow/top/libraries.tcl $(1))
+top_views = $(call content,$(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST))
+top_sdc = $(call content,$(TOP_SDC_FUNC) $(TOP_SDC_SHIFT))
+
+# The stamps of the tile views need the views built first
+$(SUMS)/$(TOP_TILE_LEF).md5: $(TOP_TILE_LEF)
+$(SUMS)/$(TOP_TILE_LIB_SLOW).md5: $(TOP_TILE_LIB_SLOW)
+$(SUMS)/$(TOP_TILE_LIB_FAST).md5: $(TOP_TILE_LIB_FAST)
+
+.PHONY: top top-synth top-scan top-floorplan top-place top-checks top-image ci-top
+.PHONY: check-floorplan check-floorplan-top check-floorplan-tile
+
+top: top-place top-checks top-image check-floorplan-top
+top-synth: $(TOP_DIR)/1_synth.v
+top-scan: $(TOP_DIR)/2_scan.odb
+top-floorplan: $(TOP_DIR)/3_floorplan.odb
+top-place: $(TOP_DIR)/4_place.odb
+top-checks: $(TOP_DIR)/checks/4_place.func $(TOP_DIR)/checks/4_place.shift
+top-image: $(TOP_DIR)/reports/4_place.png
+
+# Continuous integration: the top through placement, its checks, and the floorplan targets of both levels
+CI_TARGETS += ci-top
+ci-top: top-checks check-floorplan
+
+# 1 Synthesis
+$(TOP_DIR)/1_synth.v: $(call top_sources,$(TOP_RTL) flow/top/synth.tcl) $(top_views)
+	$(call run_stage,$(TOP_DIR),1_synth,$(top_env) $(YOSYS) -c flow/top/synth.tcl)
+
+# 2 Scan flops
+$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_synth.v $(call top_sources,flow/top/scan.tcl)
+	$(call run_stage,$(TOP_DIR),2_scan,$(top_env) $(openroad_tcl) flow/top/scan.tcl)
+
+# 3 Floorplan, tiles, rows, taps, pins and power grid
+$(TOP_DIR)/3_floorplan.odb: $(TOP_DIR)/2_scan.odb $(call top_sources,flow/top/floorplan.tcl flow/top/pdn.tcl)
+	$(call run_stage,$(TOP_DIR),3_floorplan,$(top_env) $(openroad_tcl) flow/top/floorplan.tcl)
+
+# 4 Placement and timing at SS and FF
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_floorplan.odb $(top_sdc) $(call top_sources,flow/top/place.tcl flow/top/stitch.tcl)
+	$(call run_stage,$(TOP_DIR),4_place,$(top_env) $(openroad_tcl) flow/top/place.tcl)
+
+$(TOP_DIR)/4_place.def: $(TOP_DIR)/4_place.odb ;
+
+# Checks in both modes: constraints, supplies and placement
+$(TOP_DIR)/checks/4_place.%: $(TOP_DIR)/4_place.odb $(top_sdc) $(call top_sources,flow/top/check.tcl)
+	$(call run_stage,$(TOP_DIR),check_4_place_$*,$(top_env) CHECK_MODE=$* $(openroad_tcl) flow/top/check.tcl)
+	@mkdir -p $(@D) && touch $@
+
+$(TOP_DIR)/reports/4_place.png: $(TOP_DIR)/4_place.def $(call top_sources,flow/top/image.py)
+	$(call run_stage,$(TOP_DIR),4_image,TOP_LEFS="$(TOP_IMAGE_LEFS)" $(PYTHON) flow/top/image.py $< $@)
+
+# Floorplan and scan targets of both levels
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+check-floorplan-top: $(TOP_DIR)/4_place.odb
+	$(openroad_python) flow/check_floorplan.py $(TOP) $< \
+		--setting channel=$(TOP_CHANNEL) --setting west_strip=$(TOP_WEST_STRIP) \
+		--setting east_strip=$(TOP_EAST_STRIP) --setting south_strip=$(TOP_SOUTH_STRIP) \
+		--setting max_layer=$(TOP_MAX_LAYER) --setting "power_layers=$(TOP_POWER_LAYERS)"
+
+# The tile's own settings: its utilisation from tile.mk, its top layer from the kit settings
+check-floorplan-tile: $(BUILD)/dpe_tile/3_place.odb $(BUILD)/dpe_tile/2_5_taps.odb
+	$(openroad_python) flow/check_floorplan.py dpe_tile $< --floorplan $(BUILD)/dpe_tile/2_5_taps.odb \
+		--setting utilisation=$(TILE_UTILISATION) \
+		--setting max_layer=$(shell sed -n 's/^set max_signal_layer //p' flow/common/platform.tcl)
+
+top-clean:
+	rm -rf $(TOP_DIR)

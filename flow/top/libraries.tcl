@@ -1,0 +1,14 @@
+# Kit settings, and slow and fast corners with the tile views
+source [file join [file dirname [info script]] .. common platform.tcl]
+source $platform_dir/liberty_suppressions.tcl
+
+# The kit's fast RVT SIMPLE library lacks a few arcs of the slow one (XOR, XNOR, HA)
+suppress_message STA 1111
+
+define_corners slow fast
+foreach lib [concat [liberty_files SS] $::env(TOP_TILE_LIB_SLOW)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [liberty_files FF] $::env(TOP_TILE_LIB_FAST)] {
+  read_liberty -corner fast $lib
+}

@@ -1,0 +1,27 @@
+# Power grid: rows and strip straps below, M8/M9 mesh over the whole die, tiles joined from M8
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top rows and mesh
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# pdngen's default via arrays break the V6 and V7 spacing in a stack up to M8, and V8 spacing
+# between the two mesh layers, so the cut pitches are set here
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles: their M5 supply straps meet the M8 mesh through stacked vias
+define_pdn_grid -name tile -macro -cells dpe_tile -voltage_domains CORE -grid_over_boundary \
+  -halo [lrepeat 4 $::env(TOP_ROW_HALO)]
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.08
+
+pdngen
