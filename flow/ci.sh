@@ -37,7 +37,7 @@ top_function=$!
 # Flows through placement, with their checks
 step flow-tile make ci-tile tile-place
 step early-tile signoff run signoff/dpe_tile.toml --early build/dpe_tile/3_place.odb -j 4
-step flow-top make ci-top
+step flow-top make ci-top tile-views
 step early-top signoff run signoff/dpe.toml --early build/dpe/4_place.odb -j 4
 
 echo "== signoff-top"
