@@ -670,25 +670,28 @@ and the tile passes hops − 1 (modulo 4) on. The tile puts its own result[k]
 on res_out_data when the token arrives with no hops left, with k =
 tok_in_col[0], and passes res_in_data on otherwise.
 
-The west edge holds 432 pins on 75 um, one every 0.17 um, or about every
+The west edge holds 432 pins on 81 um, one every 0.19 um, or about every
 fourth M4 track. West and east pins are on M4, south pins on M5.
 
 Sizes
 -----
 
-The tile is sized from its cells. About 28,000 cells are about 3,300 um² of
-cell area, and at 58% utilisation that needs 5,700 um², so the tile is about
-75 um square. The first synthesis fixes the tile size, and the outline below
-moves with it.
+The tile is sized from its cells. The first synthesis gave 28,341 cells and,
+once every flop is a scan flop, 3,644 um² of cell area. At 58% utilisation
+that needs 6,283 um² of core, so the core is 79.27 by 79.38 um. With a margin of about 1 um on each
+side the tile is 81.43 by 81.54 um.
 
-Tiles sit on a pitch of the tile size plus a 12 um channel, so the array is
-4 × 75 + 3 × 12 = 336 um on each side. The strips then give
+Tiles sit on a pitch of the tile size plus a channel. Channels are just under
+12 um so that tiles stay on the placement grid (11.99 um between columns and
+11.88 um between rows), which gives a pitch of 93.42 um both ways and an
+array of 4 × 81.43 + 3 × 11.99 = 361.7 um across and 4 × 81.54 + 3 × 11.88 =
+361.8 um high. The strips then give
 
-- width: 20 (west) + 336 + 18 (east) = 374 um of core,
-- height: 10 (south) + 336 = 346 um of core,
+- width: 19.98 (west) + 361.7 + 18.04 (east) = 399.7 um,
+- height: 9.99 (south) + 361.8 + 0.54 (north edge) = 372.3 um,
 
-and with a margin of a few um around the core the die is about 380 by 355
-um, an aspect ratio of about 1.07.
+so the die is 399.7 by 372.3 um, an aspect ratio of 1.074. These figures
+move with the tile until the RTL is frozen.
 
 The west strip holds the port registers, both skids, the four broadcast row
 registers and four weight row registers (each level with its tile row), the

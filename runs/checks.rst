@@ -1,0 +1,27 @@
+Own checks seen failing
+=======================
+
+Each check that the project writes was run once on a deliberately broken
+input, in a scratch folder outside the repository, and failed with a
+non-zero exit.
+
+====================================  ===================================================  ==========================================
+Check                                 Broken input                                         What it printed
+====================================  ===================================================  ==========================================
+tile flow, check_setup                SDC without the res_out and tok_out output delays    136 unconstrained endpoints
+tile flow, strict object queries      get_ports {res_inn_* tok_in_*}                       stops on the pattern that matches nothing
+tile flow, placement check            one flop moved onto another                          DPL-0033 from check_placement
+tile flow, supply check               one flop's VDD pin disconnected                      unconnected supply pins
+flow/check_floorplan.py, top          one tile turned MX, one moved 3 um east, a cell in   7 rules failed
+                                      a vertical channel, act_valid on the north edge, a
+                                      plain flop added, channel limit 14, top layer M8
+flow/check_floorplan.py, tile         utilisation setting 0.70, top layer M7               2 rules failed
+flow/check_floorplan.py, missing      no database                                          fails, as a rule that cannot be evaluated
+model/test_model.py                   16 broken copies of the model (ties away from        every copy failed at least one test
+                                      zero, negative flush, first repeated write wins,
+                                      drain order reversed and others)
+====================================  ===================================================  ==========================================
+
+The tile's supply check also found a real fault on its first clean run: the
+buffers that timing-driven global placement keeps had no supply connection,
+so global_connect now runs after global placement.
