@@ -767,6 +767,35 @@ module dpe_tb;
     end
   endfunction
 
+  // directed sums
+  //
+  // The weight scales elements 0 to 7 by -512, elements 8 to 11 by 4 and element 14 by 1 (pair 7
+  // shifted on both sides), so a block gives S = -4096 * high + 16 * middle + low and the sums
+  // below are exact choices.
+
+  function automatic logic [143:0] pass_weight(input int exponent);
+    logic [143:0] block;
+    block = '0;
+    for (int element = 0; element < 8; element++) block[8*element +: 8] = 8'h80;
+    for (int element = 8; element < 12; element++) block[8*element +: 8] = 8'd1;
+    block[8*14 +: 8] = 8'd1;
+    block[8*15 +: 8] = 8'd1;
+    block[135] = 1'b1;
+    block[143:136] = 8'(exponent);
+    return block;
+  endfunction
+
+  function automatic logic [143:0] sum_block(input int high, input int middle, input int low, input int exponent);
+    logic [143:0] block;
+    block = '0;
+    for (int element = 0; element < 8; element++) block[8*element +: 8] = 8'(high);
+    for (int element = 8; element < 12; element++) block[8*element +: 8] = 8'(middle);
+    block[8*14 +: 8] = 8'(low);
+    block[135] = 1'b1;
+    block[143:136] = 8'(exponent);
+    return block;
+  endfunction
+
   task automatic wait_drained(input int limit, input string what);
     int waited;
     waited = 0;
@@ -902,6 +931,38 @@ module dpe_tb;
 
     for (int set = 0; set <= sets_used; set++) push_set(set == 0 ? 0 : 3);
     wait_drained(6000, "passes");
+
+    // A pass retires the set that is still loaded, then two passes of directed sums on one set.
+    // Row 0 adds to 1.0 a value 7 exponents down whose only bit below the guard and round bits
+    // must still round the sum up. Row 1 adds -1.98 * 2^127 to +inf, which stays +inf. Rows 2
+    // and 3 build 1 + 2^-6 - 2^-23 and 1 + 31/64 - 2^-23 and then add 0.75 ulp, so the rounding
+    // carry runs through fraction bits 16 to 0 and 21 to 0 apart from bit 17.
+    push_block(random_block(120, 134), 0, 1'b1, 1'b1, 0);
+    for (int column = 0; column < COLUMNS; column++) push_weight(pass_weight(127), column, column == COLUMNS - 1, 0);
+    push_block(sum_block(-128, 0, 0, 122), 0, 1'b0, 1'b0, 0);
+    push_block(sum_block(-128, 0, 0, 254), 1, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, 65, 135), 2, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, 95, 135), 3, 1'b0, 1'b0, 0);
+    push_block(sum_block(-128, 0, 5, 115), 0, 1'b0, 1'b0, 0);
+    push_block(sum_block(127, 0, 0, 250), 1, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, -1, 118), 2, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, -1, 118), 3, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, 3, 116), 2, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, 3, 116), 3, 1'b0, 1'b1, 0);
+
+    // Here the value in row 0 sits 15 exponents down, infinity arrives second in row 1, and
+    // rows 2 and 3 carry negative sums through 22 and 18 fraction bits.
+    push_block(sum_block(-128, 0, 0, 130), 0, 1'b0, 1'b0, 0);
+    push_block(sum_block(127, 0, 0, 250), 1, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, -3, 140), 2, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, -33, 136), 3, 1'b0, 1'b0, 0);
+    push_block(sum_block(-128, 80, 0, 115), 0, 1'b0, 1'b0, 0);
+    push_block(sum_block(-128, 0, 0, 254), 1, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, 1, 118), 2, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, 1, 118), 3, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, -3, 116), 2, 1'b0, 1'b0, 0);
+    push_block(sum_block(0, 0, -3, 116), 3, 1'b1, 1'b1, 0);
+    wait_drained(2000, "directed sums");
     check_counters("after the passes");
   endtask
 
@@ -1350,6 +1411,27 @@ module dpe_tb;
     check_copies("after presetn alone");
     wait_drained(3000, "traffic through presetn");
     check_counters("after presetn alone");
+
+    // rst_n ends while res_ready is held low, and the blocks offered through the reset wake
+    // the tiles under the stall. The first pass must still start from +0 in every column.
+    for (int trial = 0; trial < 2; trial++) begin
+      sink_mode = SINK_ALWAYS;
+      wait_drained(3000, "traffic before a reset under a stall");
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (RESET_SETTLE) @(negedge clk);
+      flush_streams(1'b0);
+      push_set(0);
+      push_block(random_block(124, 130), trial, 1'b0, 1'b0, 0);
+      set_rows_interleaved(16);
+      push_pass(1'b1, 0, 120, 134);
+      sink_low(cycle + 1, 40);
+      repeat (CORE_RESET_CYCLES - RESET_SETTLE) @(negedge clk);
+      rst_n = 1'b1;
+      check_first_access(cycle, "rst_n ending under a stall");
+      check_counters("after a reset under a stall");
+    end
+    sink_mode = SINK_RANDOM;
 
     // minimum-length resets from random states
     for (int trial = 0; trial < 6; trial++) begin

@@ -492,6 +492,72 @@ module dpe_tile_tb;
     end
   endfunction
 
+  // directed sums
+  //
+  // The weight scales elements 0 to 7 by -512, elements 8 to 11 by 4 and element 14 by 1 (pair 7
+  // shifted on both sides), so a block gives S = -4096 * high + 16 * middle + low and the sums
+  // below are exact choices.
+
+  function automatic logic [143:0] pass_weight(input int exponent);
+    logic [143:0] block;
+    block = '0;
+    for (int element = 0; element < 8; element++) block[8*element +: 8] = 8'h80;
+    for (int element = 8; element < 12; element++) block[8*element +: 8] = 8'd1;
+    block[8*14 +: 8] = 8'd1;
+    block[8*15 +: 8] = 8'd1;
+    block[135] = 1'b1;
+    block[143:136] = 8'(exponent);
+    return block;
+  endfunction
+
+  function automatic logic [143:0] sum_block(input int high, input int middle, input int low, input int exponent);
+    logic [143:0] block;
+    block = '0;
+    for (int element = 0; element < 8; element++) block[8*element +: 8] = 8'(high);
+    for (int element = 8; element < 12; element++) block[8*element +: 8] = 8'(middle);
+    block[8*14 +: 8] = 8'(low);
+    block[135] = 1'b1;
+    block[143:136] = 8'(exponent);
+    return block;
+  endfunction
+
+  task automatic test_directed();
+    reset_tile(3);
+    wake();
+    plan_weight(2'b11, 1'b0, pass_weight(127), 0);
+
+    // Rows 0 and 1 build 1 + 2^-6 - 2^-23 and 1 + 31/64 - 2^-23 and then add 0.75 ulp, so the
+    // rounding carry runs through fraction bits 16 to 0 and 21 to 0 apart from bit 17. Row 2
+    // adds -1.98 * 2^127 to +inf, which must stay +inf. Row 3 adds to 1.0 a value 7 exponents
+    // down whose only bit below the guard and round bits must still round the sum up.
+    plan_block(0, 1'b0, 1'b0, sum_block(0, 0, 65, 135), 4);
+    plan_block(1, 1'b0, 1'b0, sum_block(0, 0, 95, 135), 0);
+    plan_block(2, 1'b0, 1'b0, sum_block(-128, 0, 0, 254), 0);
+    plan_block(3, 1'b0, 1'b0, sum_block(-128, 0, 0, 122), 0);
+    plan_block(0, 1'b0, 1'b0, sum_block(0, 0, -1, 118), 0);
+    plan_block(1, 1'b0, 1'b0, sum_block(0, 0, -1, 118), 0);
+    plan_block(2, 1'b0, 1'b0, sum_block(127, 0, 0, 250), 0);
+    plan_block(3, 1'b0, 1'b0, sum_block(-128, 0, 5, 115), 0);
+    plan_block(0, 1'b0, 1'b0, sum_block(0, 0, 3, 116), 0);
+    plan_block(1, 1'b1, 1'b0, sum_block(0, 0, 3, 116), 0);
+    plan_reads(12);
+
+    // Then rows 0 and 1 carry negative sums through 22 and 18 fraction bits, infinity arrives
+    // second in row 2, and the value in row 3 sits 15 exponents down.
+    plan_block(0, 1'b0, 1'b0, sum_block(0, 0, -3, 140), 0);
+    plan_block(1, 1'b0, 1'b0, sum_block(0, 0, -33, 136), 0);
+    plan_block(2, 1'b0, 1'b0, sum_block(127, 0, 0, 250), 0);
+    plan_block(3, 1'b0, 1'b0, sum_block(-128, 0, 0, 130), 0);
+    plan_block(0, 1'b0, 1'b0, sum_block(0, 0, 1, 118), 0);
+    plan_block(1, 1'b0, 1'b0, sum_block(0, 0, 1, 118), 0);
+    plan_block(2, 1'b0, 1'b0, sum_block(-128, 0, 0, 254), 0);
+    plan_block(3, 1'b0, 1'b0, sum_block(-128, 80, 0, 115), 0);
+    plan_block(0, 1'b0, 1'b0, sum_block(0, 0, -3, 116), 0);
+    plan_block(1, 1'b1, 1'b0, sum_block(0, 0, -3, 116), 0);
+    plan_reads(12);
+    wait_quiet(1000);
+  endtask
+
   // tests
 
   task automatic test_basic();
@@ -673,7 +739,10 @@ module dpe_tile_tb;
       "basic": test_basic();
       "random": test_random(0, 120, 1'b0);
       "stall": test_random(35, 120, 1'b0);
-      "edges": test_random(20, 80, 1'b1);
+      "edges": begin
+        test_directed();
+        test_random(20, 80, 1'b1);
+      end
       "reset_enable": test_reset_enable();
       default: fail({"unknown test ", test_name});
     endcase
