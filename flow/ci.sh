@@ -40,6 +40,9 @@ step early-tile signoff run signoff/dpe_tile.toml --early build/dpe_tile/3_place
 step flow-top make ci-top tile-views
 step early-top signoff run signoff/dpe.toml --early build/dpe/4_place.odb -j 4
 
+# Own checks
+step own-checks make own-checks
+
 echo "== signoff-top"
 if wait $top_function; then
     passed=$((passed + 1))

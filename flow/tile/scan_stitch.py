@@ -27,6 +27,32 @@ def port(name):
     return bterm
 
 
+def signal_iterms(inst, io_type):
+    return [iterm for iterm in inst.getITerms()
+            if iterm.getIoType() == io_type and iterm.getNet() is not None
+            and iterm.getNet().getSigType() == "SIGNAL"]
+
+
+def remove_dead_cone(net):
+    """Removes a net that drives nothing, and the cells behind it that drive nothing else."""
+    pending = [net.getName()]
+    while pending:
+        net = block.findNet(pending.pop())
+        if net is None:
+            continue
+        iterms = list(net.getITerms())
+        if net.getBTerms() or any(iterm.getIoType() != "OUTPUT" for iterm in iterms):
+            continue
+        for iterm in iterms:
+            inst = iterm.getInst()
+            if len(signal_iterms(inst, "OUTPUT")) != 1:
+                continue
+            pending += [input_term.getNet().getName() for input_term in signal_iterms(inst, "INPUT")]
+            odb.dbInst_destroy(inst)
+        if not net.getITerms():
+            odb.dbNet_destroy(net)
+
+
 def snake(flops, northward, band):
     """Rows of flops, band high, alternately west to east and east to west."""
     ordered = sorted(flops, key=lambda inst: centre(inst)[1], reverse=not northward)
@@ -92,16 +118,11 @@ for index, chain in enumerate(chains):
             length += abs(x1 - x0) + abs(y1 - y0)
         previous = inst
 
-    # The RTL ties scan_out low: the tie cell goes
+    # The RTL ties scan_out low, through a tie cell and often a buffer
     tied = scan_out.getNet()
     scan_out.disconnect()
     if tied is not None:
-        drivers = [iterm.getInst() for iterm in tied.getITerms()
-                   if iterm.getInst().getMaster().getName().startswith("TIE")]
-        if not tied.getBTerms() and all(i.getInst() in drivers for i in tied.getITerms()):
-            for inst in drivers:
-                odb.dbInst_destroy(inst)
-            odb.dbNet_destroy(tied)
+        remove_dead_cone(tied)
     scan_out.connect(source)
     inverted = "inverted" if len(chain) % 2 else "not inverted"
     report.append(f"chain {index}: {len(chain)} flops, {length:.0f} um flop to flop,"
