@@ -1,4 +1,4 @@
-"""Small picture of the placed tile: logic, flops, clock gates, straps and pins."""
+"""Small picture of the tile: logic, flops, clock gates, straps and pins, without fill."""
 
 import os
 import struct
@@ -41,6 +41,8 @@ def kind(master):
         return "gate"
     if name.startswith("TAPCELL"):
         return "tap"
+    if name.startswith(("FILLER", "DECAP")):
+        return "fill"
     return "logic"
 
 

@@ -1,4 +1,4 @@
-# dpe_tile: synthesis to placement, checks and views
+# dpe_tile: synthesis to the final layout, checks and views
 
 TILE := dpe_tile
 TILE_DIR := $(BUILD)/$(TILE)
@@ -114,6 +114,66 @@ $(TILE_DIR)/reports/3_place_%_summary.txt: $(TILE_DIR)/3_place.odb $(TILE_SDC) $
 
 $(TILE_DIR)/reports/3_place.png: $(TILE_DIR)/3_place.odb $(call tile_sources,flow/tile/image.py)
 	$(call run_stage,$(TILE_DIR),image,$(tile_env) $(openroad_python) flow/tile/image.py 3_place $@)
+
+# 4 Clock tree, then setup and hold repair on the built tree
+# Hold is repaired with a margin for the few picoseconds that flat timing of
+# the top reads worse than the tile alone. The 80 ps chain budget on res_in
+# and tok_in is already in the constraints.
+TILE_HOLD_MARGIN_PS := 10
+tile_settings.cts_repair = $(TILE_HOLD_MARGIN_PS)
+
+$(TILE_DIR)/4_1_cts.odb: $(TILE_DIR)/3_place.odb $(TILE_SDC) $(call tile_sources,flow/tile/cts.tcl)
+	$(call run_stage,$(TILE_DIR),4_1_cts,$(tile_env) $(openroad_tcl) flow/tile/cts.tcl)
+
+$(TILE_DIR)/4_2_setup.odb: $(TILE_DIR)/4_1_cts.odb $(TILE_SDC) $(call tile_sources,flow/tile/cts_repair.tcl)
+	$(call run_stage,$(TILE_DIR),4_2_setup,$(tile_env) $(openroad_tcl) flow/tile/cts_repair.tcl)
+
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/4_2_setup.odb $(TILE_DIR)/settings/cts_repair $(TILE_SDC) \
+	$(call tile_sources,flow/tile/cts_hold.tcl)
+	$(call run_stage,$(TILE_DIR),4_cts,$(tile_env) HOLD_MARGIN=$(TILE_HOLD_MARGIN_PS) \
+		$(openroad_tcl) flow/tile/cts_hold.tcl)
+
+# 5 Global route, antennas and repair on routed parasitics
+TILE_LAYER_ADJUSTMENT := 0.25
+tile_settings.global_route = $(TILE_LAYER_ADJUSTMENT) $(TILE_HOLD_MARGIN_PS)
+
+$(TILE_DIR)/5_global_route.odb: $(TILE_DIR)/4_cts.odb $(TILE_DIR)/settings/global_route $(TILE_SDC) \
+	$(call tile_sources,flow/tile/global_route.tcl)
+	$(call run_stage,$(TILE_DIR),5_global_route,$(tile_env) LAYER_ADJUSTMENT=$(TILE_LAYER_ADJUSTMENT) \
+		HOLD_MARGIN=$(TILE_HOLD_MARGIN_PS) $(openroad_tcl) flow/tile/global_route.tcl)
+
+# 6 Detailed route, fill and the final database
+$(TILE_DIR)/6_1_detail_route.odb: $(TILE_DIR)/5_global_route.odb $(call tile_sources,flow/tile/detail_route.tcl)
+	$(call run_stage,$(TILE_DIR),6_1_detail_route,$(tile_env) $(openroad_tcl) flow/tile/detail_route.tcl)
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_1_detail_route.odb $(call tile_sources,flow/tile/final.tcl)
+	$(call run_stage,$(TILE_DIR),6_final,$(tile_env) $(openroad_tcl) flow/tile/final.tcl)
+
+$(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb ;
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(call tile_sources,flow/tile/stream.py)
+	$(call run_stage,$(TILE_DIR),6_gds,klayout -zz -rd platform_dir=$(PLATFORM_DIR) \
+		-rd design_name=$(TILE) -rd def_file=$< -rd gds_file=$@ -r flow/tile/stream.py)
+
+# Timing after each stage at SS and FF: placement parasitics after the tree,
+# extracted ones at the end
+$(TILE_DIR)/reports/4_cts_%_summary.txt: $(TILE_DIR)/4_cts.odb $(TILE_SDC) $(call tile_sources,flow/tile/stage_report.tcl)
+	$(call run_stage,$(TILE_DIR),report_4_cts_$*,$(tile_env) REPORT_STAGE=4_cts REPORT_CORNER=$* \
+		$(openroad_tcl) flow/tile/stage_report.tcl)
+
+$(TILE_DIR)/reports/6_final_%_summary.txt: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef $(TILE_SDC) \
+	$(call tile_sources,flow/tile/stage_report.tcl)
+	$(call run_stage,$(TILE_DIR),report_6_final_$*,$(tile_env) REPORT_STAGE=6_final REPORT_CORNER=$* \
+		REPORT_SPEF=$(TILE_DIR)/6_final.spef $(openroad_tcl) flow/tile/stage_report.tcl)
+
+$(TILE_DIR)/reports/6_final.png: $(TILE_DIR)/6_final.odb $(call tile_sources,flow/tile/image.py)
+	$(call run_stage,$(TILE_DIR),image_6_final,$(tile_env) $(openroad_python) flow/tile/image.py 6_final $@)
+
+.PHONY: tile-cts tile-route tile-final
+tile-cts: $(TILE_DIR)/4_cts.odb $(TILE_DIR)/reports/4_cts_SS_summary.txt $(TILE_DIR)/reports/4_cts_FF_summary.txt
+tile-route: $(TILE_DIR)/6_1_detail_route.odb
+tile-final: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_DIR)/reports/6_final_SS_summary.txt \
+	$(TILE_DIR)/reports/6_final_FF_summary.txt $(TILE_DIR)/reports/6_final.png
 
 # Views, one corner per session
 $(TILE_DIR)/views/$(TILE)_slow.lib: CORNER = SS

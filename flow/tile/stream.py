@@ -1,0 +1,46 @@
+"""GDS of the tile: the DEF's wiring merged with the kit's cell layouts, read in place."""
+
+import glob
+import os
+import sys
+
+import pya
+
+platform_dir = os.path.abspath(platform_dir)  # noqa: F821 (set with -rd)
+
+# The platform's layer map, with the LEF files named by their full paths. The
+# .lyt gives them relative to the DEF's folder, and a DEF streamed from any
+# other folder then loses its vias with only a warning.
+technology = pya.Technology()
+technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [
+    os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef"),
+    os.path.join(platform_dir, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
+    os.path.join(platform_dir, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"),
+]
+
+layout = pya.Layout()
+layout.read(def_file, options)  # noqa: F821
+top = layout.cell(design_name)  # noqa: F821
+
+# Cell outlines from the LEF give way to the kit's layouts
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for name in ("L", "R"):
+    layout.read(os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{name}_220121a.gds"))
+
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(design_name).copy_tree(layout.cell(design_name))  # noqa: F821
+
+empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+if empty:
+    sys.exit(f"cells without layout: {' '.join(sorted(empty)[:20])}")
+vias = [cell.name for cell in result.each_cell() if cell.name.startswith("VIA_")]
+if not vias:
+    sys.exit("no via cells in the layout")
+
+result.write(gds_file)  # noqa: F821
+print(f"{gds_file}: {len(list(result.each_cell()))} cells, {len(vias)} vias")  # noqa: F821
