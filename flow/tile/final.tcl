@@ -1,7 +1,7 @@
 # Fill, final database and extracted parasitics
 
 source [file join [file dirname [info script]] .. common openroad.tcl]
-load_stage 6_1_detail_route SS
+load_stage 6_2_eco SS
 set_layer_settings
 
 # Fill
@@ -21,6 +21,7 @@ check_legal_placement $reports_dir/6_final_placement.rpt
 # patches
 save_stage 6_final
 write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

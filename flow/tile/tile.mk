@@ -146,14 +146,23 @@ $(TILE_DIR)/5_global_route.odb: $(TILE_DIR)/4_cts.odb $(TILE_DIR)/settings/globa
 $(TILE_DIR)/6_1_detail_route.odb: $(TILE_DIR)/5_global_route.odb $(call tile_sources,flow/tile/detail_route.tcl)
 	$(call run_stage,$(TILE_DIR),6_1_detail_route,$(tile_env) $(openroad_tcl) flow/tile/detail_route.tcl)
 
-$(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_1_detail_route.odb $(call tile_sources,flow/tile/final.tcl)
+# Setup left after routing is mended by Vt swaps on the routed database
+TILE_ECO_SETUP_MARGIN_PS := 5
+tile_settings.eco = $(TILE_ECO_SETUP_MARGIN_PS)
+
+$(TILE_DIR)/6_2_eco.odb: $(TILE_DIR)/6_1_detail_route.odb $(TILE_DIR)/settings/eco $(TILE_SDC) \
+	$(call tile_sources,flow/tile/eco.tcl)
+	$(call run_stage,$(TILE_DIR),6_2_eco,$(tile_env) ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN_PS) \
+		$(openroad_tcl) flow/tile/eco.tcl)
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_2_eco.odb $(call tile_sources,flow/tile/final.tcl)
 	$(call run_stage,$(TILE_DIR),6_final,$(tile_env) $(openroad_tcl) flow/tile/final.tcl)
 
-$(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb ;
+$(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.spef $(TILE_DIR)/6_final.v: $(TILE_DIR)/6_final.odb ;
 
-$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(call tile_sources,flow/tile/stream.py)
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(call tile_sources,flow/common/stream.py)
 	$(call run_stage,$(TILE_DIR),6_gds,klayout -zz -rd platform_dir=$(PLATFORM_DIR) \
-		-rd design_name=$(TILE) -rd def_file=$< -rd gds_file=$@ -r flow/tile/stream.py)
+		-rd design_name=$(TILE) -rd def_file=$< -rd gds_file=$@ -r flow/common/stream.py)
 
 # Timing after each stage at SS and FF: placement parasitics after the tree,
 # extracted ones at the end
@@ -176,12 +185,21 @@ tile-final: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_DIR)/reports/
 	$(TILE_DIR)/reports/6_final_FF_summary.txt $(TILE_DIR)/reports/6_final.png
 
 # Views, one corner per session
+# They come from the final tile with its extracted parasitics. CI takes them
+# from the placed tile instead (TILE_VIEW_STAGE=3_place), with ideal clocks,
+# so that the top can be placed in minutes.
+TILE_VIEW_STAGE ?= 6_final
+tile_view_inputs.6_final = $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef
+tile_view_inputs.3_place = $(TILE_DIR)/3_place.odb
+tile_settings.views = $(TILE_VIEW_STAGE)
+
 $(TILE_DIR)/views/$(TILE)_slow.lib: CORNER = SS
 $(TILE_DIR)/views/$(TILE)_typical.lib: CORNER = TT
 $(TILE_DIR)/views/$(TILE)_fast.lib: CORNER = FF
-$(TILE_DIR)/views/$(TILE)_%.lib: $(TILE_DIR)/3_place.odb $(TILE_SDC) $(call tile_sources,flow/tile/views.tcl)
+$(TILE_DIR)/views/$(TILE)_%.lib: $(tile_view_inputs.$(TILE_VIEW_STAGE)) $(TILE_DIR)/settings/views $(TILE_SDC) \
+	$(call tile_sources,flow/tile/views.tcl)
 	$(call run_stage,$(TILE_DIR),views_$*,$(tile_env) VIEW_CORNER=$(CORNER) VIEW_NAME=$* \
-		$(openroad_tcl) flow/tile/views.tcl)
+		VIEW_STAGE=$(TILE_VIEW_STAGE) $(openroad_tcl) flow/tile/views.tcl)
 
 $(TILE_DIR)/views/$(TILE).lef: $(TILE_DIR)/views/$(TILE)_slow.lib ;
 

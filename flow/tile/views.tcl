@@ -1,16 +1,25 @@
-# Abstract and timing view of the placed tile
+# Abstract and timing view of the tile
 # One corner per session: with several loaded, the fast view takes the slow
 # clock-to-output, which would hide hold misses at the top.
 
 source [file join [file dirname [info script]] .. common openroad.tcl]
 set corner $::env(VIEW_CORNER)
-load_stage 3_place $corner
+set stage $::env(VIEW_STAGE)
+load_stage $stage $corner
 set_layer_settings
 
 # Constraints without port drivers
+# The driving cell would be counted into every arc of the view, and the top
+# adds its own drivers anyway.
 set ::TIMING_MODEL 1
-read_constraints func
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+    set ::clock_tree_built 1
+    read_constraints func
+    read_spef $build_dir/6_final.spef
+} else {
+    read_constraints func
+    estimate_parasitics -placement
+}
 
 set views_dir $build_dir/views
 file mkdir $views_dir

@@ -1,12 +1,13 @@
-"""GDS of the tile: the DEF's wiring merged with the kit's cell layouts, read in place."""
+"""GDS of a level: the DEF's wiring merged with the cell and macro layouts."""
 
-import glob
 import os
 import sys
 
 import pya
 
 platform_dir = os.path.abspath(platform_dir)  # noqa: F821 (set with -rd)
+macro_lefs = globals().get("macro_lefs", "").split()
+macro_gds = globals().get("macro_gds", "").split()
 
 # The platform's layer map, with the LEF files named by their full paths. The
 # .lyt gives them relative to the DEF's folder, and a DEF streamed from any
@@ -18,18 +19,24 @@ options.lefdef_config.lef_files = [
     os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef"),
     os.path.join(platform_dir, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
     os.path.join(platform_dir, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"),
-]
+] + [os.path.abspath(path) for path in macro_lefs]
 
 layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 top = layout.cell(design_name)  # noqa: F821
 
-# Cell outlines from the LEF give way to the kit's layouts
+# Cell and macro outlines from the LEF give way to the real layouts. A macro's
+# GDS repeats the kit cells that it uses, and those copies overwrite the same
+# cells instead of adding their shapes a second time.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 for name in ("L", "R"):
     layout.read(os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{name}_220121a.gds"))
+macro_options = pya.LoadLayoutOptions()
+macro_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in macro_gds:
+    layout.read(path, macro_options)
 
 result = pya.Layout()
 result.dbu = layout.dbu
