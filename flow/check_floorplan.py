@@ -14,6 +14,12 @@ ASPECT = (1.0, 1.2)
 TILE_UTILISATION_PCT = 58.0
 UTILISATION_TOLERANCE_PCT = 2.0
 MIN_ROW_UM = 14.0
+
+# Outline at RTL freeze, die and core width and height in um
+OUTLINE_UM = {
+    "dpe": {"die": (399.708, 372.330), "core": (398.628, 371.250)},
+    "dpe_tile": {"die": (81.432, 81.540), "core": (79.272, 79.380)},
+}
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDF")
 
@@ -53,6 +59,18 @@ def used_area_pct(block):
         if master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL"):
             area += master.getWidth() * master.getHeight()
     return 100.0 * area / (core.dx() * core.dy())
+
+
+def wire_layers(wire):
+    """Layers of a routed net's wires, vias aside."""
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            if not shape.shape.isVia():
+                yield shape.layer.getName()
 
 
 def port_name(bterm):
@@ -176,6 +194,18 @@ class Check:
         return passed, (f"die {self.um(self.die.dx()):.3f} x {self.um(self.die.dy()):.3f} um, "
                         f"aspect {ratio:.3f}, target {ASPECT[0]} to {ASPECT[1]}")
 
+    def outline(self):
+        core = self.block.getCoreArea()
+        measured = {"die": (self.um(self.die.dx()), self.um(self.die.dy())),
+                    "core": (self.um(core.dx()), self.um(core.dy()))}
+        passed = True
+        details = []
+        for name, (width, height) in OUTLINE_UM[self.level].items():
+            got_width, got_height = measured[name]
+            passed &= abs(got_width - width) < 0.001 and abs(got_height - height) < 0.001
+            details.append(f"{name} {got_width:.3f} x {got_height:.3f} um (frozen {width:.3f} x {height:.3f})")
+        return passed, ", ".join(details)
+
     def keep_outs(self):
         channels = self.vertical_channels()
         blockages = [blockage.getBBox() for blockage in self.block.getBlockages()
@@ -280,11 +310,9 @@ class Check:
         for net in self.block.getNets():
             if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
                 continue
-            for box in net.getWire().getGeometry():
-                if box.isVia():
-                    continue
-                if order[box.getTechLayer().getName()] > order[top]:
-                    problems.append(f"net {net.getName()} on {box.getTechLayer().getName()}")
+            for layer in wire_layers(net.getWire()):
+                if order[layer] > order[top]:
+                    problems.append(f"net {net.getName()} on {layer}")
                     break
         supply_layers = {}
         for net in self.block.getNets():
@@ -374,7 +402,7 @@ def main():
                  ("aspect", check.aspect), ("keep-outs", check.keep_outs)]
     else:
         rules = [("utilisation", check.utilisation)]
-    rules += [("rows", check.rows), ("pins", check.pins), ("layers", check.layers),
+    rules += [("outline", check.outline), ("rows", check.rows), ("pins", check.pins), ("layers", check.layers),
               ("scan ports", check.scan_ports), ("scan flops", check.scan_flops)]
     for rule, function in rules:
         check.run(rule, function)

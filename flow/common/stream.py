@@ -8,6 +8,7 @@ import pya
 platform_dir = os.path.abspath(platform_dir)  # noqa: F821 (set with -rd)
 macro_lefs = globals().get("macro_lefs", "").split()
 macro_gds = globals().get("macro_gds", "").split()
+wire_boxes = globals().get("wire_boxes", "")
 
 # The platform's layer map, with the LEF files named by their full paths. The
 # .lyt gives them relative to the DEF's folder, and a DEF streamed from any
@@ -24,6 +25,23 @@ options.lefdef_config.lef_files = [
 layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 top = layout.cell(design_name)  # noqa: F821
+
+# The database's own wire boxes over the DEF's paths, where a joined path
+# lost a sliver
+if wire_boxes:
+    layer_index = {layout.get_info(index).name: index for index in layout.layer_indexes()
+                   if layout.get_info(index).datatype == 0}
+    added = 0
+    with open(wire_boxes) as boxes:
+        for line in boxes:
+            name, *corners = line.split()
+            if name not in layer_index:
+                sys.exit(f"{wire_boxes}: layer {name} is not in the layout")
+            top.shapes(layer_index[name]).insert(pya.DBox(*map(float, corners)))
+            added += 1
+    if not added:
+        sys.exit(f"{wire_boxes} holds no wire")
+    print(f"{added} wire boxes from {wire_boxes}")
 
 # Cell and macro outlines from the LEF give way to the real layouts. A macro's
 # GDS repeats the kit cells that it uses, and those copies overwrite the same

@@ -9,11 +9,8 @@ set_layer_settings
 set ::clock_tree_built 1
 read_constraints func
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_2_eco_routed.spef
-read_spef -corner SS $build_dir/6_2_eco_routed.spef
-read_spef -corner FF $build_dir/6_2_eco_routed.spef
+read_spef -corner SS $build_dir/6_1_detail_route.spef
+read_spef -corner FF $build_dir/6_1_detail_route.spef
 
 set margin $::env(ECO_SETUP_MARGIN)
 set summary [open $reports_dir/6_2_eco_summary.txt w]

@@ -150,7 +150,12 @@ $(TILE_DIR)/6_1_detail_route.odb: $(TILE_DIR)/5_global_route.odb $(call tile_sou
 TILE_ECO_SETUP_MARGIN_PS := 5
 tile_settings.eco = $(TILE_ECO_SETUP_MARGIN_PS)
 
-$(TILE_DIR)/6_2_eco.odb: $(TILE_DIR)/6_1_detail_route.odb $(TILE_DIR)/settings/eco $(TILE_SDC) \
+$(TILE_DIR)/6_1_detail_route.spef: $(TILE_DIR)/6_1_detail_route.odb $(call tile_sources,flow/tile/extract.tcl)
+	$(call run_stage,$(TILE_DIR),6_1_extract,$(tile_env) EXTRACT_STAGE=6_1_detail_route \
+		$(openroad_tcl) flow/tile/extract.tcl)
+
+$(TILE_DIR)/6_2_eco.odb: $(TILE_DIR)/6_1_detail_route.odb $(TILE_DIR)/6_1_detail_route.spef \
+	$(TILE_DIR)/settings/eco $(TILE_SDC) \
 	$(call tile_sources,flow/tile/eco.tcl)
 	$(call run_stage,$(TILE_DIR),6_2_eco,$(tile_env) ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN_PS) \
 		$(openroad_tcl) flow/tile/eco.tcl)
@@ -160,9 +165,13 @@ $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_2_eco.odb $(call tile_sources,flow/tile/f
 
 $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.spef $(TILE_DIR)/6_final.v: $(TILE_DIR)/6_final.odb ;
 
-$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(call tile_sources,flow/common/stream.py)
+$(TILE_DIR)/6_final_wires.txt: $(TILE_DIR)/6_final.odb $(call content,flow/common/wire_boxes.py)
+	$(call run_stage,$(TILE_DIR),6_wires,$(openroad_python) flow/common/wire_boxes.py $< $@)
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final_wires.txt $(call tile_sources,flow/common/stream.py)
 	$(call run_stage,$(TILE_DIR),6_gds,klayout -zz -rd platform_dir=$(PLATFORM_DIR) \
-		-rd design_name=$(TILE) -rd def_file=$< -rd gds_file=$@ -r flow/common/stream.py)
+		-rd design_name=$(TILE) -rd def_file=$< -rd gds_file=$@ -rd wire_boxes=$(TILE_DIR)/6_final_wires.txt \
+		-r flow/common/stream.py)
 
 # Timing after each stage at SS and FF: placement parasitics after the tree,
 # extracted ones at the end
@@ -178,11 +187,16 @@ $(TILE_DIR)/reports/6_final_%_summary.txt: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6
 $(TILE_DIR)/reports/6_final.png: $(TILE_DIR)/6_final.odb $(call tile_sources,flow/tile/image.py)
 	$(call run_stage,$(TILE_DIR),image_6_final,$(tile_env) $(openroad_python) flow/tile/image.py 6_final $@)
 
+$(TILE_DIR)/reports/6_final_congestion.png: $(TILE_DIR)/6_final.odb $(call content,flow/common/congestion.py flow/common/png.py)
+	$(call run_stage,$(TILE_DIR),congestion_6_final,$(openroad_python) flow/common/congestion.py $< $@ \
+		$(TILE_DIR)/reports/6_final_congestion.txt)
+
 .PHONY: tile-cts tile-route tile-final
 tile-cts: $(TILE_DIR)/4_cts.odb $(TILE_DIR)/reports/4_cts_SS_summary.txt $(TILE_DIR)/reports/4_cts_FF_summary.txt
 tile-route: $(TILE_DIR)/6_1_detail_route.odb
 tile-final: $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.gds $(TILE_DIR)/reports/6_final_SS_summary.txt \
-	$(TILE_DIR)/reports/6_final_FF_summary.txt $(TILE_DIR)/reports/6_final.png
+	$(TILE_DIR)/reports/6_final_FF_summary.txt $(TILE_DIR)/reports/6_final.png \
+	$(TILE_DIR)/reports/6_final_congestion.png
 
 # Views, one corner per session
 # They come from the final tile with its extracted parasitics. CI takes them
