@@ -10,7 +10,11 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing view is written without a driving cell, which would be
+# counted into every arc, and the chip adds its own drivers
+if {!([info exists ::TIMING_MODEL] && $::TIMING_MODEL)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports {res_valid res_data* res_tag*}]
 

@@ -7,6 +7,7 @@ TOP_DIR := $(BUILD)/$(TOP)
 TOP_TILE_VIEWS ?= $(BUILD)/dpe_tile/views
 TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/dpe_tile.lef
 TOP_TILE_LIB_SLOW ?= $(TOP_TILE_VIEWS)/dpe_tile_slow.lib
+TOP_TILE_LIB_TYPICAL ?= $(TOP_TILE_VIEWS)/dpe_tile_typical.lib
 TOP_TILE_LIB_FAST ?= $(TOP_TILE_VIEWS)/dpe_tile_fast.lib
 
 # Synthesis
@@ -32,6 +33,12 @@ TOP_POWER_LAYERS := M8 M9
 # Placement
 TOP_PLACE_DENSITY := 0.55
 
+# Clock tree, repair and routing
+# Hold is repaired with the margin that flat timing reads worse across the
+# tile boundary than the tile views do.
+TOP_HOLD_MARGIN := 10
+TOP_LAYER_ADJUSTMENT := 0.25
+
 TOP_SDC_FUNC := constraints/dpe.func.sdc
 TOP_SDC_SHIFT := constraints/dpe.shift.sdc
 
@@ -41,15 +48,30 @@ TOP_IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(TOP_TILE_LEF)
 
 top_env = DESIGN_NAME=$(TOP) BUILD_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_DIR) \
-	TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
+	TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TOP_TILE_LIB_TYPICAL=$(TOP_TILE_LIB_TYPICAL) \
+	TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
 	TOP_RTL="$(TOP_RTL)" TOP_CLOCK_PERIOD=$(TOP_CLOCK_PERIOD) TOP_CELL_ESTIMATE=$(TOP_CELL_ESTIMATE) \
 	TOP_WEST_STRIP=$(TOP_WEST_STRIP) TOP_EAST_STRIP=$(TOP_EAST_STRIP) TOP_SOUTH_STRIP=$(TOP_SOUTH_STRIP) \
 	TOP_CHANNEL=$(TOP_CHANNEL) TOP_ROW_HALO=$(TOP_ROW_HALO) TOP_MIN_ROW=$(TOP_MIN_ROW) \
 	TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_MIN_LAYER=$(TOP_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
-	TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_SDC_FUNC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT)
-top_sources = $(call content,$(COMMON_SOURCES) flow/top.mk flow/top/libraries.tcl $(1))
-top_views = $(call content,$(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST))
+	TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_SDC_FUNC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT)
+top_sources = $(call content,$(COMMON_SOURCES) flow/top/libraries.tcl $(1))
+top_lef = $(call content,$(TOP_TILE_LEF))
+top_libs = $(call content,$(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST))
 top_sdc = $(call content,$(TOP_SDC_FUNC) $(TOP_SDC_SHIFT))
+
+# Settings stamps: a stage reruns when its own settings change
+top_settings.synth = $(TOP_RTL) $(TOP_CLOCK_PERIOD) $(TOP_CELL_ESTIMATE)
+top_settings.floorplan = $(TOP_WEST_STRIP) $(TOP_EAST_STRIP) $(TOP_SOUTH_STRIP) $(TOP_CHANNEL) \
+	$(TOP_ROW_HALO) $(TOP_MIN_ROW) $(TOP_TAP_DISTANCE)
+top_settings.place = $(TOP_PLACE_DENSITY) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER)
+top_settings.repair = $(TOP_HOLD_MARGIN)
+top_settings.global_route = $(TOP_LAYER_ADJUSTMENT) $(TOP_HOLD_MARGIN)
+
+$(TOP_DIR)/settings/%: FORCE
+	@mkdir -p $(@D)
+	@echo '$(top_settings.$*)' | cmp -s - $@ || echo '$(top_settings.$*)' > $@
 
 # The stamps of the tile views need the views built first
 $(SUMS)/$(TOP_TILE_LEF).md5: $(TOP_TILE_LEF)
@@ -72,7 +94,9 @@ CI_TARGETS += ci-top
 ci-top: top-checks check-floorplan
 
 # 1 Synthesis
-$(TOP_DIR)/1_synth.v: $(call top_sources,$(TOP_RTL) flow/top/synth.tcl) $(top_views)
+# The tile is a black box from its Liberty view, whose ports follow its RTL
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/settings/synth $(call top_sources,$(TOP_RTL) rtl/dpe_tile.sv flow/top/synth.tcl) \
+	| $(TOP_TILE_LIB_SLOW)
 	$(call run_stage,$(TOP_DIR),1_synth,$(top_env) $(YOSYS) -c flow/top/synth.tcl)
 
 # 2 Scan flops
@@ -80,11 +104,13 @@ $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_synth.v $(call top_sources,flow/top/scan.tcl
 	$(call run_stage,$(TOP_DIR),2_scan,$(top_env) $(openroad_tcl) flow/top/scan.tcl)
 
 # 3 Floorplan, tiles, rows, taps, pins and power grid
-$(TOP_DIR)/3_floorplan.odb: $(TOP_DIR)/2_scan.odb $(call top_sources,flow/top/floorplan.tcl flow/top/pdn.tcl)
+$(TOP_DIR)/3_floorplan.odb: $(TOP_DIR)/2_scan.odb $(TOP_DIR)/settings/floorplan $(top_lef) \
+	$(call top_sources,flow/top/floorplan.tcl flow/top/pdn.tcl)
 	$(call run_stage,$(TOP_DIR),3_floorplan,$(top_env) $(openroad_tcl) flow/top/floorplan.tcl)
 
 # 4 Placement and timing at SS and FF
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_floorplan.odb $(top_sdc) $(call top_sources,flow/top/place.tcl flow/top/stitch.tcl)
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_floorplan.odb $(TOP_DIR)/settings/place $(top_libs) $(top_sdc) \
+	$(call top_sources,flow/top/place.tcl flow/top/stitch.tcl)
 	$(call run_stage,$(TOP_DIR),4_place,$(top_env) $(openroad_tcl) flow/top/place.tcl)
 
 $(TOP_DIR)/4_place.def: $(TOP_DIR)/4_place.odb ;
@@ -96,6 +122,66 @@ $(TOP_DIR)/checks/4_place.%: $(TOP_DIR)/4_place.odb $(top_sdc) $(call top_source
 
 $(TOP_DIR)/reports/4_place.png: $(TOP_DIR)/4_place.def $(call top_sources,flow/top/image.py)
 	$(call run_stage,$(TOP_DIR),4_image,TOP_LEFS="$(TOP_IMAGE_LEFS)" $(PYTHON) flow/top/image.py $< $@)
+
+# 5 Clock trees, then setup and hold repair
+$(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(top_libs) $(top_sdc) $(call top_sources,flow/top/session.tcl flow/top/cts.tcl)
+	$(call run_stage,$(TOP_DIR),5_1_cts,$(top_env) $(openroad_tcl) flow/top/cts.tcl)
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_1_cts.odb $(TOP_DIR)/settings/repair $(top_sdc) \
+	$(call top_sources,flow/top/session.tcl flow/top/cts_repair.tcl)
+	$(call run_stage,$(TOP_DIR),5_cts,$(top_env) $(openroad_tcl) flow/top/cts_repair.tcl)
+
+# 6 Global route and repair on its parasitics
+$(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/5_cts.odb $(TOP_DIR)/settings/global_route $(top_sdc) \
+	$(call top_sources,flow/top/session.tcl flow/top/global_route.tcl)
+	$(call run_stage,$(TOP_DIR),6_global_route,$(top_env) $(openroad_tcl) flow/top/global_route.tcl)
+
+# 7 Detailed route, 8 fill, final database, netlist and extracted parasitics
+$(TOP_DIR)/7_detail_route.odb: $(TOP_DIR)/6_global_route.odb $(call top_sources,flow/top/session.tcl flow/top/detail_route.tcl)
+	$(call run_stage,$(TOP_DIR),7_detail_route,$(top_env) $(openroad_tcl) flow/top/detail_route.tcl)
+
+$(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_detail_route.odb $(call top_sources,flow/top/session.tcl flow/top/final.tcl)
+	$(call run_stage,$(TOP_DIR),8_final,$(top_env) $(openroad_tcl) flow/top/final.tcl)
+
+$(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.v: $(TOP_DIR)/8_final.odb ;
+
+$(TOP_DIR)/8_final_wires.txt: $(TOP_DIR)/8_final.odb $(call content,flow/common/wire_boxes.py)
+	$(call run_stage,$(TOP_DIR),8_wires,$(openroad_python) flow/common/wire_boxes.py $< $@)
+
+$(TOP_DIR)/8_final.gds: $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final_wires.txt $(BUILD)/dpe_tile/6_final.gds \
+	$(call top_sources,flow/common/stream.py)
+	$(call run_stage,$(TOP_DIR),8_gds,klayout -zz -rd platform_dir=$(PLATFORM_DIR) \
+		-rd design_name=$(TOP) -rd def_file=$< -rd gds_file=$@ -rd macro_lefs=$(TOP_TILE_LEF) \
+		-rd macro_gds=$(BUILD)/dpe_tile/6_final.gds -rd wire_boxes=$(TOP_DIR)/8_final_wires.txt \
+		-r flow/common/stream.py)
+
+$(TOP_DIR)/reports/%.png: $(TOP_DIR)/%.def $(call top_sources,flow/top/image.py)
+	$(call run_stage,$(TOP_DIR),image_$*,TOP_LEFS="$(TOP_IMAGE_LEFS)" $(PYTHON) flow/top/image.py $< $@)
+
+# Views of the final top for the chip, one corner per session
+$(TOP_DIR)/views/dpe_slow.lib: CORNER = SS
+$(TOP_DIR)/views/dpe_typical.lib: CORNER = TT
+$(TOP_DIR)/views/dpe_fast.lib: CORNER = FF
+$(TOP_DIR)/views/dpe_%.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef $(top_sdc) \
+	$(call top_sources,flow/top/views.tcl) | $(TOP_TILE_LIB_TYPICAL)
+	$(call run_stage,$(TOP_DIR),views_$*,$(top_env) TOP_VIEW_CORNER=$(CORNER) TOP_VIEW_NAME=$* \
+		$(openroad_tcl) flow/top/views.tcl)
+
+$(TOP_DIR)/views/dpe.lef: $(TOP_DIR)/views/dpe_slow.lib ;
+
+.PHONY: top-views
+top-views: $(TOP_DIR)/views/dpe.lef $(TOP_DIR)/views/dpe_slow.lib $(TOP_DIR)/views/dpe_typical.lib \
+	$(TOP_DIR)/views/dpe_fast.lib
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_DIR)/5_cts.odb
+top-route: $(TOP_DIR)/7_detail_route.odb
+top-final: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.gds $(TOP_DIR)/reports/8_final.png \
+	$(TOP_DIR)/reports/8_final_congestion.png
+
+$(TOP_DIR)/reports/8_final_congestion.png: $(TOP_DIR)/8_final.odb $(call content,flow/common/congestion.py flow/common/png.py)
+	$(call run_stage,$(TOP_DIR),congestion_8_final,$(openroad_python) flow/common/congestion.py $< $@ \
+		$(TOP_DIR)/reports/8_final_congestion.txt)
 
 # Floorplan and scan targets of both levels
 check-floorplan: check-floorplan-tile check-floorplan-top
