@@ -39,7 +39,9 @@ for name, first in FIRST_UM.items():
             points.append((round((nearest.xMin() + nearest.xMax()) / 2 / dbu, 3), y))
             x += PITCH_UM
         y += PITCH_UM
-    entries = ", ".join(f'["{LAYER}", {px}, {py}]' for px, py in points)
-    print(f"sources.{name} = [{entries}]")
+    print(f"sources.{name} = [")
+    for row in sorted({py for _, py in points}):
+        print("  " + ", ".join(f'["{LAYER}", {px}, {py}]' for px, py in points if py == row) + ",")
+    print("]")
     print(f"# {name}: {len(points)} bumps", file=sys.stderr)
 sys.stdout.flush()
