@@ -13,10 +13,39 @@ all: tile
 .PHONY: own-checks
 own-checks: tile-place top-place
 	bash tests/own/xstate.sh
-	bash tests/own/scan_shift.sh build/dpe_tile/3_place.odb
-	python3 tests/own/vt_share.py build/dpe_tile/3_place.odb
-	python3 tests/own/vt_share.py build/dpe/4_place.odb --macro dpe_tile=build/dpe_tile/3_place.odb
+	bash tests/own/scan_shift.sh $(BUILD)/dpe_tile/3_place.odb
+	python3 tests/own/vt_share.py $(BUILD)/dpe_tile/3_place.odb
+	python3 tests/own/vt_share.py $(BUILD)/dpe/4_place.odb --macro dpe_tile=$(BUILD)/dpe_tile/3_place.odb
+
+# Own checks on the final databases of both levels
+.PHONY: own-final
+own-final: tile-final top-final
+	bash tests/own/xstate.sh
+	bash tests/own/scan_shift.sh $(BUILD)/dpe_tile/6_final.odb
+	python3 tests/own/vt_share.py $(BUILD)/dpe_tile/6_final.odb
+	python3 tests/own/vt_share.py $(BUILD)/dpe/8_final.odb --macro dpe_tile=$(BUILD)/dpe_tile/6_final.odb
+
+# Hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+handoff_tile := $(BUILD)/dpe_tile/6_final.gds $(BUILD)/dpe_tile/views/dpe_tile.lef $(BUILD)/dpe_tile/views/dpe_tile_slow.lib \
+	$(BUILD)/dpe_tile/views/dpe_tile_typical.lib $(BUILD)/dpe_tile/views/dpe_tile_fast.lib $(BUILD)/dpe_tile/6_final.v \
+	$(BUILD)/dpe_tile/6_final.spef constraints/dpe_tile.sdc
+handoff_top := $(BUILD)/dpe/8_final.gds $(BUILD)/dpe/views/dpe.lef $(BUILD)/dpe/views/dpe_slow.lib \
+	$(BUILD)/dpe/views/dpe_typical.lib $(BUILD)/dpe/views/dpe_fast.lib $(BUILD)/dpe/8_final.v $(BUILD)/dpe/8_final.spef \
+	constraints/dpe.func.sdc constraints/dpe.shift.sdc
+
+.PHONY: handoff
+handoff: $(handoff_tile) $(handoff_top)
+	mkdir -p $(HANDOFF)/dpe_tile $(HANDOFF)/dpe
+	cp $(handoff_tile) $(HANDOFF)/dpe_tile/
+	cp $(handoff_top) $(HANDOFF)/dpe/
+	cd $(HANDOFF) && md5sum */* > MD5SUMS
 
 # Landing checks, as CI runs them
 ci:
 	bash flow/ci.sh
+
+# Both levels to GDS, the whole sign-off of each and the own checks (hours)
+.PHONY: signoff
+signoff:
+	bash flow/signoff.sh

@@ -676,22 +676,37 @@ fourth M4 track. West and east pins are on M4, south pins on M5.
 Sizes
 -----
 
-The tile is sized from its cells. The first synthesis gave 28,341 cells and,
-once every flop is a scan flop, 3,644 um² of cell area. At 58% utilisation
-that needs 6,283 um² of core, so the core is 79.27 by 79.38 um. With a margin of about 1 um on each
-side the tile is 81.43 by 81.54 um.
+The RTL is frozen, and the outline below is fixed with it. Any RTL change
+from here on needs a reason from a report, a review or a failing test.
+
+The tile is sized from its cells. The frozen RTL synthesises to 28,341 cells
+and, once every flop is a scan flop, to 3,643.9 um² of cell area. At the
+starting utilisation of 58% that needs 6,282.6 um² of core, a square of
+79.26 um. Rounded up to the site width (0.054 um) and the row height
+(0.270 um), the core is 79.272 by 79.380 um (294 rows), and with a margin of
+1.08 um on each side the tile is 81.432 by 81.540 um.
 
 Tiles sit on a pitch of the tile size plus a channel. Channels are just under
-12 um so that tiles stay on the placement grid (11.99 um between columns and
-11.88 um between rows), which gives a pitch of 93.42 um both ways and an
-array of 4 × 81.43 + 3 × 11.99 = 361.7 um across and 4 × 81.54 + 3 × 11.88 =
-361.8 um high. The strips then give
+12 um so that tiles stay on the placement grid (11.988 um between columns and
+11.880 um between rows), which gives a pitch of 93.420 um both ways and an
+array of 4 × 81.432 + 3 × 11.988 = 361.692 um across and 4 × 81.540 + 3 ×
+11.880 = 361.800 um high. The strips then give
 
-- width: 19.98 (west) + 361.7 + 18.04 (east) = 399.7 um,
-- height: 9.99 (south) + 361.8 + 0.54 (north edge) = 372.3 um,
+- width: 19.980 (west) + 361.692 + 18.036 (east) = 399.708 um,
+- height: 9.990 (south) + 361.800 + 0.540 (north edge) = 372.330 um.
 
-so the die is 399.7 by 372.3 um, an aspect ratio of 1.074. These figures
-move with the tile until the RTL is frozen.
+=====================  ======================  ======================
+Outline                Tile (um)               Top (um)
+=====================  ======================  ======================
+die                    81.432 × 81.540         399.708 × 372.330
+core                   79.272 × 79.380         398.628 × 371.250
+aspect ratio           1.00                    1.074
+=====================  ======================  ======================
+
+The top's core lies two row heights (0.540 um) inside the die on every side,
+because pdngen drops the vias of a rail that lies on the die edge. The north
+tile row keeps the same margin. The floorplan check in CI holds both levels
+to these figures.
 
 The west strip holds the port registers, both skids, the four broadcast row
 registers and four weight row registers (each level with its tile row), the

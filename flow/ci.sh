@@ -4,34 +4,21 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+# The top is placed on tile views from the placed tile, because routing the
+# tile would take most of an hour
+export TILE_VIEW_STAGE=3_place
 
-step() {
-    local name=$1
-    shift
-    local start=$(date +%s)
-    echo "== $name"
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($(( $(date +%s) - start )) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($(( $(date +%s) - start )) s), last lines of build/ci/$name.log:"
-        tail -25 "build/ci/$name.log" | sed 's/^/   | /'
-    fi
-}
+STEP_LOGS=build/ci
+source flow/steps.sh
 
 # Reference model
 step model python3 -m pytest -q model
 
-# Function checks on RTL. The top's mutants take about 15 minutes, so that
-# run goes alongside the flows, on cores of its own.
-step signoff-tile signoff run signoff/dpe_tile.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_tile
-signoff run signoff/dpe.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff_top > build/ci/signoff-top.log 2>&1 &
+# Function checks on RTL, with coverage since RTL freeze. The top's mutants
+# take about 15 minutes, so that run goes alongside the flows, on cores of
+# its own.
+step signoff-tile signoff run signoff/dpe_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_tile
+signoff run signoff/dpe.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top > build/ci/signoff-top.log 2>&1 &
 top_function=$!
 
 # Flows through placement, with their checks
@@ -54,9 +41,4 @@ else
     tail -25 build/ci/signoff-top.log | sed 's/^/   | /'
 fi
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps

@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# Both levels from the sources to GDS, the whole sign-off of each, tile
+# first, and the project's own checks on the final databases
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+STEP_LOGS=build/signoff_steps
+source flow/steps.sh
+jobs=${SIGNOFF_JOBS:-8}
+
+step tile make tile-final tile-views
+step signoff-tile signoff run signoff/dpe_tile.toml -j "$jobs"
+step top make top-final
+step signoff-top signoff run signoff/dpe.toml -j "$jobs"
+step own-final make own-final
+
+for level in tile top; do
+    verdict=$(grep -h '^SIGNOFF' "$STEP_LOGS/signoff-$level.log" 2> /dev/null | tail -1)
+    echo "$level: ${verdict:-no verdict}"
+done
+finish_steps
