@@ -80,24 +80,46 @@ After routing the late arrivals at the registers are 208 to 253 ps at SS
 (mean 231 ps) and 121 to 149 ps at FF (mean 135 ps). Of the 34,076 cells
 outside taps and fill, 8,163 are LVT and 25,913 RVT, and none is SLVT.
 
-Open items
-----------
+Run 2: rebuilt from scan stitching, with the ECO
+------------------------------------------------
 
-Five multiply_products endpoints of column 1 miss setup by up to 13.0 ps
-with extracted parasitics. No signoff run has been made on this database.
+The second run rebuilt the tile from the scan stage with the corrected
+stitching (the buffer and tie cell that drove each scan_out in the RTL are
+removed) and added two stages after detailed routing: extraction in a session
+of its own, and a timing ECO that swaps RVT cells on failing setup paths for
+their LVT twins. The flavours share one layout, so no pin or wire moves.
 
-Setup met after repair on placement parasitics (+0.04 ps) and again after
-repair on global route parasitics (+0.04 ps), and both times legalisation of
-the repair and hold buffers gave part of it back (-8.2 ps and -21.4 ps, on the
-adder tree and multiply paths). The mean insertion of about 245 ps is inside
-the tile's 250 ps share but not well under it. The hold buffer count follows
-the 43 ps arrival spread between the gated branches. No cell is SLVT.
+==============================  =========  =========  =========  ========  =====  ==========
+Stage                           WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC    Area (um2)
+==============================  =========  =========  =========  ========  =====  ==========
+clock tree, after repair        -23.5      -0.74      +8.4       n/a       n/a    n/a
+detailed route, extracted       -6.2       n/a        +4.9       0         0      4,200
+after the ECO (63 cells)        +6.3       0          +4.9       0         0      4,200
+==============================  =========  =========  =========  ========  =====  ==========
 
-Not yet rerun with later changes: the scan stitching now also removes the
-buffer and tie cell that fed each scan_out in the RTL (four of each, left
-behind as a second driver of the port in the written netlist, which the scan
-shift check found), and two comments in ``cts.tcl`` were corrected. Both
-change the stage inputs, so the next ``make tile-final`` rebuilds from the
-scan stage.
+The router took 36 minutes on 8 threads and converged in eight iterations::
+
+    [INFO DRT-0199]   Number of violations = 5827.
+    [INFO DRT-0199]   Number of violations = 852.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first ECO extracted its parasitics in the session that then saved the
+database. extract_parasitics drops the router's patches from the database in
+memory, so the saved tile lost them, and the first whole sign-off failed
+routing with 7,504 M2 minimum-area markers and drc with 12,700 V1 enclosure
+markers. Extraction now runs in its own session (``flow/tile/extract.tcl``),
+and the same run passed routing and drc. The same sign-off also failed lvs
+on three M2 wires of a few nanometres: KLayout's DEF reader joins a path
+whose end segment is that short and loses a sliver at the end. The GDS step
+now adds the database's own wire boxes (``flow/common/wire_boxes.py``), and
+lvs passed. The sign-off runs are in ``runs/tile_signoff.rst``.
+
+Routed wire usage per 2 um bin, on the busiest layer of each bin, peaks at
+0.91 of the tracks along the west edge, where 432 pins sit on 81 um (median
+0.32). The clock arrives at the registers at 208 to 254 ps at SS (mean
+231 ps) and 121 to 150 ps at FF, including about 25 ps from the port driver.
+
+.. image:: tile_congestion.png
 
 .. image:: tile_route.png

@@ -1,0 +1,65 @@
+Tile sign-off
+=============
+
+Whole ``signoff run signoff/dpe_tile.toml`` on the final tile of tile route
+run 2 (``6_final.odb`` after the Vt-swap ECO), in both modes at SS, TT and
+FF with extracted parasitics.
+
+First run: fail
+---------------
+
+23 checks passed and routing, drc, lvs and record failed::
+
+    FAIL  routing      5 of 14 items passed
+            fail rules/Min_Area/M2: 7504 in .../routing/violations.txt
+            fail rules/Corner_Spacing/M3: 1923 ...
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    FAIL  drc          2 of 8 items passed
+            fail rule/V1.M2.EN.2: 12700 of 'enclosure of V1 by M2 on one side : 5nm'
+    FAIL  lvs          6 of 7 items passed
+            fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 32.517 um, ...
+    ERROR record       runs/signoff.csv has no row for dpe_tile
+
+The ECO stage had extracted parasitics in the session that saved its
+database, which dropped the router's patches. The three missing M2 wires are
+paths that KLayout's DEF reader joins because their last segment is a few
+nanometres long, losing a sliver at the end. Extraction now has a session of
+its own, and the GDS step adds the database's wire boxes (tile route run 2).
+A layout-only rerun (``--only routing,drc,lvs``) then passed all three.
+
+Second run: pass
+----------------
+
+The whole run with ``--record`` took 17 minutes with ``-j 4`` and wrote
+``runs/signoff.csv``::
+
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 36 of the die's 81 windows; --seed draws others
+            note: 9326 markers lie in 10 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed
+            note: survivor 103 (control): rtl/dpe_fp32_accum.sv:89: bit 0 of a constant inverted in 'if (reset) begin' ...
+    SIGNOFF PASS dpe_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+=================================  ==================
+Figure                             Value
+=================================  ==================
+setup slack, func SS               +6.3 ps
+hold slack, func FF                +6.5 ps
+clock arrival (mean), SS / FF      214 / 125 ps
+clock skew                         41 ps
+port register skew                 19 ps
+clock slew                         31.5 ps
+IR drop                            0.16% (1.1 mV)
+power, sustained workload (TT)     3.85 mW
+utilisation                        66.7%
+cells placed (taps and fill out)   34,068
+line / branch coverage             98.9% / 98.6%
+mutants caught                     100% / 95% (control)
+=================================  ==================
+
+Left open: the drc check ran on 36 of the 81 windows that it draws, and the
+mutant survivor 103 (a reset constant in the accumulator's capture flag) is
+the one listed in ``runs/mutants.rst``. The IR drop counts the tile alone
+from its M5 straps; the top's share is measured at the top.
