@@ -686,21 +686,25 @@ starting utilisation of 58% that needs 6,282.6 um² of core, a square of
 (0.270 um), the core is 79.272 by 79.380 um (294 rows), and with a margin of
 1.08 um on each side the tile is 81.432 by 81.540 um.
 
-Tiles sit on a pitch of the tile size plus a channel. Channels are just under
-12 um so that tiles stay on the placement grid (11.988 um between columns and
-11.880 um between rows), which gives a pitch of 93.420 um both ways and an
-array of 4 × 81.432 + 3 × 11.988 = 361.692 um across and 4 × 81.540 + 3 ×
-11.880 = 361.800 um high. The strips then give
+Tiles sit on a pitch of the tile size plus a channel, and every tile corner
+lies on the placement grid and on the top's routing tracks, because the
+tile's pins sit on its own tracks. That puts the corners on a grid of
+0.432 um across (the site width and the M5 track pitch) and 2.160 um up (the
+row height and the M4 track pitch). The largest pitch on that grid with
+channels of at most 12 um is 93.312 um across and 92.880 um up, which leaves
+channels of 11.880 um between columns and 11.340 um between rows, and an
+array of 4 × 81.432 + 3 × 11.880 = 361.368 um across and 4 × 81.540 + 3 ×
+11.340 = 360.180 um high. The strips then give
 
-- width: 19.980 (west) + 361.692 + 18.036 (east) = 399.708 um,
-- height: 9.990 (south) + 361.800 + 0.540 (north edge) = 372.330 um.
+- width: 19.872 (west) + 361.368 + 18.036 (east) = 399.276 um,
+- height: 10.800 (south) + 360.180 + 0.540 (north edge) = 371.520 um.
 
 =====================  ======================  ======================
 Outline                Tile (um)               Top (um)
 =====================  ======================  ======================
-die                    81.432 × 81.540         399.708 × 372.330
-core                   79.272 × 79.380         398.628 × 371.250
-aspect ratio           1.00                    1.074
+die                    81.432 × 81.540         399.276 × 371.520
+core                   79.272 × 79.380         398.196 × 370.440
+aspect ratio           1.00                    1.075
 =====================  ======================  ======================
 
 The top's core lies two row heights (0.540 um) inside the die on every side,

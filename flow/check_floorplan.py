@@ -17,7 +17,7 @@ MIN_ROW_UM = 14.0
 
 # Outline at RTL freeze, die and core width and height in um
 OUTLINE_UM = {
-    "dpe": {"die": (399.708, 372.330), "core": (398.628, 371.250)},
+    "dpe": {"die": (399.276, 371.520), "core": (398.196, 370.440)},
     "dpe_tile": {"die": (81.432, 81.540), "core": (79.272, 79.380)},
 }
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")

@@ -9,7 +9,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -verbose
 
 # Hold at FF, with the margin that flat timing across the tile boundary needs
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 25 -verbose
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 60 -verbose
 
 detailed_placement
 optimize_mirroring

@@ -16,11 +16,29 @@ set tile [$db findMaster dpe_tile]
 set tile_width [$tile getWidth]
 set tile_height [$tile getHeight]
 
-# Tile pitch leaves channels of at most TOP_CHANNEL on the placement grid
-set pitch_x [expr {($tile_width + round($::env(TOP_CHANNEL) * $dbu)) / $site_dbu * $site_dbu}]
-set pitch_y [expr {($tile_height + round($::env(TOP_CHANNEL) * $dbu)) / $row_dbu * $row_dbu}]
-set west [expr {round($::env(TOP_WEST_STRIP) * $dbu / $site_dbu) * $site_dbu}]
-set south [expr {round($::env(TOP_SOUTH_STRIP) * $dbu / $row_dbu) * $row_dbu}]
+# Tiles on the placement grid and on the routing tracks
+# A tile's pins sit on its own tracks, so each tile corner must fall on the
+# top's tracks as well as on the sites and rows: the detailed router found no
+# access point for a pin 1 um above the corner of every tile that was only on
+# the placement grid (DRT-0073). That makes the grid 0.432 um across (sites
+# and M5 tracks) and 2.16 um up (rows and M4 tracks), and the pitch leaves
+# channels of at most TOP_CHANNEL on it.
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+proc lcm {a b} {
+  return [expr {$a / [gcd $a $b] * $b}]
+}
+set tech [$db getTech]
+set grid_x [lcm $site_dbu [[$tech findLayer M5] getPitch]]
+set grid_y [lcm $row_dbu [[$tech findLayer M4] getPitch]]
+set pitch_x [expr {($tile_width + round($::env(TOP_CHANNEL) * $dbu)) / $grid_x * $grid_x}]
+set pitch_y [expr {($tile_height + round($::env(TOP_CHANNEL) * $dbu)) / $grid_y * $grid_y}]
+set west [expr {round($::env(TOP_WEST_STRIP) * $dbu / double($grid_x)) * $grid_x}]
+set south [expr {round($::env(TOP_SOUTH_STRIP) * $dbu / double($grid_y)) * $grid_y}]
 set array_east [expr {$west + 3 * $pitch_x + $tile_width}]
 set array_north [expr {$south + 3 * $pitch_y + $tile_height}]
 set die_width [expr {int(ceil(double($array_east + $::env(TOP_EAST_STRIP) * $dbu) / $site_dbu)) * $site_dbu}]
