@@ -5,6 +5,7 @@
 include flow/common.mk
 include flow/tile/tile.mk
 -include flow/top.mk
+include flow/own.mk
 
 .PHONY: all ci
 all: tile

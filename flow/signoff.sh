@@ -13,6 +13,8 @@ step signoff-tile signoff run signoff/dpe_tile.toml -j "$jobs"
 step top make top-final
 step signoff-top signoff run signoff/dpe.toml -j "$jobs"
 step own-final make own-final
+step own-flat make -j2 own-flat
+step own-clock make -j2 own-clock
 
 for level in tile top; do
     verdict=$(grep -h '^SIGNOFF' "$STEP_LOGS/signoff-$level.log" 2> /dev/null | tail -1)

@@ -94,9 +94,10 @@ CI_TARGETS += ci-top
 ci-top: top-checks check-floorplan
 
 # 1 Synthesis
-# The tile is a black box from its Liberty view, whose ports follow its RTL
+# The tile is a black box from its Liberty view, whose ports follow its RTL.
+# Every stage reads the views, so they are built first.
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/settings/synth $(call top_sources,$(TOP_RTL) rtl/dpe_tile.sv flow/top/synth.tcl) \
-	| $(TOP_TILE_LIB_SLOW)
+	| $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST)
 	$(call run_stage,$(TOP_DIR),1_synth,$(top_env) $(YOSYS) -c flow/top/synth.tcl)
 
 # 2 Scan flops
