@@ -15,8 +15,16 @@ top placement 1       placement    +3.5      0         -9.9       n/a       n/a 
 tile route 1          clock tree   -8.2      -0.16     +7.1       n/a       n/a    4,160        tile_route.rst
 tile route 1          global rt.   -21.4     -0.66     +8.5       0         n/a    4,201        tile_route.rst
 tile route 1          final        -13.0     -0.02     +6.6       0         0      4,201        tile_route.rst
+tile route 2          clock tree   -23.5     -0.74     +8.4       n/a       n/a    n/a          tile_route.rst
+tile route 2          final        -6.2      n/a       +4.9       0         0      4,200        tile_route.rst
+tile route 2          ECO          +6.3      0         +4.9       0         0      4,200        tile_route.rst
+tile sign-off 2       sign-off     +6.3      0         +6.5       0         0      4,170        tile_signoff.rst
+top route 1           clock tree   -16.2     -0.02     -14.6      n/a       n/a    n/a          top_route.rst
+top route 1           global rt.   -442.2    -1.57     -0.3       470       n/a    n/a          top_route.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).
-The DRC count is the detailed router's. The top's global route and placed
-area were not taken in its first run.
+The DRC count is the detailed router's. The tile sign-off row gives the
+figures of the whole sign-off run, whose area leaves out taps and fill. The
+top's overflow is CUGR's total wire overflow after its last stage. The
+top's area is not listed, since the tiles dominate its design area.

@@ -10,34 +10,36 @@ four FP32 accumulators. That is 512 multiply-accumulates per cycle. Results
 leave as 128-bit beats of four FP32 sums, and an APB register set gives status
 and counters.
 
-![Placed tile, 28,341 cells at 58% utilisation](runs/tile_place.png)
+![Final tile, 34,068 cells, signed off](runs/tile_route.png)
 
-The design is at the trial-netlist stage: full-size RTL that passes its
-benches, both levels synthesised and placed on their own floorplans, and a
-first tile run through clock tree, routing and GDS. The top has no clock tree
-or routing yet, no whole sign-off run has been made, and nothing is signed
-off.
+The RTL is frozen, with the outline in the specification. The tile is
+signed off: a whole `signoff run` of `signoff/dpe_tile.toml` gives SIGNOFF
+PASS (runs/tile_signoff.rst). The top has its clock trees and a global
+route, and its first detailed route was under way when this was written; it
+has no whole sign-off run yet, so the block as a whole is not signed off.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty | 0 ps (trial: -50 ps after placement) | -48.8 ps, 43 endpoints | tile placement 3 (runs/tile_place.rst) |
-| Top setup at SS | 0 ps | +3.5 ps (scan_en bound), +131 ps clk to clk | top placement (runs/top_place.rst) |
-| Tile after routing, extracted | 0 ps setup and hold | setup -13.0 ps on 5 endpoints, hold +6.6 ps, 0 router DRC | tile route 1 (runs/tile_route.rst) |
-| Hold at FF | 0 ps | tile -80.3 ps (the chain inputs' 80 ps budget, no hold repair yet), top -9.9 ps | same runs, before the clock tree |
+| Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +6.3 ps | tile sign-off (runs/tile_signoff.rst) |
+| Tile hold at FF, extracted | 0 ps | +6.5 ps | tile sign-off |
+| Top setup at SS | 0 ps | -442 ps on 56 endpoints at global route (tile-row buses) | top route 1 (runs/top_route.rst) |
+| Top hold at FF | 0 ps | -0.3 ps at global route, after 8,507 hold buffers | top route 1 |
 | Sustained rate | act_rate_pct at least 99 | 100 | bench `+test=workload` |
 | Stall latency | at most 4 cycles | 4 | bench `+test=stall_latency` |
 | Weight-limited rate (fresh set per 4 blocks) | 4 blocks per 32 cycles | 4 | bench `+test=weight_rate` |
-| Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,143 top, 464,599 in all | first synthesis |
-| Tile utilisation | 58% at the start | 58.0% at the floorplan, 61% placed | tile placement 3 |
-| Outline | aspect 1.0 to 1.2, channels at most 12 um | 399.7 x 372.3 um, aspect 1.074, channels 11.99 and 11.88 um | top placement |
+| Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,143 top, 464,599 in all (synthesis) | first synthesis |
+| Tile utilisation | 58% at the start | 58.4% at the floorplan, 66.7% final | tile sign-off |
+| Outline | aspect 1.0 to 1.2, channels at most 12 um | 399.276 x 371.520 um, aspect 1.075, channels 11.88 and 11.34 um | top route 1 |
 | SLVT share | at most 35% | 0% (tests/own/vt_share.py) | both placed levels |
 | Line and branch coverage | 90% | tile 98.9% and 98.6%, top 100% and 100% | signoff `--only coverage` |
-| Mutants caught | 26 of 30 and 14 of 20 | tile 28 and 19, top 26 and 19 | signoff `--only mutants` |
-| Clock insertion and skew | 600 ps, 100 ps | tile alone 208 to 253 ps at SS (spread 45 ps); top not built | tile route 1 |
-| Static IR drop | 1% tile, 2% top | not measured | |
+| Mutants caught | 85% and 70% | tile 100% and 95% | tile sign-off |
+| Clock insertion and skew, both levels | 600 ps, 100 ps | 546 to 592 ps at the top's registers and 515 to 582 ps at the tiles' (pin plus the view's clock tree path) at SS, placement parasitics | top route 1, flat check not yet run on a final top |
+| Adjacent tile clock pins | 30 ps | 13 ps at SS | top route 1 |
+| Static IR drop | 1% tile, 2% top | tile 0.16%; top not measured | tile sign-off |
 | Idle power ratio | at most 15% | not measured | |
+| Tile power, sustained workload (TT) | | 3.85 mW | tile sign-off |
 
 ## Tools
 
@@ -50,23 +52,25 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
     make ci
 
-This runs the model tests, `signoff run --only lock,design,bench,mutants` on
-both levels, the tile flow through placement with its checks, the top flow
-through placement with its checks and the floorplan check,
-`signoff run --early` on both placed databases, and the own checks in
-`tests/own/`: a four-state reset simulation of the top in Icarus, a scan
-shift through the tile's four chains on its placed netlist, and the Vt
-shares. It prints `N passed, N failed`
-at the end.
+This runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`
+on both levels, the tile flow through placement with its checks, the top
+flow through placement (on views of the placed tile) with its checks and the
+floorplan check, `signoff run --early` on both placed databases, and the own
+checks in `tests/own/`: a four-state reset simulation of the top in Icarus,
+a scan shift through the tile's four chains on its placed netlist, and the
+Vt shares. It prints `N passed, N failed` at the end.
 
 ## Building
 
-    make tile          # tile: synthesis, scan, floorplan, pins, grid, taps, placement, views
-    make tile-final    # tile: clock tree, repair, global and detailed route, fill, GDS
-    make top           # top: the same as make tile, with the 16 tiles as macros (needs the tile views)
+    make tile          # tile: synthesis, scan, floorplan, pins, grid, taps, placement
+    make tile-final    # tile: clock tree, repair, routes, ECO, fill, GDS
+    make tile-views    # tile: LEF and Liberty at SS, TT and FF from the final tile
+    make top-final     # top: the same, with the 16 tiles as macros from those views
+    make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make signoff       # all of the above, the whole sign-off of each level and the own checks (hours)
 
 Everything goes under `build/`. Each stage saves a database and reruns only
-when the content of its inputs changes.
+when the content of its inputs or settings changes.
 
 ## Layout of the repository
 
