@@ -8,39 +8,13 @@ file mkdir $out
 file delete $out/summary.txt
 set start [clock seconds]
 set failures {}
+set check_label "clock_tree $corner"
 set lines [list "flat clock tree, mode func, corner $corner"]
 
 # Limits in ps
 set insertion_limit [flat_input CLOCK_INSERTION_LIMIT 600]
 set skew_limit [flat_input CLOCK_SKEW_LIMIT 100]
 set pair_limit [flat_input CLOCK_PAIR_LIMIT 30]
-
-proc note {text} {
-  lappend ::lines $text
-  puts $text
-}
-
-proc fail {text} {
-  lappend ::failures $text
-  note "FAIL: $text"
-}
-
-proc finish {} {
-  note "session time [expr {[clock seconds] - $::start}] s"
-  if {$::estimate} {
-    lappend ::failures "estimate, not a result"
-  }
-  if {[llength $::failures]} {
-    note "clock_tree $::corner: FAIL ([join $::failures {; }])"
-  } else {
-    note "clock_tree $::corner: PASS"
-  }
-  set file [open $::out/summary.txt w]
-  puts $file [join $::lines "\n"]
-  close $file
-  flush stdout
-  exit [expr {[llength $::failures] > 0}]
-}
 
 proc ps {value} {
   return [format %.1f $value]

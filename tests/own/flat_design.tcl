@@ -186,3 +186,38 @@ proc load_flat_design {corner mode} {
     unannotated [dict get $counts unannotated] partially_annotated [dict get $counts partially_annotated] \
     unannotated_examples $examples unloaded_drivers $unloaded]
 }
+
+# Session summary
+# A check sets ::check_label, ::out, ::start and ::estimate, collects notes
+# and failures, and ends with finish, which writes OUT/summary.txt and exits
+# non-zero on any failure.
+proc note {text} {
+  lappend ::lines $text
+  puts $text
+}
+
+proc fail {text} {
+  lappend ::failures $text
+  note "FAIL: $text"
+}
+
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start}] s"
+}
+
+proc finish {} {
+  note "session time [elapsed]"
+  if {$::estimate} {
+    lappend ::failures "estimate, not a result"
+  }
+  if {[llength $::failures]} {
+    note "$::check_label: FAIL ([join $::failures {; }])"
+  } else {
+    note "$::check_label: PASS"
+  }
+  set file [open $::out/summary.txt w]
+  puts $file [join $::lines "\n"]
+  close $file
+  flush stdout
+  exit [expr {[llength $::failures] > 0}]
+}

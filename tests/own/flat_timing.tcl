@@ -9,38 +9,8 @@ file mkdir $out
 file delete $out/summary.txt
 set start [clock seconds]
 set failures {}
+set check_label "flat_timing $mode $corner"
 set lines [list "flat timing, mode $mode, corner $corner"]
-
-proc note {text} {
-  lappend ::lines $text
-  puts $text
-}
-
-proc fail {text} {
-  lappend ::failures $text
-  note "FAIL: $text"
-}
-
-proc elapsed {} {
-  return "[expr {[clock seconds] - $::start}] s"
-}
-
-proc finish {} {
-  note "session time [elapsed]"
-  if {$::estimate} {
-    lappend ::failures "estimate, not a result"
-  }
-  if {[llength $::failures]} {
-    note "flat_timing $::mode $::corner: FAIL ([join $::failures {; }])"
-  } else {
-    note "flat_timing $::mode $::corner: PASS"
-  }
-  set file [open $::out/summary.txt w]
-  puts $file [join $::lines "\n"]
-  close $file
-  flush stdout
-  exit [expr {[llength $::failures] > 0}]
-}
 
 proc ps {seconds} {
   return [format %.1f [sta::time_sta_ui $seconds]]
