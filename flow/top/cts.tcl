@@ -90,7 +90,9 @@ puts [format "Tile tree: trunk at x %.2f, branches at x %.2f and %.2f, row drive
   $middle_x $west_x $east_x [lmap value $row_y {format %.2f $value}]]
 
 # insert_buffer appends a number to the names that it is given, so the new
-# buffer is found as the driver of its first load
+# buffer is found as the driver of its first load. Nets and buffers get
+# different names, because a net named like an instance reads as that
+# instance's pin in a SPEF without a name map.
 proc add_buffer {name loads x y} {
   insert_buffer -buffer_cell $::clock_buffer -load_pins $loads -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
@@ -163,7 +165,7 @@ for {set round 0} {$round < 16} {incr round} {
   if {![llength $early]} break
   foreach y $early {
     insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins $buffer_of(clk_tile_row_$y)/A] \
-      -buffer_name clk_tile_pad_${y}_$round -net_name clk_tile_pad_${y}_$round
+      -buffer_name clk_tile_pad_${y}_$round -net_name clk_tile_pad_net_${y}_$round
     incr pads
   }
 }
@@ -207,7 +209,7 @@ for {set round 0} {$round < 16} {incr round} {
   if {![dict size $early]} break
   dict for {net value} $early {
     insert_buffer -buffer_cell $pad_buffer -load_pins [dict get $groups $net] \
-      -buffer_name clk_leaf_pad_$leaf_pads -net_name clk_leaf_pad_$leaf_pads
+      -buffer_name clk_leaf_pad_$leaf_pads -net_name clk_leaf_pad_net_$leaf_pads
     incr leaf_pads
   }
 }
@@ -238,7 +240,7 @@ for {set round 0} {$round < 24} {incr round} {
     set root clk_tile_root
   }
   insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins $buffer_of($root)/A] \
-    -buffer_name ${root}_pad_$round -net_name ${root}_pad_$round
+    -buffer_name ${root}_pad_$round -net_name ${root}_pad_net_$round
 }
 
 # Late arrivals at the tile pins and at the top's registers, at the slow corner
