@@ -88,3 +88,32 @@ about 300 um over the row on M6 with no place for a repeater::
 The same route gave 164 maximum-slew violations, the worst on the weight
 sequencer's row registers, whose inputs fan out from the weight skid up and
 down the 20 um west strip (1.5 ns slew).
+
+Detailed route
+--------------
+
+The detailed router reached its second iteration when this record was
+written::
+
+    [INFO DRT-0199]   Number of violations = 9676.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 60% with 5068 violations.
+
+Its first iteration took about 40 minutes on 8 threads, while CI ran beside
+it. There is no routed top, GDS or sign-off run of the top yet.
+
+For the next run
+----------------
+
+- The tile-row bus drivers must be strong where the bus leaves the west
+  strip. A BUFx24 into about 300 um of M6 and four tile pins gives roughly
+  130 ps by Elmore's estimate, against the 589 ps of the BUFx4 above. The
+  placement stage gets a step that sizes every driver of a tile act or wgt
+  pin net up, before the routes are made.
+- Repair and route should settle before the detailed route: a second repair
+  round on the second CUGR route, or one route that is repaired in place.
+- The weight sequencer's row registers need their inputs buffered along the
+  west strip, since one skid output reaches all four tile rows.
+- The levelling of the top's leaf clusters should count both corners, so
+  that the port registers stay within 30 ps of their mean at FF too and the
+  inputs need little hold delay.
