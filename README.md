@@ -15,8 +15,10 @@ and counters.
 The RTL is frozen, with the outline in the specification. The tile is
 signed off: a whole `signoff run` of `signoff/dpe_tile.toml` gives SIGNOFF
 PASS (runs/tile_signoff.rst). The top has its clock trees and a global
-route, and its first detailed route was under way when this was written; it
-has no whole sign-off run yet, so the block as a whole is not signed off.
+route, and its first detailed route had reached its second iteration when
+this was written. The top has no GDS and no whole sign-off run yet, so the
+block as a whole is not signed off. signoff/pending lists the project's own
+checks that wait for the top's final netlist.
 
 ## Targets and results
 
