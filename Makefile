@@ -6,6 +6,7 @@ include flow/common.mk
 include flow/tile/tile.mk
 -include flow/top.mk
 include flow/own.mk
+include flow/own_scan.mk
 
 .PHONY: all ci
 all: tile

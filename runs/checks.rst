@@ -17,6 +17,13 @@ flow/check_floorplan.py, top          one tile turned MX, one moved 3 um east, a
                                       plain flop added, channel limit 14, top layer M8
 flow/check_floorplan.py, tile         utilisation setting 0.70, top layer M7               2 rules failed
 flow/check_floorplan.py, missing      no database                                          fails, as a rule that cannot be evaluated
+tests/own/scan_shift_top.sh           SI pins of two flops of chain 3 swapped; one flop     chain 3: 1588 wrong bits; chains 0 and 1
+                                      moved between chains 0 and 1 in a report copy; a      wrong; 4923 scan flops against 4924 on
+                                      chain one flop too long; an unparsed report line;     the chains; unparsed line; missing file
+                                      a missing report
+tests/own/flat_timing.tcl and         top SPEF missing; one tile's SPEF left out; the       missing input; 33928 drivers without
+tests/own/clock_tree.tcl              insertion limit lowered to 100 ps; a netlist path     parasitics; insertion above 100 ps;
+                                      that does not exist                                   missing input
 model/test_model.py                   16 broken copies of the model (ties away from        every copy failed at least one test
                                       zero, negative flush, first repeated write wins,
                                       drain order reversed and others)

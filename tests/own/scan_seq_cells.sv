@@ -1,0 +1,36 @@
+// Two-state models of the kit scan flops and clock gates for Verilator
+// The kit's sequential UDP tables are evaluated with blocking updates in this
+// simulator, so a flop on a buffered clock can take its neighbour's new value
+// on the same edge. These models update QN nonblocking and replace the kit's
+// sequential file in the Verilator build only.
+
+`define SCAN_FLOP(name) \
+  module name (output logic QN, input logic D, input logic SE, input logic SI, input logic CLK); \
+    always_ff @(posedge CLK) QN <= ~(SE ? SI : D); \
+  endmodule
+
+`define CLOCK_GATE(name) \
+  module name (output logic GCLK, input logic ENA, input logic SE, input logic CLK); \
+    logic enable_latched; \
+    always_latch if (!CLK) enable_latched = ENA | SE; \
+    assign GCLK = CLK & enable_latched; \
+  endmodule
+
+`SCAN_FLOP(SDFHx1_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx2_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx3_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx4_ASAP7_75t_R)
+
+`CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`CLOCK_GATE(ICGx2p67DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5p33DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx6p67DC_ASAP7_75t_R)
+`CLOCK_GATE(ICGx8DC_ASAP7_75t_R)
+
+`undef SCAN_FLOP
+`undef CLOCK_GATE
