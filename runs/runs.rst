@@ -21,6 +21,7 @@ tile route 2          ECO          +6.3      0         +4.9       0         0   
 tile sign-off 2       sign-off     +6.3      0         +6.5       0         0      4,170        tile_signoff.rst
 top route 1           clock tree   -16.2     -0.02     -14.6      n/a       n/a    n/a          top_route.rst
 top route 1           global rt.   -442.2    -1.57     -0.3       470       n/a    n/a          top_route.rst
+top sign-off 1        final        -358.7    -3.87     -33.9      n/a       0      3,661        top_signoff.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).

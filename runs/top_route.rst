@@ -92,15 +92,20 @@ down the 20 um west strip (1.5 ns slew).
 Detailed route
 --------------
 
-The detailed router reached its second iteration when this record was
-written::
+The detailed router converged to 0 violations in eight iterations and 1 hour
+55 minutes on 8 threads, part of it beside CI::
 
     [INFO DRT-0199]   Number of violations = 9676.
-    [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 60% with 5068 violations.
+    [INFO DRT-0199]   Number of violations = 1097.
+    [INFO DRT-0199]   Number of violations = 37.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
 
-Its first iteration took about 40 minutes on 8 threads, while CI ran beside
-it. There is no routed top, GDS or sign-off run of the top yet.
+Fill, extraction and the GDS with the tile's GDS merged followed. Routed
+wire usage per 2 um bin peaks at 0.77 of the tracks in the west strip's
+middle, where the skids sit (median 0.13), and M6 carries 282 mm of the
+713 mm of signal wire. The first sign-off of this database is in
+``runs/top_signoff.rst``.
 
 For the next run
 ----------------

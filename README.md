@@ -14,11 +14,11 @@ and counters.
 
 The RTL is frozen, with the outline in the specification. The tile is
 signed off: a whole `signoff run` of `signoff/dpe_tile.toml` gives SIGNOFF
-PASS (runs/tile_signoff.rst). The top has its clock trees and a global
-route, and its first detailed route had reached its second iteration when
-this was written. The top has no GDS and no whole sign-off run yet, so the
-block as a whole is not signed off. signoff/pending lists the project's own
-checks that wait for the top's final netlist.
+PASS (runs/tile_signoff.rst). The top is routed with no router violation and
+has a GDS, and a first sign-off of its layout, logic and timing checks fails
+on setup, hold, slew, one port register and a netlist that Yosys cannot read
+(runs/top_signoff.rst). The block as a whole is not signed off.
+signoff/pending lists every miss with its figure.
 
 ## Targets and results
 
@@ -26,8 +26,8 @@ checks that wait for the top's final netlist.
 |---|---|---|---|
 | Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +6.3 ps | tile sign-off (runs/tile_signoff.rst) |
 | Tile hold at FF, extracted | 0 ps | +6.5 ps | tile sign-off |
-| Top setup at SS | 0 ps | -442 ps on 56 endpoints at global route (tile-row buses) | top route 1 (runs/top_route.rst) |
-| Top hold at FF | 0 ps | -0.3 ps at global route, after 8,507 hold buffers | top route 1 |
+| Top setup at SS, extracted, tile views | 0 ps | -358.7 ps on 105 endpoints (weight sequencer inputs) | top sign-off 1 (runs/top_signoff.rst) |
+| Top hold, extracted, tile views | 0 ps | -33.9 ps at SS on 6 endpoints, -32.0 ps at FF on 26 | top sign-off 1 |
 | Sustained rate | act_rate_pct at least 99 | 100 | bench `+test=workload` |
 | Stall latency | at most 4 cycles | 4 | bench `+test=stall_latency` |
 | Weight-limited rate (fresh set per 4 blocks) | 4 blocks per 32 cycles | 4 | bench `+test=weight_rate` |
