@@ -1,0 +1,141 @@
+# Idle against sustained standard-cell power of dpe, from the two windows of the workload run
+source [file join [file dirname [info script]] flat_design.tcl]
+
+proc power_fail {message} {
+  puts "power: FAIL: $message"
+  exit 1
+}
+
+set folder [flat_input POWER_DIR build/own/power]
+set activity [flat_input POWER_ACTIVITY $folder/activity]
+set limit_pct [flat_input POWER_IDLE_LIMIT_PCT 15]
+set coverage_limit_pct 95
+set scope [flat_input POWER_SCOPE TOP/dpe_tb/dut/u_netlist]
+set corner TT
+
+# Power of a group in mW from the list that sta::design_power returns
+proc group_mw {power group} {
+  set index [lsearch -exact {total sequential combinational clock macro pad} $group]
+  return [expr {1e3 * [lindex $power [expr {4 * $index + 3}]]}]
+}
+
+if {[catch {
+  file mkdir $folder
+
+  # Activity files, before the long load
+  foreach window {sustained idle} {
+    if {![file readable $activity/$window.saif]} {
+      error "no activity for the $window window ($activity/$window.saif)"
+    }
+  }
+
+  # Design at the typical corner
+  set design [load_flat_design $corner func]
+  puts "power: [dict get $design leaf_cells] leaf cells, [dict get $design unannotated] drivers without parasitics"
+
+  # Windows
+  set results {}
+  foreach window {sustained idle} {
+    set saif $activity/$window.saif
+
+    sta::redirect_string_begin
+    read_saif -scope $scope $saif
+    set read_report [sta::redirect_string_end]
+    if {![regexp {Annotated (\d+) pin activities} $read_report -> read_pins]} {
+      error "read_saif on $saif printed no annotation count: [string range $read_report 0 400]"
+    }
+
+    # Coverage
+    # Both files come from one simulation, so the second read replaces every
+    # pin of the first. The count after it must not grow.
+    sta::redirect_string_begin
+    report_activity_annotation
+    set annotation [sta::redirect_string_end]
+    set counts {}
+    foreach line [split $annotation "\n"] {
+      if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> origin count]} {
+        dict set counts $origin $count
+      } elseif {[string trim $line] ne ""} {
+        error "unparsed line in report_activity_annotation: $line"
+      }
+    }
+    if {![dict exists $counts unannotated]} {
+      error "report_activity_annotation gave no unannotated count: $annotation"
+    }
+    set annotated [expr {[dict exists $counts saif] ? [dict get $counts saif] : 0}]
+    if {$annotated != $read_pins} {
+      error "$window: $read_pins pins read from $saif, but $annotated annotated in all"
+    }
+    set pins 0
+    dict for {origin count} $counts {
+      incr pins $count
+    }
+    set coverage_pct [expr {100.0 * $annotated / max($pins, 1)}]
+
+    # Power
+    report_power -digits 4 > $folder/$window.power.txt
+    set power [sta::design_power [sta::cmd_scene]]
+    set cells_mw [expr {[group_mw $power total] - [group_mw $power macro] - [group_mw $power pad]}]
+    dict set results $window [dict create saif $saif pins $pins annotated $annotated coverage_pct $coverage_pct \
+      cells_mw $cells_mw clock_mw [group_mw $power clock] sequential_mw [group_mw $power sequential] \
+      combinational_mw [group_mw $power combinational] leakage_mw [expr {1e3 * [lindex $power 2]}]]
+    puts [format "FIGURE %s_annotated_pct %.2f" $window $coverage_pct]
+  }
+
+  set sustained_mw [dict get $results sustained cells_mw]
+  set idle_mw [dict get $results idle cells_mw]
+  if {!($sustained_mw > 0.0)} {
+    error "sustained power is $sustained_mw mW"
+  }
+  set ratio_pct [expr {100.0 * $idle_mw / $sustained_mw}]
+  puts [format "FIGURE sustained_mw %.3f" $sustained_mw]
+  puts [format "FIGURE idle_mw %.3f" $idle_mw]
+  puts [format "FIGURE idle_ratio_pct %.2f" $ratio_pct]
+
+  # Verdict
+  set problems {}
+  dict for {window result} $results {
+    if {[dict get $result coverage_pct] < $coverage_limit_pct} {
+      lappend problems [format "%s activity annotates %.2f%% of pins, below %d%%" $window \
+        [dict get $result coverage_pct] $coverage_limit_pct]
+    }
+  }
+  if {$ratio_pct > $limit_pct} {
+    lappend problems [format "idle is %.2f%% of sustained power, above %s%%" $ratio_pct $limit_pct]
+  }
+
+  # Summary
+  set summary [open $folder/summary.txt w]
+  puts $summary "Idle and sustained power of dpe, standard cells at $corner"
+  puts $summary ""
+  puts $summary "top netlist  [dict get $design top_netlist]"
+  puts $summary "top SPEF     [dict get $design top_spef]"
+  puts $summary "tile netlist [dict get $design tile_netlist]"
+  puts $summary "tile SPEF    [dict get $design tile_spef]"
+  puts $summary "drivers without parasitics [dict get $design unannotated], partly annotated [dict get $design partially_annotated]"
+  puts $summary ""
+  puts $summary [format "%-10s %10s %10s %8s %10s %10s %10s %10s %10s" window pins annotated "pct" \
+    "cells mW" "clock mW" "seq mW" "comb mW" "leak mW"]
+  dict for {window result} $results {
+    puts $summary [format "%-10s %10d %10d %8.2f %10.3f %10.3f %10.3f %10.3f %10.4f" $window \
+      [dict get $result pins] [dict get $result annotated] [dict get $result coverage_pct] \
+      [dict get $result cells_mw] [dict get $result clock_mw] [dict get $result sequential_mw] \
+      [dict get $result combinational_mw] [dict get $result leakage_mw]]
+  }
+  puts $summary ""
+  puts $summary [format "idle / sustained %.2f%%, limit %s%%" $ratio_pct $limit_pct]
+  if {[llength $problems]} {
+    puts $summary "FAIL: [join $problems {; }]"
+  } else {
+    puts $summary "PASS"
+  }
+  close $summary
+
+  if {[llength $problems]} {
+    error [join $problems "; "]
+  }
+} message]} {
+  power_fail $message
+}
+puts "power: pass"
+exit 0

@@ -40,7 +40,7 @@ signoff/pending lists every miss with its figure.
 | Clock insertion and skew, both levels | 600 ps, 100 ps | 546 to 592 ps at the top's registers and 515 to 582 ps at the tiles' (pin plus the view's clock tree path) at SS, placement parasitics | top route 1, flat check not yet run on a final top |
 | Adjacent tile clock pins | 30 ps | 13 ps at SS | top route 1 |
 | Static IR drop | 1% tile, 2% top | tile 0.16%; top not measured | tile sign-off |
-| Idle power ratio | at most 15% | not measured | |
+| Idle power ratio | at most 15% | 1.10% (2.85 mW idle, 258.0 mW sustained, TT), an estimate: 1,880 top clock nets only partly annotated | tests/own/power.tcl on top route 1 and tile route 2 |
 | Tile power, sustained workload (TT) | | 3.85 mW | tile sign-off |
 
 ## Tools
