@@ -121,16 +121,25 @@ for {set band 0} {$band < 4} {incr band} {
   }
 }
 
+# A bus port's bit, as read from the netlist
+proc port_bit {name index} {
+  set bterm [[ord::get_db_block] findBTerm "$name\[$index\]"]
+  if {$bterm eq "NULL"} {
+    error "no port $name\[$index\]"
+  }
+  return $bterm
+}
+
 set report [open $::env(TOP_BUILD)/reports/scan_chains.txt w]
 for {set chain 0} {$chain < 17} {incr chain} {
-  set scan_in [[$block findBTerm "scan_in\\\[$chain\\\]"] getNet]
-  set scan_out [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set scan_in [[port_bit scan_in $chain] getNet]
+  set scan_out [port_bit scan_out $chain]
   if {$chain < 16} {
     set flops [dict get $shares $chain]
   } else {
     set flops [dict get $domains pclk]
   }
-  set port [[$block findBTerm "scan_in\\\[$chain\\\]"] getBBox]
+  set port [[port_bit scan_in $chain] getBBox]
   set flops [order_by_distance $flops [list [$port xMin] [$port yMin]]]
   if {$chain == 16} {
     # A chain must not end on a synchroniser's first stage

@@ -49,9 +49,10 @@ opt
 abc {*}$liberty_args {*}$dont_use_args -D $::env(TOP_CLOCK_PERIOD)
 opt_clean -purge
 
-# Constants and feedthroughs as cells, so the netlist has no assign
+# Constants and feedthroughs as cells, so the netlist has no assign. Ports stay
+# buses, as in the RTL, so that the bench and the chip bind the netlist by name.
 setundef -zero
-splitnets -ports
+splitnets
 hilomap -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
 insbuf -buf {*}$buffer_cell
 opt_clean -purge
