@@ -124,23 +124,6 @@ read_constraints func
 estimate_parasitics -placement
 global_connect
 
-proc arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-proc top_register_arrivals {} {
-  set arrivals {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    if {[get_full_name [get_property $pin clocks]] ne "clk"} continue
-    lappend arrivals [arrival $pin]
-  }
-  return $arrivals
-}
 
 proc row_arrival {y} {
   return [mean [lmap x {0 1 2 3} {arrival [get_pins u_tile_x${x}y${y}/clk]}]]
@@ -172,19 +155,9 @@ for {set round 0} {$round < 16} {incr round} {
 puts "Row pads: $pads"
 
 # Leaf clusters level with the latest one
-# The registers are grouped by the cell that drives their clock pins, and
-# each round puts one BUFx4 in front of every group that is more than half a
+# The registers are grouped by the net that drives their clock pins (see
+# leaf_groups), and each round puts one BUFx4 in front of every group that is more than half a
 # buffer early.
-proc leaf_groups {} {
-  set groups [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    if {[get_full_name [get_property $pin clocks]] ne "clk"} continue
-    set net [get_nets -of_objects $pin]
-    dict lappend groups [get_full_name $net] $pin
-  }
-  return $groups
-}
 # The aim is the latest group of the first round. It stays fixed, since a pad
 # also unloads the net above it and moves that net's other groups. The latest
 # groups are the free registers behind the tree builder's chain of delay
@@ -242,6 +215,10 @@ for {set round 0} {$round < 24} {incr round} {
   insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins $buffer_of($root)/A] \
     -buffer_name ${root}_pad_$round -net_name ${root}_pad_net_$round
 }
+
+# Clusters that the slow corner's levelling leaves early at the fast corner
+estimate_parasitics -placement
+pad_early_leaves clk_fast_leaf 20 15 3 -placement
 
 # Late arrivals at the tile pins and at the top's registers, at the slow corner
 estimate_parasitics -placement

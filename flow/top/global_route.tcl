@@ -1,6 +1,6 @@
 # Global route of the repaired design, from the start
 source [file join [file dirname [info script]] session.tcl]
-open_top_stage 6_1_grt_repair
+open_top_stage 6_2_grt_repair
 
 set_global_routing_layer_adjustment $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) $::env(TOP_LAYER_ADJUSTMENT)
 tee -file $reports_dir/6_global_route_congestion_final.rpt {

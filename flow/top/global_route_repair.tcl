@@ -1,6 +1,12 @@
 # Global route and repair on its parasitics
+# Run twice: after the first route with the leaf clusters touched up on the
+# routed clock wires, and again on a route of the repaired design, so that
+# the route that the detailed router follows has been repaired against a
+# route of nearly the same netlist.
 source [file join [file dirname [info script]] session.tcl]
-open_top_stage 5_cts
+set from $::env(TOP_GRT_FROM)
+set to $::env(TOP_GRT_TO)
+open_top_stage $from
 
 # CUGR in place of FastRoute
 # FastRoute met about 1,100 overflowing edges on M6 over the north tile row,
@@ -11,19 +17,29 @@ open_top_stage 5_cts
 # a session of its own: a second CUGR run in this one counted the first run's
 # wires again (51,102 overflowing edges) and left nets without guides.
 set_global_routing_layer_adjustment $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) $::env(TOP_LAYER_ADJUSTMENT)
-tee -file $reports_dir/6_global_route_congestion.rpt {
-  global_route -use_cugr -verbose -congestion_report_file $reports_dir/6_global_route_overflow.rpt
+tee -file $reports_dir/${to}_congestion.rpt {
+  global_route -use_cugr -verbose -congestion_report_file $reports_dir/${to}_overflow.rpt
 }
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+top_summary $reports_dir/${to}_before.txt "global route parasitics, before repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/${to}_electrical_before.txt
+
+# The clock's routed wires move the leaf clusters apart, most at the fast corner
+# (insert_buffer legalises each pad with the detailed placer, which crashes
+# with a floating point exception here unless it has run once in the session;
+# the placement is legal already, so that run moves nothing)
+if {$::env(TOP_GRT_LEAVES)} {
+  detailed_placement
+  pad_early_leaves clk_route_leaf 20 15 1 -global_routing
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 20 -verbose
 detailed_placement
-check_legal_placement $reports_dir/6_global_route_placement.rpt
+check_legal_placement $reports_dir/${to}_placement.rpt
 global_connect
 check_supply_pins
 
-write_db $::env(TOP_BUILD)/6_1_grt_repair.odb
+write_db $::env(TOP_BUILD)/$to.odb

@@ -37,3 +37,81 @@ proc top_summary {path parasitics} {
   close $summary
   puts [read_file $path]
 }
+
+# Clock arrivals at the top's own registers
+# With the slow and the fast corner loaded, a pin's late arrival is the slow
+# corner's and its early arrival the fast corner's.
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc early_arrival {pin} {
+  return [get_property $pin arrival_min_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc top_register_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[get_full_name [get_property $pin clocks]] ne "clk"} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc top_register_arrivals {} {
+  return [lmap pin [top_register_pins] {arrival $pin}]
+}
+
+# The top's clk registers grouped by the net that drives their clock pins
+proc leaf_groups {} {
+  set groups [dict create]
+  foreach pin [top_register_pins] {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  return $groups
+}
+
+# Leaf clusters that are early at either corner get a BUFx4 pad
+# Sign-off holds the registers on port paths within 50 ps of the mean arrival
+# at every corner. Levelling at the slow corner alone left a cluster 62 ps
+# early after routing, and padded clusters are relatively earlier at the fast
+# corner, where cell delay shrinks more than wire delay.
+proc pad_early_leaves {label slow_window fast_window rounds parasitics} {
+  set pad_buffer BUFx4_ASAP7_75t_$::primary_vt
+  set pads 0
+  for {set round 0} {$round <= $rounds} {incr round} {
+    set groups [leaf_groups]
+    set pins [concat {*}[dict values $groups]]
+    set slow_mean [mean [lmap pin $pins {arrival $pin}]]
+    set fast_mean [mean [lmap pin $pins {early_arrival $pin}]]
+    set early {}
+    set slow_spread {}
+    set fast_spread {}
+    dict for {net group} $groups {
+      set slow [expr {[mean [lmap pin $group {arrival $pin}]] - $slow_mean}]
+      set fast [expr {[mean [lmap pin $group {early_arrival $pin}]] - $fast_mean}]
+      lappend slow_spread $slow
+      lappend fast_spread $fast
+      if {$slow < -$slow_window || $fast < -$fast_window} {
+        lappend early $net
+      }
+    }
+    puts [format "%s round %d: %d groups; slow mean %.1f ps, groups %+.1f to %+.1f; fast mean %.1f ps, groups %+.1f to %+.1f; %d early" \
+      $label $round [dict size $groups] $slow_mean [tcl::mathfunc::min {*}$slow_spread] [tcl::mathfunc::max {*}$slow_spread] \
+      $fast_mean [tcl::mathfunc::min {*}$fast_spread] [tcl::mathfunc::max {*}$fast_spread] [llength $early]]
+    if {![llength $early] || $round == $rounds} break
+    foreach net $early {
+      insert_buffer -buffer_cell $pad_buffer -load_pins [dict get $groups $net] \
+        -buffer_name ${label}_pad_$pads -net_name ${label}_pad_net_$pads
+      incr pads
+    }
+    estimate_parasitics $parasitics
+  }
+  puts "$label pads: $pads"
+  return $pads
+}
