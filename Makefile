@@ -7,6 +7,7 @@ include flow/tile/tile.mk
 -include flow/top.mk
 include flow/own.mk
 include flow/own_scan.mk
+include flow/own_power.mk
 
 .PHONY: all ci
 all: tile
