@@ -78,10 +78,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # scan_en switches only while both clocks are stopped between shift and capture, and it reaches
-# the flops and clock gates of both domains, the tiles' too. It is bounded like an asynchronous
-# input, by the specification's 4 ns budget for the test ports, which leaves more than half of
-# the 10 ns shift period before the first edge after it switches.
-set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en]
+# the flops and clock gates of both domains. It is bounded like an asynchronous input, so its
+# tree to every SE pin stays within one clk period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # Crossings between clk and pclk
