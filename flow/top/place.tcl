@@ -18,15 +18,16 @@ set_dont_use $dont_use_cells
 # Global placement
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
 
-# Scan chains by location
+# Scan chains by location, and the tree of their enable
 source [file join [file dirname [info script]] stitch.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 estimate_parasitics -placement
 
 # Electrical repair and legalisation
 repair_design -slew_margin 10 -cap_margin 10
 
-# repair_design strings the 5,000 loads of scan_en and the skid read pointers into buffer
-# chains, about 1 ns long; setup repair rebuilds those nets as trees
+# repair_design strings the skid read pointers' loads into buffer chains;
+# setup repair rebuilds those nets as trees
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
