@@ -71,7 +71,8 @@ echo "scan_shift: ${plusargs[*]}, $flops scan flops, $other_flops other flops"
 [ "$other_flops" -eq 0 ] || fail "$other_flops flops without scan"
 
 # simulation
-timeout 120 iverilog -g2012 -o "$out/scan.vvp" -s dpe_tile_scan_tb tests/own/dpe_tile_scan_tb.sv \
+# The time-outs leave room for a loaded machine, on which 120 s ran out once
+timeout 600 iverilog -g2012 -o "$out/scan.vvp" -s dpe_tile_scan_tb tests/own/dpe_tile_scan_tb.sv \
     "$out/${name}_rvt.v" $model_files "$models/empty.v" > "$out/compile.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "compile timed out"
@@ -80,7 +81,7 @@ if [ $status -ne 0 ] || grep -qi 'error' "$out/compile.log"; then
     fail "compile failed, see $out/compile.log"
 fi
 
-timeout 120 vvp -n "$out/scan.vvp" "${plusargs[@]}" > "$out/run.log" 2>&1
+timeout 900 vvp -n "$out/scan.vvp" "${plusargs[@]}" > "$out/run.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "simulation timed out"
 grep '^SCAN' "$out/run.log"
