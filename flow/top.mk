@@ -38,6 +38,8 @@ TOP_PLACE_DENSITY := 0.55
 # tile boundary than the tile views do.
 TOP_HOLD_MARGIN := 10
 TOP_LAYER_ADJUSTMENT := 0.25
+# The timing ECO swaps cells to LVT on paths with less setup slack than this, in ps
+TOP_ECO_SETUP_MARGIN := 5
 
 TOP_SDC_FUNC := constraints/dpe.func.sdc
 TOP_SDC_SHIFT := constraints/dpe.shift.sdc
@@ -68,6 +70,7 @@ top_settings.floorplan = $(TOP_WEST_STRIP) $(TOP_EAST_STRIP) $(TOP_SOUTH_STRIP) 
 top_settings.place = $(TOP_PLACE_DENSITY) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER)
 top_settings.repair = $(TOP_HOLD_MARGIN)
 top_settings.global_route = $(TOP_LAYER_ADJUSTMENT) $(TOP_HOLD_MARGIN)
+top_settings.eco = $(TOP_ECO_SETUP_MARGIN)
 
 $(TOP_DIR)/settings/%: FORCE
 	@mkdir -p $(@D)
@@ -147,12 +150,35 @@ $(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/6_2_grt_repair.odb $(TOP_DIR)/settings
 	$(call top_sources,flow/top/session.tcl flow/top/global_route.tcl)
 	$(call run_stage,$(TOP_DIR),6_global_route,$(top_env) $(openroad_tcl) flow/top/global_route.tcl)
 
-# 7 Detailed route, 8 fill, final database, netlist and extracted parasitics
+# 7 Detailed route, optionally repaired and routed again, 8 extraction, timing ECO, fill and
+# the final database
 $(TOP_DIR)/7_detail_route.odb: $(TOP_DIR)/6_global_route.odb $(call top_sources,flow/top/session.tcl flow/top/detail_route.tcl)
 	$(call run_stage,$(TOP_DIR),7_detail_route,$(top_env) $(openroad_tcl) flow/top/detail_route.tcl)
 
-$(TOP_DIR)/8_final.odb: $(TOP_DIR)/7_detail_route.odb $(call top_sources,flow/top/session.tcl flow/top/final.tcl)
-	$(call run_stage,$(TOP_DIR),8_final,$(top_env) $(openroad_tcl) flow/top/final.tcl)
+# Repair on the routed database and routes of the nets it changes, off by
+# default (see flow/top/eco_route.tcl)
+TOP_ECO_ROUTE ?= 0
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO_ROUTE)),7_2_eco_route,7_detail_route)
+top_settings.final = $(TOP_ROUTED)
+
+$(TOP_DIR)/7_1_extract.spef: $(TOP_DIR)/7_detail_route.odb $(call top_sources,flow/top/session.tcl flow/top/extract.tcl)
+	$(call run_stage,$(TOP_DIR),7_1_extract,$(top_env) TOP_EXTRACT_FROM=7_detail_route TOP_EXTRACT_TO=7_1_extract \
+		$(openroad_tcl) flow/top/extract.tcl)
+
+$(TOP_DIR)/7_2_eco_route.odb: $(TOP_DIR)/7_detail_route.odb $(TOP_DIR)/7_1_extract.spef $(TOP_DIR)/settings/repair \
+	$(top_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco_route.tcl)
+	$(call run_stage,$(TOP_DIR),7_2_eco_route,$(top_env) $(openroad_tcl) flow/top/eco_route.tcl)
+
+$(TOP_DIR)/8_1_extract.spef: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/settings/final \
+	$(call top_sources,flow/top/session.tcl flow/top/extract.tcl)
+	$(call run_stage,$(TOP_DIR),8_1_extract,$(top_env) TOP_EXTRACT_FROM=$(TOP_ROUTED) TOP_EXTRACT_TO=8_1_extract \
+		$(openroad_tcl) flow/top/extract.tcl)
+
+# Timing ECO on the extracted database (Vt swaps), fill, and the final database, netlist and parasitics
+$(TOP_DIR)/8_final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/8_1_extract.spef $(TOP_DIR)/settings/eco \
+	$(TOP_DIR)/settings/final $(top_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco.tcl)
+	$(call run_stage,$(TOP_DIR),8_final,$(top_env) TOP_ROUTED=$(TOP_ROUTED) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+		$(openroad_tcl) flow/top/eco.tcl)
 
 $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final.spef $(TOP_DIR)/8_final.v: $(TOP_DIR)/8_final.odb ;
 

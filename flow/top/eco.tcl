@@ -1,0 +1,77 @@
+# Timing ECO on the routed and extracted top, then fill and the final database
+# RVT cells on paths that miss setup at SS become LVT. The two flavours of a
+# cell share one layout, so the swap moves no pin and no wire, and the
+# extracted parasitics stay valid. Hold at FF is read after each round, since
+# faster cells shorten the early paths too, and a round that makes hold worse
+# than before the ECO is undone.
+source [file join [file dirname [info script]] session.tcl]
+open_top_stage $::env(TOP_ROUTED)
+read_spef -corner slow $::env(TOP_BUILD)/8_1_extract.spef
+read_spef -corner fast $::env(TOP_BUILD)/8_1_extract.spef
+
+set margin $::env(TOP_ECO_SETUP_MARGIN)
+set summary [open $reports_dir/8_eco_summary.txt w]
+proc record {summary label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  set line [format "%s: setup %.1f ps at SS (%d endpoints), hold %.1f ps at FF (%d endpoints)" $label \
+    $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min]]
+  puts $summary $line
+  flush $summary
+  puts $line
+  return [list $setup $hold]
+}
+
+set swapped 0
+lassign [record $summary "routed, extracted"] setup hold_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/8_eco_electrical.txt
+for {set round 0} {$round < 10 && $setup < $margin} {incr round} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      # Ports and tile pins have no cell of the kit
+      if {![string match */* [get_full_name $pin]]} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match *_ASAP7_75t_R $master]} {
+        dict set cells [get_full_name $cell] [list $master [string range $master 0 end-1]L]
+      }
+    }
+  }
+  if {![dict size $cells]} break
+  dict for {name masters} $cells {
+    replace_cell [get_cells $name] [lindex $masters 1]
+  }
+  lassign [record $summary "round $round, [dict size $cells] cells to LVT"] setup hold
+  if {$hold < min(0.0, $hold_before)} {
+    dict for {name masters} $cells {
+      replace_cell [get_cells $name] [lindex $masters 0]
+    }
+    record $summary "round $round undone, hold below its level before the ECO"
+    break
+  }
+  incr swapped [dict size $cells]
+}
+puts $summary "cells swapped to LVT: $swapped"
+close $summary
+
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_supply_pins
+check_legal_placement $reports_dir/8_final_placement.rpt
+
+# The database, DEF and netlist go out before extraction, which drops the
+# router's patches. Fill adds no signal wire, so the parasitics are those of
+# the routed database, extracted again from the final one.
+write_db $::env(TOP_BUILD)/8_final.odb
+write_def $::env(TOP_BUILD)/8_final.def
+write_verilog $::env(TOP_BUILD)/8_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(TOP_BUILD)/8_final.spef
