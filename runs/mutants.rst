@@ -31,3 +31,9 @@ top 108    dpe_column: tree stage gate enable stuck at 1         not catchable: 
 The four that are not catchable are listed here as open weaknesses of the
 draw, not of the benches. The top's mutant run was not repeated after the new
 tests; it runs in CI.
+
+The whole sign-off run of the top on top route 3 (``runs/top_signoff.rst``)
+passed the mutant bars and left a survivor that has no test yet: top 103,
+``!tiles_enabled`` stuck at 0 in the drain's hold_east (rtl/dpe_stall_ctrl.sv,
+line 65). It is open: no bench case was written for it, and whether a read
+allowed by the specification can show it has not been worked out.

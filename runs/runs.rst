@@ -22,6 +22,12 @@ tile sign-off 2       sign-off     +6.3      0         +6.5       0         0   
 top route 1           clock tree   -16.2     -0.02     -14.6      n/a       n/a    n/a          top_route.rst
 top route 1           global rt.   -442.2    -1.57     -0.3       470       n/a    n/a          top_route.rst
 top sign-off 1        final        -358.7    -3.87     -33.9      n/a       0      3,661        top_signoff.rst
+top route 2           global rt.   -47.0     -0.08     -22.5      327       n/a    n/a          top_route.rst
+top route 3           placement    +26.1     0         -21.0      n/a       n/a    n/a          top_route.rst
+top route 3           clock tree   -15.9     -0.02     -14.5      n/a       n/a    n/a          top_route.rst
+top route 3           global rt.   -508.2    -3.14     +3.3       591       n/a    n/a          top_route.rst
+top route 3           ECO          -318.2    n/a       -17.0      n/a       0      n/a          top_route.rst
+top sign-off 2        sign-off     -318.2    -0.98     -14.4      n/a       0      3,657        top_signoff.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).

@@ -122,3 +122,116 @@ For the next run
 - The levelling of the top's leaf clusters should count both corners, so
   that the port registers stay within 30 ps of their mean at FF too and the
   inputs need little hold delay.
+
+Top routes 2 and 3
+==================
+
+Both start again from synthesis, which now keeps the RTL's bus ports, and
+take the fixes above into the flow one at a time, judged at global route.
+
+Tile-row bus drivers (dropped). A first attempt put a BUFx24 in front of the
+tile pins of each of the 2,219 act and wgt nets and let repair_design build
+gain-based trees. CUGR's first route then ended with a total wire overflow of
+1,310 (470 in top route 1), and the leaf clusters of the clock spread from
+-44 to +178 ps around their mean on the routed wires. The west strip, where
+every one of those buffers sits, has no room for them. Both changes were
+taken out.
+
+Leaf levelling at both corners. The clock tree stage pads any leaf cluster
+that is more than 20 ps early at SS or 15 ps early at FF against the mean of
+the top's registers, and the first repair stage does the same on the first
+route's clock wires::
+
+    clk_route_leaf round 0: 558 groups; slow mean 568.0 ps, groups -34.4 to +22.3;
+        fast mean 310.3 ps, groups -17.6 to +18.3; 27 early
+
+Repair on a second route. Top route 1 repaired on its first CUGR route and
+then routed again, and that second route detoured differently (-442 ps). The
+flow now repairs on a first route, routes the repaired design again and
+repairs on that, and the detailed router follows a third route of nearly the
+same netlist.
+
+scan_en bound. Top route 2 ran with scan_en bounded at 4 ns, the test ports'
+budget. Its last global route read setup -47 ps on 5 endpoints, hold -22.5
+ps, an overflow of 327 and 6,943 hold buffers, but the early sign-off of its
+placement failed the specification's limit on set_max_delay (1 ns at most),
+so its detailed route was stopped and the bound went back to 1 ns.
+
+scan_en tree. With the 1 ns bound, placement now builds the scan_en tree by
+location (``flow/top/scan_enable_tree.tcl``): 4,993 loads under 233 BUFx4f
+clusters of at most 24 and 27 BUFx12f above them, after the buffers of
+timing-driven placement are taken out. The worst scan_en path is +26 ps at
+placement and +122 ps at the last global route, where top route 1 missed by
+38 ps after routing.
+
+Top route 3 at global route
+---------------------------
+
+::
+
+    route 1 (CTS database):    overflow 412, setup -321.1 ps on 27, hold -26.1 ps before repair
+    route 2 (repaired once):   overflow 526, setup -359.1 ps on 19, hold  -1.7 ps before repair
+    route 3 (repaired twice):  overflow 591, setup -508.2 ps on 22, hold  +3.3 ps
+
+Each route reads well after its own repair (route 2's repair ended at +10
+ps), but the next route of the repaired design detours the same few nets
+again. The 22 endpoints of route 3 are the class of top route 1: the weight
+skid's output for one bit fans out from the middle of the west strip to the
+weight sequencer's row registers of all four tile rows, and the branch to
+rows 2 and 3 (a BUFx6f at y = 146 um, registers at 216 and 292 um) reads
+96 fF, about 550 um of wire for 150 um of distance, with 1.84 ns of slew::
+
+    place8447/Y (BUFx6f_ASAP7_75t_R)                  96.00 fF   1202.3
+    u_weight_seq.gen_row[2].data[50]_reg/D   slew 1837.2    614.5   1816.7
+    slack (VIOLATED)                                              -508.2
+
+Repair before the detailed route cannot see the final wires of these nets.
+Repair on the extracted parasitics of the routed database can: on top route
+1's routed database, repair_design, repair_timing and 100 hold buffers took
+setup from -358.6 to +1.0 ps and hold from -32.0 to +5.1 ps, before the
+changed nets were routed again. That rerouting, with the detailed router,
+is a full pass over the die (the router keeps the routed nets but visits
+every region), so it was not part of this run's flow; the timing ECO stage
+here only swaps RVT cells to LVT, which keeps every wire.
+
+Top route 3 to the final database
+---------------------------------
+
+The detailed router converged to 0 violations in seven iterations and
+1 hour 58 minutes on 10 threads (8,864, 1,133, 709, 35, 2, 2, 0). Hold
+repair placed 8,065 buffers after the tree, 447 and 259 at the two repair
+stages. The timing ECO then read the extracted database and swapped 44 RVT
+cells to LVT::
+
+    routed, extracted:          setup -428.7 ps at SS (21 endpoints), hold -17.0 ps at FF (15 endpoints)
+    round 0, 40 cells to LVT:   setup -324.2 ps at SS (7 endpoints),  hold -17.0 ps at FF (15 endpoints)
+    round 1, 4 cells to LVT:    setup -318.2 ps at SS (7 endpoints),  hold -17.0 ps at FF (15 endpoints)
+
+Routed wire: 286.9 mm on M6, 156.9 mm on M4, 148.6 mm on M3, 69.6 mm on
+M7, 52.7 mm on M5 and 10.4 mm on M2. Per 2 um bin the busiest layer reaches
+0.72 of its tracks, in the middle of the west strip, where the skids sit
+(median 0.13). The whole sign-off of this database is in
+``runs/top_signoff.rst``.
+
+.. image:: top_route3.png
+
+.. image:: top_congestion3.png
+
+For the next run
+----------------
+
+- Repair on the routed database and routes of the changed nets
+  (``TOP_ECO_ROUTE = 1``, ``flow/top/eco_route.tcl``), for the weight
+  sequencer's detoured nets and the last hold misses. It has not yet run to
+  the end: on top route 1 its detailed route had reached half of its first
+  pass in about an hour on 4 threads beside the main route when it was
+  stopped.
+- Leaf pads in front of the cluster's driver rather than of its registers,
+  so that the tree's own BUFx12 keeps driving the leaf wire (15 clock pins
+  at 100.9 ps of slew behind a BUFx4 pad, against 60).
+- The power grid's M5 to M8 via stacks with fewer rows of cuts, so that their
+  M6 shapes stay within 0.64 um (M6.W.2), and the cause of the 13.9% VSS
+  drop at one cell in a horizontal channel traced.
+- The clock skew over both levels at SS (138 ps against 100) comes from
+  the tiles' early registers against the top's late ones; the levelling aim
+  must count the tiles' spread.

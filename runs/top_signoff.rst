@@ -62,3 +62,68 @@ passing run on this GDS and RTL. drc was not run.
 .. image:: top_route.png
 
 .. image:: top_congestion.png
+
+
+Top sign-off 2: the whole run
+=============================
+
+A whole ``signoff run signoff/dpe.toml -j 8`` on the final database of top
+route 3 (``runs/top_route.rst``), drc included, in 63 minutes::
+
+    PASS  lock, size, design, bench, coverage, grid, placement, corners, macros, exceptions,
+          constrained, sdc, lvs, routing, mutants, levels, goals             (17)
+    FAIL  gatesim, power, parasitics   passed; failed only because their pending rows were stale
+    FAIL  drc          rule/M6.W.2: 1718 markers in 304 of 1520 windows
+    ERROR record       runs/signoff.csv has no row for dpe
+    OPEN  structure    30 unread inputs pwdata[31:2] not listed under [[allow]]
+    OPEN  crossings    105 crossings with no [[crossing]] entry
+    OPEN  equiv, rtl   64 tile scan_in pins differ from the synthesised netlist and the RTL
+    OPEN  slack        setup -318.2 ps at SS on 7 endpoints; hold -14.4 ps at FF on 12
+    OPEN  electrical   104 slew pins at SS, worst 1.63 ns; one capacitance at 97.5 fF
+    OPEN  clocks       clock pin slew 100.9 ps at TT on 15 pins, against 60
+    OPEN  ir           VSS drop 13.92% (97.4 mV) against 2%; VDD passes
+    SIGNOFF FAIL dpe (not signed off)
+
+Figures: period 1 ns, setup slack -0.318 ns, hold slack -0.0144 ns, power
+84.3 mW (sustained workload, TT, each tile counted with its own 3.85 mW),
+38,159 timed endpoints, 720.3 mm of wire, cell area 3,657 um2, 11,127
+synthesised cells, act_rate_pct 100.
+
+Since the run
+-------------
+
+The configuration now lists what the readable netlist brought out, and
+``--only`` runs with their own folders passed those four checks:
+
+- structure: pwdata[31:2] under [[allow]] unread_input, since the interface
+  specification gives CTRL bits 31 to 2 as ignored on a write.
+- crossings: four [[crossing]] entries, the synchronised handshake and status
+  flags, the two reset synchronisers, and the counter snapshot into the
+  pclk copy as qualified by the synchronised acknowledge.
+- equiv and rtl: the [[inserted]] entry also holds the tiles' scan_in pins
+  at 0, which the RTL ties to 0 and which only shifting reads.
+
+Diagnosis of what still fails
+-----------------------------
+
+Setup and slew: the weight sequencer's head_data mux sits level with the
+middle of the west strip and feeds the row registers of all four tile rows.
+The branch to rows 2 and 3 read 96 fF at global route, about 550 um of wire
+for 150 um of distance, and repair before the detailed route could not see
+that wire. Repair on the extracted routed database fixes this class (on top
+route 1: -358.6 to +1.0 ps), and needs the changed nets routed again.
+
+Hold: 12 endpoints at FF, the worst from scan_in[0] and scan_in[2] into
+the weight skid's SI pins, in the same repair.
+
+Clock pin slew: the leaf pads that the first repair stage adds are BUFx4 in
+front of the registers, and one cluster spans 100 um (u_stall_ctrl's
+tile_reset and tile_stall registers), so its pad drives the leaf wire.
+
+IR: the VSS drop peaks at one clock buffer in the horizontal channel between
+tile rows 0 and 1, while VDD passes. Its cause is not traced yet.
+
+drc: every M5 to M8 via stack of the power grid leaves an M6 shape 1.57 um
+tall, over the 0.64 um that M6.W.2 allows. The tile has no M6 and passes.
+
+record: the top's figures have not settled, so no run has used --record.

@@ -14,11 +14,12 @@ and counters.
 
 The RTL is frozen, with the outline in the specification. The tile is
 signed off: a whole `signoff run` of `signoff/dpe_tile.toml` gives SIGNOFF
-PASS (runs/tile_signoff.rst). The top is routed with no router violation and
-has a GDS, and a first sign-off of its layout, logic and timing checks fails
-on setup, hold, slew, one port register and a netlist that Yosys cannot read
-(runs/top_signoff.rst). The block as a whole is not signed off.
-signoff/pending lists every miss with its figure.
+PASS (runs/tile_signoff.rst). The top is routed with no router violation
+and has a GDS, and a whole sign-off run of it, drc included, passes 17
+checks and fails on setup, hold, slew, clock pin slew, IR drop, one drc rule
+of the power grid and the missing record (runs/top_signoff.rst, top
+sign-off 2). The block as a whole is not signed off. signoff/pending lists
+every miss with its figure.
 
 ## Targets and results
 
@@ -26,8 +27,8 @@ signoff/pending lists every miss with its figure.
 |---|---|---|---|
 | Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +6.3 ps | tile sign-off (runs/tile_signoff.rst) |
 | Tile hold at FF, extracted | 0 ps | +6.5 ps | tile sign-off |
-| Top setup at SS, extracted, tile views | 0 ps | -358.7 ps on 105 endpoints (weight sequencer inputs) | top sign-off 1 (runs/top_signoff.rst) |
-| Top hold, extracted, tile views | 0 ps | -33.9 ps at SS on 6 endpoints, -32.0 ps at FF on 26 | top sign-off 1 |
+| Top setup at SS, extracted, tile views | 0 ps | -318.2 ps on 7 endpoints (weight sequencer row registers) | top sign-off 2 (runs/top_signoff.rst) |
+| Top hold, extracted, tile views | 0 ps | -14.4 ps at FF on 12 endpoints (scan_in into the weight skid) | top sign-off 2 |
 | Sustained rate | act_rate_pct at least 99 | 100 | bench `+test=workload` |
 | Stall latency | at most 4 cycles | 4 | bench `+test=stall_latency` |
 | Weight-limited rate (fresh set per 4 blocks) | 4 blocks per 32 cycles | 4 | bench `+test=weight_rate` |
@@ -37,11 +38,12 @@ signoff/pending lists every miss with its figure.
 | SLVT share | at most 35% | 0% (tests/own/vt_share.py) | both placed levels |
 | Line and branch coverage | 90% | tile 98.9% and 98.6%, top 100% and 100% | signoff `--only coverage` |
 | Mutants caught | 85% and 70% | tile 100% and 95% | tile sign-off |
-| Clock insertion and skew, both levels | 600 ps, 100 ps | 546 to 592 ps at the top's registers and 515 to 582 ps at the tiles' (pin plus the view's clock tree path) at SS, placement parasitics | top route 1, flat check not yet run on a final top |
-| Adjacent tile clock pins | 30 ps | 13 ps at SS | top route 1 |
-| Static IR drop | 1% tile, 2% top | tile 0.16%; top not measured | tile sign-off |
+| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 439.0 to 577.3 ps; skew 138.3 ps at SS (fails), 91.9 ps at FF | tests/own/clock_tree.tcl on top route 3 |
+| Adjacent tile clock pins | 30 ps | 28.0 ps at SS, 23.8 ps at FF, extracted | tests/own/clock_tree.tcl on top route 3 |
+| Static IR drop | 1% tile, 2% top | tile 0.16%; top VSS 13.92% at one cell (fails), VDD within the limit | tile sign-off, top sign-off 2 |
 | Idle power ratio | at most 15% | 1.10% (2.85 mW idle, 258.0 mW sustained, TT), an estimate: 1,880 top clock nets only partly annotated | tests/own/power.tcl on top route 1 and tile route 2 |
 | Tile power, sustained workload (TT) | | 3.85 mW | tile sign-off |
+| Top power, sustained workload (TT) | | 84.3 mW, each tile counted with its own 3.85 mW | top sign-off 2 |
 
 ## Tools
 
@@ -68,6 +70,8 @@ Vt shares. It prints `N passed, N failed` at the end.
     make tile-final    # tile: clock tree, repair, routes, ECO, fill, GDS
     make tile-views    # tile: LEF and Liberty at SS, TT and FF from the final tile
     make top-final     # top: the same, with the 16 tiles as macros from those views
+                       # (TOP_ECO_ROUTE=1 adds repair on the routed top and routes of the changed nets;
+                       # it has not run to the end yet)
     make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make signoff       # all of the above, the whole sign-off of each level and the own checks (hours)
 
