@@ -11,16 +11,6 @@ read_spef -corner fast $::env(TOP_BUILD)/8_1_extract.spef
 
 set margin $::env(TOP_ECO_SETUP_MARGIN)
 set summary [open $reports_dir/8_eco_summary.txt w]
-proc record {summary label} {
-  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-  set line [format "%s: setup %.1f ps at SS (%d endpoints), hold %.1f ps at FF (%d endpoints)" $label \
-    $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min]]
-  puts $summary $line
-  flush $summary
-  puts $line
-  return [list $setup $hold]
-}
 
 set swapped 0
 lassign [record $summary "routed, extracted"] setup hold_before

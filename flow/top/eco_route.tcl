@@ -18,16 +18,6 @@ read_spef -corner fast $::env(TOP_BUILD)/7_1_extract.spef
 set block [ord::get_db_block]
 
 set summary [open $reports_dir/7_2_eco_route_summary.txt w]
-proc record {summary label} {
-  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-  set line [format "%s: setup %.1f ps at SS (%d endpoints), hold %.1f ps at FF (%d endpoints)" $label \
-    $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min]]
-  puts $summary $line
-  flush $summary
-  puts $line
-  return [list $setup $hold]
-}
 record $summary "routed, extracted"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/7_2_eco_route_electrical_before.txt
 

@@ -115,3 +115,15 @@ proc pad_early_leaves {label slow_window fast_window rounds parasitics} {
   puts "$label pads: $pads"
   return $pads
 }
+
+# One line of worst setup at SS and hold at FF, to a summary file and the log
+proc record {summary label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  set line [format "%s: setup %.1f ps at SS (%d endpoints), hold %.1f ps at FF (%d endpoints)" $label \
+    $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min]]
+  puts $summary $line
+  flush $summary
+  puts $line
+  return [list $setup $hold]
+}
