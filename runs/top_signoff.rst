@@ -127,3 +127,20 @@ drc: every M5 to M8 via stack of the power grid leaves an M6 shape 1.57 um
 tall, over the 0.64 um that M6.W.2 allows. The tile has no M6 and passes.
 
 record: the top's figures have not settled, so no run has used --record.
+
+Own checks on the final top
+---------------------------
+
+Run on the final netlists and SPEF of top route 3 and tile route 2:
+
+- Scan shift through all 17 chains with the 16 tiles (Verilator): pass.
+- Flat timing, func: setup -1,079.8 ps at SS and -494.8 ps at FF, from
+  scan_en into the tiles' scan flops, whose scan_en trees the tile SDC never
+  bounds; hold -1.4 ps at SS and -22.3 ps at FF from scan_in into the weight
+  skid, and -3.6 ps at FF from a tile's res_out_data into the drain. Shift:
+  setup passes, hold as in func.
+- Clock tree over both levels: skew 138.3 ps at SS against 100 (insertion
+  439.0 to 577.3 ps), 91.9 ps at FF; adjacent tile pins within 28.0 ps.
+- Idle against sustained power: 1.14% (2.96 mW against 258.8 mW at TT), all
+  nets annotated, under the 15% limit.
+- Vt shares with the tiles: LVT 25.3%, RVT 74.7%, SLVT 0%.

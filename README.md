@@ -41,7 +41,7 @@ every miss with its figure.
 | Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 439.0 to 577.3 ps; skew 138.3 ps at SS (fails), 91.9 ps at FF | tests/own/clock_tree.tcl on top route 3 |
 | Adjacent tile clock pins | 30 ps | 28.0 ps at SS, 23.8 ps at FF, extracted | tests/own/clock_tree.tcl on top route 3 |
 | Static IR drop | 1% tile, 2% top | tile 0.16%; top VSS 13.92% at one cell (fails), VDD within the limit | tile sign-off, top sign-off 2 |
-| Idle power ratio | at most 15% | 1.10% (2.85 mW idle, 258.0 mW sustained, TT), an estimate: 1,880 top clock nets only partly annotated | tests/own/power.tcl on top route 1 and tile route 2 |
+| Idle power ratio | at most 15% | 1.14% (2.96 mW idle, 258.8 mW sustained, TT, all nets annotated; the flat gate-level figure, where sign-off counts each tile with its own run) | tests/own/power.tcl on top route 3 and tile route 2 |
 | Tile power, sustained workload (TT) | | 3.85 mW | tile sign-off |
 | Top power, sustained workload (TT) | | 84.3 mW, each tile counted with its own 3.85 mW | top sign-off 2 |
 
