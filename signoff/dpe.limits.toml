@@ -76,3 +76,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_act_rate_pct"
 min = 99.0
+
+# Outline fixed at RTL freeze: tiles at 58% starting utilisation on a 93.312 x 92.880 um pitch
+# with 11.880 / 11.340 um channels, west 19.872 um, east 18.036 um, south 10.800 um strips:
+# 399.276 x 371.520 um
+[[goal]]
+figure = "die_area_um2"
+max = 148340.0

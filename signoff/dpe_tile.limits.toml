@@ -21,3 +21,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 28,341 cells, 3,643.9 um2 of scan-inserted cell area at 58%
+# starting utilisation, core 79.272 x 79.380 um, die 81.432 x 81.540 um
+[[goal]]
+figure = "die_area_um2"
+max = 6640.0
