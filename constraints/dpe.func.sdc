@@ -68,20 +68,19 @@ set_output_delay {*}$outside_apb -min 0 [get_ports {scan_out[16]}]
 set_false_path -setup -from $clk_chain_inputs
 set_false_path -setup -to $clk_chain_outputs
 
-# Resets and scan enable
-set_input_delay 0 -clock clk [get_ports {rst_n scan_en}]
+# Scan enable
+# The test protocol holds scan_en at 0 in functional operation. Its
+# transition into capture is timed in shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Resets
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
 # rst_n and presetn are asynchronous and each enters a two-flop synchroniser on its own clock.
 # The bound keeps the wire to the first stage short, and a hold check has no meaning there.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
-
-# scan_en switches only while both clocks are stopped between shift and capture, and it reaches
-# the flops and clock gates of both domains. It is bounded like an asynchronous input, so its
-# tree to every SE pin stays within one clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
 
 # Crossings between clk and pclk
 # The clocks are asynchronous. Every crossing is a synchroniser or a register that a level

@@ -32,11 +32,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Test enable
-# scan_en selects SI in every scan flop and opens every clock gate, so each
-# mode holds it at its own value: 0 for functional timing, 1 for shifting.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-} else {
+# scan_en selects SI in every scan flop and opens every clock gate. The test
+# protocol holds it at 0 in functional operation, so the functional mode
+# holds it there by case analysis. In shift mode it is a clocked input like
+# the other scan pins (budget below), so that its transition into every SE
+# pin is timed at the shift clock.
+if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
