@@ -36,7 +36,8 @@
       "+test=random +seed=1",
       "+test=stall +seed=2",
       "+test=edges +seed=3",
-      "+test=reset_enable +seed=4"
+      "+test=reset_enable +seed=4",
+      "+test=workload +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

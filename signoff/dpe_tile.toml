@@ -45,3 +45,11 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The top counts each tile with this run's power, so the tile runs the full
+# load that every tile carries in the top's sustained workload (a block every
+# cycle, the weight stream and the read tokens) over the same window.
+[power]
+workload = "test=workload,seed=5"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"

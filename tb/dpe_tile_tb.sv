@@ -272,6 +272,9 @@ module dpe_tile_tb;
   bit random_stall = 1'b0;
   int stall_percent = 0;
 
+  // Idle pins keep their last value when set, as the top's gated row and token registers do.
+  bit hold_idle = 1'b0;
+
   function automatic bit tile_awake();
     return tile_en && awake_since >= 0 && cycle - awake_since >= 3;
   endfunction
@@ -282,8 +285,10 @@ module dpe_tile_tb;
     token_plan_t token;
 
     act_valid <= 1'b0;
-    act_tag <= 4'($urandom);
-    act_data <= random_bits144();
+    if (!hold_idle) begin
+      act_tag <= 4'($urandom);
+      act_data <= random_bits144();
+    end
     if (block_plans.size() > 0 && tile_awake()) begin
       block = block_plans.pop_front();
       if (block.gap != 0) begin
@@ -301,8 +306,10 @@ module dpe_tile_tb;
     end
 
     wgt_valid <= '0;
-    wgt_bank <= 1'($urandom);
-    wgt_data <= random_bits144();
+    if (!hold_idle) begin
+      wgt_bank <= 1'($urandom);
+      wgt_data <= random_bits144();
+    end
     if (weight_plans.size() > 0 && tile_awake()) begin
       weight = weight_plans.pop_front();
       if (weight.gap != 0) begin
@@ -317,9 +324,11 @@ module dpe_tile_tb;
     end
 
     tok_in_valid <= 1'b0;
-    tok_in_hops <= 2'($urandom);
-    tok_in_col <= 5'($urandom);
-    res_in_data <= random_bits128();
+    if (!hold_idle) begin
+      tok_in_hops <= 2'($urandom);
+      tok_in_col <= 5'($urandom);
+      res_in_data <= random_bits128();
+    end
     if (token_plans.size() > 0 && tile_awake()) begin
       token = token_plans.pop_front();
       if (token.gap != 0) begin
@@ -337,6 +346,8 @@ module dpe_tile_tb;
   endfunction
 
   // every edge: check the outputs, step the model, then drive the next inputs
+
+  real block_times[$];
 
   always @(posedge clk) begin
     if (judged) begin
@@ -359,6 +370,7 @@ module dpe_tile_tb;
       model_clear();
       judged = 1'b1;
     end else if (model_enable_q && !model_stall_q) begin
+      if (act_valid) block_times.push_back($realtime);
       model_advance();
     end
 
@@ -410,6 +422,15 @@ module dpe_tile_tb;
     token.hops = 2'(hops);
     token.column = 5'(column);
     token.chain = random_bits128();
+    token.gap = 16'(gap);
+    token_plans.push_back(token);
+  endfunction
+
+  function automatic void plan_chain(input int hops, input int column, input logic [127:0] chain, input int gap);
+    token_plan_t token;
+    token.hops = 2'(hops);
+    token.column = 5'(column);
+    token.chain = chain;
     token.gap = 16'(gap);
     token_plans.push_back(token);
   endfunction
@@ -727,6 +748,82 @@ module dpe_tile_tb;
     wait_quiet(400);
   endtask
 
+  // sustained workload
+  //
+  // The tile gets what u_tile_x1y1 gets in the top's sustained workload. Slot n is the nth
+  // issue after the tile wakes. The weight port takes one block per cycle, set s column c in
+  // slot 32s + c, so the tile's row register changes on its row's 8 columns and writes the
+  // tile's own 2. Passes of 32 interleaved blocks follow without a gap from slot 32, and token
+  // i of a pass reaches tile x at 2 + i + 2x slots after the pass_last block, carrying the
+  // result of a tile further west or else the zeros from the chain's start.
+
+  localparam int WORKLOAD_X = 1;
+  localparam int WORKLOAD_Y = 1;
+
+  task automatic test_workload();
+    int passes;
+    int slot;
+    int next_weight;
+    int next_token;
+    int pass_end;
+    int index;
+    int target;
+    int first;
+    int last;
+    logic [1:0] columns;
+    real rate;
+
+    passes = 24;
+    reset_tile(3);
+    hold_idle = 1'b1;
+    wake();
+
+    // weight sets, bank s % 2
+    next_weight = 0;
+    for (int set = 0; set < passes; set++) begin
+      for (int column = 0; column < 8; column++) begin
+        slot = 32 * set + 8 * WORKLOAD_Y + column;
+        columns = 2'b00;
+        if (column == 2 * WORKLOAD_X) columns = 2'b01;
+        if (column == 2 * WORKLOAD_X + 1) columns = 2'b10;
+        plan_weight(columns, 1'(set), random_block(118, 136), slot - next_weight);
+        next_weight = slot + 1;
+      end
+    end
+
+    // passes and their read tokens, east tiles first
+    next_token = 0;
+    for (int pass = 0; pass < passes; pass++) begin
+      plan_pass(32, 1'(pass), pass == 0 ? 32 : 0);
+      pass_end = 32 + 32 * pass + 31;
+      for (int group = 0; group < 4; group++) begin
+        target = 3 - group;
+        for (int k = 0; k < 2; k++) begin
+          index = 8 * group + 2 * WORKLOAD_Y + k;
+          slot = pass_end + 2 + index + 2 * WORKLOAD_X;
+          plan_chain((target - WORKLOAD_X) & 3, 8 * WORKLOAD_Y + 2 * target + k, target < WORKLOAD_X ? random_bits128() : '0,
+                     slot - next_token);
+          next_token = slot + 1;
+        end
+      end
+    end
+    wait_quiet(4000);
+    hold_idle = 1'b0;
+
+    // one block per cycle from the third pass on
+    first = 64;
+    last = passes * 32 - 1;
+    if (block_times.size() == passes * 32) begin
+      rate = 100.0 * real'(last - first) / ((block_times[last] - block_times[first]) / clk_period_ns);
+      $display("FIGURE sustained_start_ns %0.3f", block_times[first]);
+      $display("FIGURE sustained_end_ns %0.3f", block_times[last]);
+      if (rate < 99.99) fail($sformatf("tile took %0.2f blocks per 100 cycles, not one per cycle", rate));
+    end else begin
+      fail($sformatf("tile took %0d blocks, expected %0d", block_times.size(), passes * 32));
+    end
+    if (passes_seen != passes) fail($sformatf("%0d passes ended, expected %0d", passes_seen, passes));
+  endtask
+
   // top
 
   initial begin
@@ -744,6 +841,7 @@ module dpe_tile_tb;
         test_random(20, 80, 1'b1);
       end
       "reset_enable": test_reset_enable();
+      "workload": test_workload();
       default: fail({"unknown test ", test_name});
     endcase
 
