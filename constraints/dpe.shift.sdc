@@ -9,11 +9,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# Shift mode holds scan_en high for the whole mode, so every scan flop takes SI.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing view is written without a driving cell, which would be
+# counted into every arc, and the chip adds its own drivers
+if {!([info exists ::TIMING_MODEL] && $::TIMING_MODEL)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports {res_valid res_data* res_tag*}]
 
@@ -43,6 +44,16 @@ set_input_delay {*}$outside_apb -max 4000 $pclk_inputs
 set_input_delay {*}$outside_apb -min 0 $pclk_inputs
 set_output_delay {*}$outside_apb -max 4000 $pclk_outputs
 set_output_delay {*}$outside_apb -min 0 $pclk_outputs
+
+# Scan enable
+# scan_en is timed like the scan data, so that its switch between the last
+# shift and the capture edge meets both clocks at test speed. It carries an
+# input delay on each clock, and each copy is timed only into its own
+# clock's registers, not as a crossing.
+set_input_delay {*}$outside_apb -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$outside_apb -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Resets
 set_input_delay 0 -clock clk [get_ports rst_n]
