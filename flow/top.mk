@@ -113,8 +113,12 @@ $(TOP_DIR)/3_floorplan.odb: $(TOP_DIR)/2_scan.odb $(TOP_DIR)/settings/floorplan 
 	$(call run_stage,$(TOP_DIR),3_floorplan,$(top_env) $(openroad_tcl) flow/top/floorplan.tcl)
 
 # 4 Placement and timing at SS and FF
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_floorplan.odb $(TOP_DIR)/settings/place $(top_libs) $(top_sdc) \
-	$(call top_sources,flow/top/place.tcl flow/top/stitch.tcl flow/top/scan_enable_tree.tcl)
+$(TOP_DIR)/4_1_gplace.odb: $(TOP_DIR)/3_floorplan.odb $(TOP_DIR)/settings/place $(top_libs) $(top_sdc) \
+	$(call top_sources,flow/top/global_place.tcl flow/top/stitch.tcl flow/top/scan_enable_tree.tcl)
+	$(call run_stage,$(TOP_DIR),4_1_gplace,$(top_env) $(openroad_tcl) flow/top/global_place.tcl)
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_1_gplace.odb $(TOP_DIR)/settings/place $(top_libs) $(top_sdc) \
+	$(call top_sources,flow/top/place.tcl)
 	$(call run_stage,$(TOP_DIR),4_place,$(top_env) $(openroad_tcl) flow/top/place.tcl)
 
 $(TOP_DIR)/4_place.def: $(TOP_DIR)/4_place.odb ;

@@ -2,9 +2,11 @@
 
 source [file join [file dirname [info script]] session.tcl]
 read_db $::env(TOP_BUILD)/4_place.odb
-set ::env(SDC_FILE) $::env(TOP_SDC_FUNC)
-read_constraints func
+read_flow_constraints
 top_layer_settings
+
+# The hold buffers stay out of the tree builder's reach, since it balances
+# latency with any buffer it is given
 set_dont_use $dont_use_cells
 
 # Clock gates in LVT, as in the tile
@@ -120,14 +122,11 @@ set tile_root [add_buffer clk_tile_root [list $row_driver(0) $trunk_1] $middle_x
 lappend tile_buffers $buffer_of(clk_tile_trunk_2) $buffer_of(clk_tile_trunk_1) $buffer_of(clk_tile_root)
 
 set ::clock_tree_built 1
-read_constraints func
+read_flow_constraints
 estimate_parasitics -placement
 global_connect
 
 
-proc row_arrival {y} {
-  return [mean [lmap x {0 1 2 3} {arrival [get_pins u_tile_x${x}y${y}/clk]}]]
-}
 
 # Rows level with the latest one
 # Each round puts one BUFx4 (about 30 ps) in front of every row driver that
@@ -154,71 +153,17 @@ for {set round 0} {$round < 16} {incr round} {
 }
 puts "Row pads: $pads"
 
-# Leaf clusters level with the latest one
-# The registers are grouped by the net that drives their clock pins (see
-# leaf_groups), and each round puts one BUFx4 in front of every group that is more than half a
-# buffer early.
-# The aim is the latest group of the first round. It stays fixed, since a pad
-# also unloads the net above it and moves that net's other groups. The latest
-# groups are the free registers behind the tree builder's chain of delay
-# buffers, and the port registers must all be within 30 ps of their mean.
-set leaf_pads 0
-for {set round 0} {$round < 16} {incr round} {
-  estimate_parasitics -placement
-  set groups [leaf_groups]
-  set means [dict create]
-  dict for {net pins} $groups {
-    dict set means $net [mean [lmap pin $pins {arrival $pin}]]
-  }
-  set sorted [lsort -real [dict values $means]]
-  set count [llength $sorted]
-  if {$round == 0} {
-    set leaf_aim [lindex $sorted end]
-  }
-  set early [dict filter $means script {net value} {expr {$value < $leaf_aim - 15}}]
-  puts [format "Leaf round %d: %d groups, means %.1f / %.1f / %.1f / %.1f ps (min, median, 90%%, max), aim %.1f ps, %d early" \
-    $round $count [lindex $sorted 0] [lindex $sorted [expr {$count / 2}]] [lindex $sorted [expr {$count * 9 / 10}]] \
-    [lindex $sorted end] $leaf_aim [dict size $early]]
-  if {![dict size $early]} break
-  dict for {net value} $early {
-    insert_buffer -buffer_cell $pad_buffer -load_pins [dict get $groups $net] \
-      -buffer_name clk_leaf_pad_$leaf_pads -net_name clk_leaf_pad_net_$leaf_pads
-    incr leaf_pads
-  }
-}
-puts "Leaf pads: $leaf_pads"
+# Leaf groups level with the late end of the tree
+# The aim is the 99th percentile of the group means, so that a few single
+# registers behind their own gate do not set it for all. Pads go ahead of the
+# tree's drivers (see level_clock), and the groups are also levelled against
+# their mean at the fast corner, where pads shrink more than wires.
+set means [lsort -real [lmap group [dict values [leaf_groups]] {mean [lmap pin $group {arrival $pin}]}]]
+set leaf_aim [lindex $means [expr {int(0.99 * ([llength $means] - 1))}]]
+level_clock clk_leaf $leaf_aim mean 12 10 5 -placement
 
 # The top's registers level with the tiles' own registers
-# A tile's flops sit between its min_clock_tree_path and max_clock_tree_path
-# behind its pin (rising edge, slow view), and the top's registers aim at the
-# middle. Whichever root is early gets buffers in front of it.
-set view [read_file $::env(TOP_TILE_LIB_SLOW)]
-set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-foreach kind {min max} {
-  if {![regexp [string map [list KIND $kind] $pattern] $view -> tree($kind)]} {
-    error "no rising ${kind}_clock_tree_path in $::env(TOP_TILE_LIB_SLOW)"
-  }
-}
-set tile_internal [expr {($tree(min) + $tree(max)) / 2}]
-puts [format "Tile clock tree path at SS: %.1f to %.1f ps" $tree(min) $tree(max)]
-for {set round 0} {$round < 24} {incr round} {
-  estimate_parasitics -placement
-  set tiles [expr {[mean [lmap y {0 1 2 3} {row_arrival $y}]] + $tile_internal}]
-  set core [mean [top_register_arrivals]]
-  puts [format "Mean arrival: tile registers %.1f ps, top registers %.1f ps" $tiles $core]
-  if {abs($tiles - $core) < 15} break
-  if {$core < $tiles} {
-    set root clk_core_root
-  } else {
-    set root clk_tile_root
-  }
-  insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins $buffer_of($root)/A] \
-    -buffer_name ${root}_pad_$round -net_name ${root}_pad_net_$round
-}
-
-# Clusters that the slow corner's levelling leaves early at the fast corner
-estimate_parasitics -placement
-pad_early_leaves clk_fast_leaf 20 15 3 -placement
+level_roots clk_cts -placement
 
 # Late arrivals at the tile pins and at the top's registers, at the slow corner
 estimate_parasitics -placement

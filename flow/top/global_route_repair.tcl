@@ -25,16 +25,21 @@ estimate_parasitics -global_routing
 top_summary $reports_dir/${to}_before.txt "global route parasitics, before repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/${to}_electrical_before.txt
 
-# The clock's routed wires move the leaf clusters apart, most at the fast corner
+# The clock's routed wires move the leaf groups apart, most at the fast corner,
+# and move the tile pins against the top's registers
 # (insert_buffer legalises each pad with the detailed placer, which crashes
 # with a floating point exception here unless it has run once in the session;
 # the placement is legal already, so that run moves nothing)
 if {$::env(TOP_GRT_LEAVES)} {
   detailed_placement
-  pad_early_leaves clk_route_leaf 20 15 1 -global_routing
+  level_clock clk_route_leaf mean mean 15 10 1 -global_routing
+  level_roots clk_route -global_routing
 }
 
-repair_design -slew_margin 10 -cap_margin 10
+# The next route of the repaired design moves wires again, and left the
+# tile-row buses up to 34 ps over the slew limit after a margin of 10%
+# (top route 4), so this repair keeps a quarter of the limit in hand
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 20 -verbose
 detailed_placement

@@ -1,11 +1,15 @@
-# Placement of the top's own cells, then timing at both corners
+# Electrical and setup repair of the placed top, legalisation, and timing at both corners
 source [file join [file dirname [info script]] .. common openroad.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $::env(TOP_BUILD)/3_floorplan.odb
+read_db $::env(TOP_BUILD)/4_1_gplace.odb
 
 # A query that matches nothing stops the stage
 make_queries_strict
 read_sdc $::env(TOP_SDC_FUNC)
+
+# Repair passes over a net under case analysis, so scan_en stays free in the
+# flow, which also gives the shift paths their hold repair
+unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, which stops power analysis
@@ -15,12 +19,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 set_dont_use $dont_use_cells
 
-# Global placement
-global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
-
-# Scan chains by location, and the tree of their enable
-source [file join [file dirname [info script]] stitch.tcl]
-source [file join [file dirname [info script]] scan_enable_tree.tcl]
 estimate_parasitics -placement
 
 # Electrical repair and legalisation

@@ -1,10 +1,10 @@
 # Buffer tree for scan_en, built before repair
-# scan_en reaches about 4,900 scan flops, the clock gates and the 16 tiles,
-# within its 1 ns bound. repair_design alone strung it into a chain of 19
-# buffers that missed the bound by 38 ps after routing (top route 1). Here
-# its loads are gathered by location into clusters, each behind a buffer at
-# its centre, and those buffers again, so that repair sees a few hundred
-# loads at most and only has to drive the upper levels across the die.
+# scan_en reaches about 4,900 scan flops, the clock gates and the 16 tiles.
+# Its switch into capture is timed in shift mode at 10 ns, so the tree is
+# sized for slew and load only. Its loads are gathered by location into
+# clusters of up to 48 in 60 um bins, each behind a buffer at its centre,
+# and those buffers again in 180 um bins, so that repair only has to drive
+# the upper level across the die.
 
 # The location of a pin, in um
 proc pin_location {pin} {
@@ -98,8 +98,8 @@ foreach inst $buffers {
 puts "scan_en: [llength $buffers] buffers of placement removed, [llength $sinks] loads"
 set pins [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 set level_sizes [list [llength $pins]]
-set pins [scan_enable_level $pins BUFx4f_ASAP7_75t_$primary_vt 24 40 scan_en_leaf]
+set pins [scan_enable_level $pins BUFx4f_ASAP7_75t_$primary_vt 48 60 scan_en_leaf]
 lappend level_sizes [llength $pins]
-set pins [scan_enable_level $pins BUFx12f_ASAP7_75t_$primary_vt 12 120 scan_en_branch]
+set pins [scan_enable_level $pins BUFx12f_ASAP7_75t_$primary_vt 16 180 scan_en_branch]
 lappend level_sizes [llength $pins]
 puts "scan_en tree: [join $level_sizes { loads, then }] buffers on the port's net"

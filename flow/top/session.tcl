@@ -14,14 +14,30 @@ proc top_layer_settings {} {
   set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M5-M7
 }
 
+# The functional constraints with scan_en left free
+# Repair passes over a net under case analysis, so the flow frees scan_en to
+# keep its tree buffered and to give the shift paths their hold repair.
+proc read_flow_constraints {} {
+  set ::env(SDC_FILE) $::env(TOP_SDC_FUNC)
+  read_constraints func
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Cells for repair: the kit's hold buffers (HBxp67), which the platform's
+# list of exclusions bars with the other xp cells, are freed for hold repair,
+# where one of them takes the place of two or three plain buffers
+proc set_repair_cells {} {
+  set_dont_use $::dont_use_cells
+  unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+}
+
 # A stage's database with the functional constraints on the built tree
 proc open_top_stage {name} {
   read_db $::env(TOP_BUILD)/$name.odb
-  set ::env(SDC_FILE) $::env(TOP_SDC_FUNC)
   set ::clock_tree_built 1
-  read_constraints func
+  read_flow_constraints
   top_layer_settings
-  set_dont_use $::dont_use_cells
+  set_repair_cells
 }
 
 proc top_summary {path parasitics} {
@@ -67,6 +83,47 @@ proc top_register_arrivals {} {
   return [lmap pin [top_register_pins] {arrival $pin}]
 }
 
+proc row_arrival {y} {
+  return [mean [lmap x {0 1 2 3} {arrival [get_pins u_tile_x${x}y${y}/clk]}]]
+}
+
+# The top's registers level with the tiles' own registers
+# A tile's flops sit between its min_clock_tree_path and max_clock_tree_path
+# behind its pin (rising edge, slow view), and the top's registers aim at the
+# middle, which puts the middle of both levels' spread together. Whichever
+# root is early gets BUFx4 pads in front of it.
+proc level_roots {label parasitics} {
+  set view [read_file $::env(TOP_TILE_LIB_SLOW)]
+  set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  foreach kind {min max} {
+    if {![regexp [string map [list KIND $kind] $pattern] $view -> tree($kind)]} {
+      error "no rising ${kind}_clock_tree_path in $::env(TOP_TILE_LIB_SLOW)"
+    }
+  }
+  set tile_internal [expr {($tree(min) + $tree(max)) / 2}]
+  puts [format "Tile clock tree path at SS: %.1f to %.1f ps" $tree(min) $tree(max)]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach root {clk_core_root clk_tile_root} {
+      if {[regexp "^${root}\[0-9\]+\$" [$inst getName]]} {
+        set root_of($root) [$inst getName]
+      }
+    }
+  }
+  if {[array size root_of] != 2} {
+    error "clock roots not found: [array get root_of]"
+  }
+  for {set round 0} {$round < 24} {incr round} {
+    estimate_parasitics $parasitics
+    set tiles [expr {[mean [lmap y {0 1 2 3} {row_arrival $y}]] + $tile_internal}]
+    set core [mean [top_register_arrivals]]
+    puts [format "%s: mean arrival of tile registers %.1f ps, of top registers %.1f ps" $label $tiles $core]
+    if {abs($tiles - $core) < 15} break
+    set root [expr {$core < $tiles ? "clk_core_root" : "clk_tile_root"}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::primary_vt -load_pins [get_pins $root_of($root)/A] \
+      -buffer_name ${root}_${label}_pad_$round -net_name ${root}_${label}_pad_net_$round
+  }
+}
+
 # The top's clk registers grouped by the net that drives their clock pins
 proc leaf_groups {} {
   set groups [dict create]
@@ -76,40 +133,147 @@ proc leaf_groups {} {
   return $groups
 }
 
-# Leaf clusters that are early at either corner get a BUFx4 pad
-# Sign-off holds the registers on port paths within 50 ps of the mean arrival
-# at every corner. Levelling at the slow corner alone left a cluster 62 ps
-# early after routing, and padded clusters are relatively earlier at the fast
-# corner, where cell delay shrinks more than wire delay.
-proc pad_early_leaves {label slow_window fast_window rounds parasitics} {
-  set pad_buffer BUFx4_ASAP7_75t_$::primary_vt
+# Clock levelling by pads ahead of the tree's drivers
+# Each leaf group (the registers on one clock net) needs some number of pads
+# to reach the aim. A pad goes in front of the input of the highest driver
+# whose whole subtree needs it, so groups share their pads, the delay sits in
+# the common part of the tree where pessimism removal takes it out of hold
+# checks, and every leaf net keeps the tree builder's own driver. The walk
+# stops below the core root, which is levelled against the tiles on its own.
+proc clock_tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_tree_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "clock tree cell [$inst getName] has neither A nor CLK"
+}
+
+# Nets from a leaf net up to the one below the core root's net
+proc clock_tree_path {net} {
+  set path {}
+  while {1} {
+    set driver [clock_tree_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match clk_core_root* [$inst getName]]} break
+    lappend path $net
+    set net [[clock_tree_input $inst] getNet]
+  }
+  return $path
+}
+
+proc pad_ahead_of {net count label index_name} {
+  upvar $index_name index
+  set inst [[clock_tree_driver $net] getInst]
+  set input [clock_tree_input $inst]
+  set box [$inst getBBox]
+  set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  for {set pad 0} {$pad < $count} {incr pad} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::primary_vt \
+      -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] -location $location \
+      -buffer_name ${label}_pad_$index -net_name ${label}_pad_net_$index
+    incr index
+  }
+}
+
+# Pads from the top of the tree down to a node, at least what every group below it needs
+proc clock_pads_given {key} {
+  upvar given given parent parent least least
+  if {[dict exists $given $key]} {
+    return [dict get $given $key]
+  }
+  set above [dict get $parent $key]
+  set already [expr {$above eq "" ? 0 : [clock_pads_given $above]}]
+  dict set given $key [expr {max($already, [dict get $least $key])}]
+  return [dict get $given $key]
+}
+
+# Aims are in ps, or "mean" for the mean of the registers at that corner.
+# A group more than a window early gets the pads that bring it nearest the aim.
+proc level_clock {label slow_aim fast_aim slow_window fast_window rounds parasitics} {
+  set slow_pad 25.0
+  set fast_pad 14.0
+  set block [ord::get_db_block]
   set pads 0
   for {set round 0} {$round <= $rounds} {incr round} {
     set groups [leaf_groups]
     set pins [concat {*}[dict values $groups]]
     set slow_mean [mean [lmap pin $pins {arrival $pin}]]
     set fast_mean [mean [lmap pin $pins {early_arrival $pin}]]
-    set early {}
+    set slow_target [expr {$slow_aim eq "mean" ? $slow_mean : $slow_aim}]
+    set fast_target [expr {$fast_aim eq "mean" ? $fast_mean : $fast_aim}]
+
+    # Pads each group needs
+    set steps [dict create]
     set slow_spread {}
     set fast_spread {}
-    dict for {net group} $groups {
-      set slow [expr {[mean [lmap pin $group {arrival $pin}]] - $slow_mean}]
-      set fast [expr {[mean [lmap pin $group {early_arrival $pin}]] - $fast_mean}]
+    dict for {name group} $groups {
+      set slow [expr {[mean [lmap pin $group {arrival $pin}]] - $slow_target}]
+      set fast [expr {[mean [lmap pin $group {early_arrival $pin}]] - $fast_target}]
       lappend slow_spread $slow
       lappend fast_spread $fast
-      if {$slow < -$slow_window || $fast < -$fast_window} {
-        lappend early $net
+      set count 0
+      if {$slow < -$slow_window} {
+        set count [expr {max($count, round(-$slow / $slow_pad))}]
+      }
+      if {$fast < -$fast_window} {
+        set count [expr {max($count, round(-$fast / $fast_pad))}]
+      }
+      dict set steps $name [expr {max($count, ($slow < -$slow_window || $fast < -$fast_window) ? 1 : 0)}]
+    }
+    set early [llength [lsearch -all -not [dict values $steps] 0]]
+    puts [format "%s round %d: %d groups; slow aim %.1f ps, groups %+.1f to %+.1f; fast aim %.1f ps, groups %+.1f to %+.1f; %d early" \
+      $label $round [dict size $groups] $slow_target [tcl::mathfunc::min {*}$slow_spread] [tcl::mathfunc::max {*}$slow_spread] \
+      $fast_target [tcl::mathfunc::min {*}$fast_spread] [tcl::mathfunc::max {*}$fast_spread] $early]
+    if {!$early || $round == $rounds} break
+
+    # Each node of the tree takes the least that every group below it needs
+    set least [dict create]
+    set parent [dict create]
+    dict for {name count} $steps {
+      set path [clock_tree_path [sta::sta_to_db_net [get_nets $name]]]
+      set below ""
+      foreach net $path {
+        set key [$net getName]
+        if {![dict exists $least $key] || [dict get $least $key] > $count} {
+          dict set least $key $count
+        }
+        if {$below ne ""} {
+          dict set parent $below $key
+        }
+        set below $key
+      }
+      if {$below ne ""} {
+        dict set parent $below ""
       }
     }
-    puts [format "%s round %d: %d groups; slow mean %.1f ps, groups %+.1f to %+.1f; fast mean %.1f ps, groups %+.1f to %+.1f; %d early" \
-      $label $round [dict size $groups] $slow_mean [tcl::mathfunc::min {*}$slow_spread] [tcl::mathfunc::max {*}$slow_spread] \
-      $fast_mean [tcl::mathfunc::min {*}$fast_spread] [tcl::mathfunc::max {*}$fast_spread] [llength $early]]
-    if {![llength $early] || $round == $rounds} break
-    foreach net $early {
-      insert_buffer -buffer_cell $pad_buffer -load_pins [dict get $groups $net] \
-        -buffer_name ${label}_pad_$pads -net_name ${label}_pad_net_$pads
-      incr pads
+
+    # Top down: a node gets what it needs beyond what its parent already gave
+    set given [dict create]
+    set plan {}
+    foreach key [dict keys $least] {
+      set above [dict get $parent $key]
+      set already [expr {$above eq "" ? 0 : [clock_pads_given $above]}]
+      set extra [expr {[clock_pads_given $key] - $already}]
+      if {$extra > 0} {
+        lappend plan $key $extra
+      }
     }
+    foreach {key extra} $plan {
+      pad_ahead_of [$block findNet $key] $extra $label pads
+    }
+    puts "$label round $round: [expr {[llength $plan] / 2}] drivers padded"
     estimate_parasitics $parasitics
   }
   puts "$label pads: $pads"
