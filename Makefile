@@ -28,14 +28,14 @@ own-final: tile-final top-final
 	python3 tests/own/vt_share.py $(BUILD)/dpe_tile/6_final.odb
 	python3 tests/own/vt_share.py $(BUILD)/dpe/8_final.odb --macro dpe_tile=$(BUILD)/dpe_tile/6_final.odb
 
-# Hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
+# Hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF (the top's in func and shift mode),
+# netlist, SPEF and SDC
 HANDOFF := $(BUILD)/handoff
 handoff_tile := $(BUILD)/dpe_tile/6_final.gds $(BUILD)/dpe_tile/views/dpe_tile.lef $(BUILD)/dpe_tile/views/dpe_tile_slow.lib \
 	$(BUILD)/dpe_tile/views/dpe_tile_typical.lib $(BUILD)/dpe_tile/views/dpe_tile_fast.lib $(BUILD)/dpe_tile/6_final.v \
 	$(BUILD)/dpe_tile/6_final.spef constraints/dpe_tile.sdc
-handoff_top := $(BUILD)/dpe/8_final.gds $(BUILD)/dpe/views/dpe.lef $(BUILD)/dpe/views/dpe_slow.lib \
-	$(BUILD)/dpe/views/dpe_typical.lib $(BUILD)/dpe/views/dpe_fast.lib $(BUILD)/dpe/8_final.v $(BUILD)/dpe/8_final.spef \
-	constraints/dpe.func.sdc constraints/dpe.shift.sdc
+handoff_top := $(BUILD)/dpe/8_final.gds $(BUILD)/dpe/views/dpe.lef $(TOP_VIEW_LIBS) $(BUILD)/dpe/8_final.v \
+	$(BUILD)/dpe/8_final.spef constraints/dpe.func.sdc constraints/dpe.shift.sdc
 
 .PHONY: handoff
 handoff: $(handoff_tile) $(handoff_top)
@@ -43,6 +43,11 @@ handoff: $(handoff_tile) $(handoff_top)
 	cp $(handoff_tile) $(HANDOFF)/dpe_tile/
 	cp $(handoff_top) $(HANDOFF)/dpe/
 	cd $(HANDOFF) && md5sum */* > MD5SUMS
+
+# The hand-off views of the top against each other, and its Liberty against flat timing at SS and FF
+.PHONY: check-views
+check-views: handoff
+	$(PYTHON) tests/own/views_agree.py $(HANDOFF) --work $(BUILD)/own/views_agree --threads 2
 
 # Landing checks, as CI runs them
 ci:

@@ -2,46 +2,77 @@
 Southerly-DPE integration notes
 =================================
 
-Southerly-DPE is delivered as one hard macro, ``dpe``, with its 16 tiles
-inside. It takes activation and weight blocks from the cluster's operand
-buffer on its west edge, sends result beats to the vector unit on its east
-edge, and has its APB port, clocks, resets and scan ports on the south edge.
-The ports, tags and registers are defined in the Southerly-DPE interface
-description.
+Southerly-DPE is one hard macro, ``dpe``, with its 16 tiles inside. It
+takes activation and weight blocks from the cluster's operand buffer on its
+west edge, sends result beats to the vector unit on its east edge, and has
+its APB port, clocks, resets and scan ports on the south edge. The macro is
+399.276 by 371.520 um (the specification's section Sizes). The ports are
+listed in the Southerly-DPE interface description, section Ports.
+
+The block is not signed off yet (see Known limits). The views and figures
+below come from top route 3 and tile route 2, and the final databases are
+being rebuilt.
 
 
-Clocks
-======
+Pins
+====
 
-======  ======  ==================================================
-Clock   Period  Source
-======  ======  ==================================================
-clk     1.0 ns  the cluster clock shared with the operand buffer
-pclk    10 ns   the APB clock, asynchronous to clk
-======  ======  ==================================================
+Signal pins sit on the die edge, 0.084 um deep. The counts and spans are
+from the abstract LEF of top route 3.
 
-In shift mode both clocks run at 10 ns. The block's clk tree and its
-insertion limit are described in the specification's section Clock tree.
-The operand buffer and the vector unit must be clocked to match the mean clk
-arrival at the block's port registers, because every stream port budget
-counts from that arrival and not from the clk pin (see Port budgets). The
-Liberty views carry the arrival in their arcs.
+=====  =====  =====  ===================================================  ================
+Side   Layer  Pins   Ports                                                Span (um)
+=====  =====  =====  ===================================================  ================
+west   M4     302    act_valid, act_ready, act_data, act_tag,             y 167.7 to 196.6
+                     wgt_valid, wgt_ready, wgt_data, wgt_tag
+east   M4     135    res_valid, res_ready, res_data, res_tag              y 179.3 to 192.2
+south  M5     120    clk, pclk, rst_n, presetn, APB, scan_en, scan_in,    x 2.0 to 203.1
+                     scan_out
+north  none   0
+=====  =====  =====  ===================================================  ================
+
+clk is at x = 199.6 um, in the middle of the south edge, with pclk, rst_n
+and presetn next to it.
 
 
-Resets
-======
+Clocks and port budgets
+=======================
 
-rst_n resets the clk domain and presetn the pclk domain. Both are
-asynchronous at the pin and synchronised inside. The chip may drive them
-from one reset or separately, and each can be asserted alone at any time.
-The specification's section Resets gives each reset's effect alone and its
-minimum low time, which assumes that both clocks run during the reset.
+======  ======  =========  ========================================
+Clock   Period  In shift   Notes
+======  ======  =========  ========================================
+clk     1.0 ns  10 ns      the cluster clock of the operand buffer
+pclk    10 ns   10 ns      asynchronous to clk
+======  ======  =========  ========================================
 
-After rst_n the block needs a weight set before it can work, since neither
-weight bank is ready. The stream ports stay not ready for a few clk cycles
-after rst_n rises, and pready holds an APB access for a few pclk cycles after
-presetn rises. The exact edges are in the interface description, section
-Resets at the ports.
+Every port budget counts from the mean clock arrival at the top's own
+registers (the tiles' are left out), not from the clk pin. The SDC takes it with ``at_mean_arrival``
+once the tree is built, and the port registers must arrive within 30 ps of
+it. The operand buffer and the vector unit must therefore be clocked to
+match that arrival. On top route 3 the mean is 496.9 ps after the clk pin
+at SS and 313.9 ps at FF, and for pclk 121.8 ps and 74.1 ps, each midway
+between early and late arrival (views check on top route 3). The insertion over both levels is 439.0 to
+577.3 ps (tests/own/clock_tree.tcl on top route 3).
+
+==============================  ======  ==========  ==========  =======
+Ports                           Clock   Max delay   Driver      Load
+==============================  ======  ==========  ==========  =======
+act_valid, act_data, act_tag    clk     400 ps in   BUFx4
+wgt_valid, wgt_data, wgt_tag    clk     400 ps in   BUFx4
+act_ready, wgt_ready            clk     400 ps out              5 fF
+res_ready                       clk     450 ps in   BUFx4
+res_valid, res_data, res_tag    clk     500 ps out              10 fF
+APB inputs                      pclk    4 ns in     BUFx4
+APB outputs                     pclk    4 ns out                5 fF
+scan_in, scan_en (shift mode)   both    4 ns in     BUFx4
+scan_out (shift mode)           both    4 ns out                5 fF
+==============================  ======  ==========  ==========  =======
+
+The driver is BUFx4_ASAP7_75t_R. Minimum delays are 0. scan_in[15:0] and
+scan_out[15:0] are on clk and scan_in[16] and scan_out[16] on pclk. In
+shift mode scan_en is a clocked input with the 4 ns budget on both clocks,
+and each copy is timed only into its own clock's registers. rst_n and
+presetn are asynchronous and carry no budget.
 
 
 The result sink
@@ -49,107 +80,168 @@ The result sink
 
 The vector unit must drive res_ready without looking at res_valid. The
 block holds its whole pipeline within 4 clk cycles of any low res_ready,
-whether or not a result is pending. A sink that raises res_ready only after
-it sees res_valid can therefore stop the block at a point where no beat is
-on its way, and the block never moves again. A sink that can take a beat
-keeps res_ready high, and drops it only when it is full.
+whether or not a result is pending, so a sink that raises res_ready only
+after it sees res_valid can stop the block with no beat on its way, and it
+never moves again. A sink that can take a beat keeps res_ready high and
+drops it only when it is full. Up to 4 more beats reach the block's own
+buffer after res_ready falls, and none is lost or repeated.
 
 
-Port budgets
-============
+Passes and tags
+===============
 
-Every budget counts from the mean clock arrival at the block's port
-registers, and those registers arrive within 30 ps of that mean. Minimum
-delays are 0.
+A weight set is one weight block for each of the 32 columns, sent on the
+weight port in any column order. A pass is a run of activation blocks up to
+a ``pass_last`` block, and it produces 32 result beats, one for each column.
 
-================================  ======  ============  ==========  ========
-Ports                             Clock   Max delay     Driver      Load
-================================  ======  ============  ==========  ========
-act_valid, act_data, act_tag      clk     400 ps in     BUFx4
-wgt_valid, wgt_data, wgt_tag      clk     400 ps in     BUFx4
-act_ready, wgt_ready              clk     400 ps out                5 fF
-res_ready                         clk     450 ps in     BUFx4
-res_valid, res_data, res_tag      clk     500 ps out                10 fF
-APB inputs                        pclk    4 ns in       BUFx4
-APB outputs                       pclk    4 ns out                  5 fF
-scan_in, scan_en (shift mode)     both    4 ns in       BUFx4
-scan_out (shift mode)             both    4 ns out                  5 fF
-================================  ======  ============  ==========  ========
+===========  ======  ===================================================
+Tag          Bits    Fields
+===========  ======  ===================================================
+act_tag      [1:0]   accumulator row, 0 to 3
+act_tag      [2]     ``weight_last``, last block of the current weight set
+act_tag      [3]     ``pass_last``, last block of the pass
+wgt_tag      [4:0]   column number, 8y + 2x + k
+wgt_tag      [5]     ``set_last``, last block of the set
+res_tag      [4:0]   column number of the beat
+===========  ======  ===================================================
 
-The driver is BUFx4_ASAP7_75t_R. What these budgets leave inside the block
-is derived in the specification's section Timing budgets. rst_n and presetn
-go straight to their synchronisers and carry no budget beyond a short
-wire.
+Two sets can be loaded before any block uses them, and a third waits until a
+``weight_last`` block frees a bank, so the source must not hold back the
+activations of the earlier sets behind it. A block of a row that was issued
+in the previous 3 cycles waits, so passes should interleave all four rows.
+The block then takes one activation block per cycle on passes of 32 blocks
+(8 per row). The first beat of a pass is valid 15 clk cycles after the
+transfer of its ``pass_last`` block, east tiles first. The beat order, the
+rates of other workloads and the outcome where requests meet are given in
+the interface description, sections Results and Where requests meet.
 
 
-Hand-off views
-==============
+Resets
+======
 
-``make views`` builds every view from a clean checkout, after the flow has
-run to the routed and signed-off database of each level. It writes them
-under ``build/<level>/views/``, for ``dpe`` and for ``dpe_tile``.
+rst_n resets the clk domain and presetn the pclk domain. Both are
+asynchronous at the pin and synchronised inside. They may come from one
+source or two, in either order, and each may be asserted alone at any time.
 
-==============  ================================  =========================
-View            File                              Notes
-==============  ================================  =========================
-layout          ``<level>.gds``                   the top's GDS contains
-                                                  the tiles
-abstract        ``<level>.lef``                   pins, obstructions and the
-                                                  supply pins
-timing model    ``<level>_slow.lib``,             SS 0.63 V 100 C, FF 0.77 V
-                ``<level>_fast.lib``,             0 C, TT 0.7 V 25 C
-                ``<level>_typical.lib``
-netlist         ``<level>.v``                     after scan stitching and
-                                                  the last ECO
-parasitics      ``<level>.spef``                  one RC set for ASAP7
-constraints     ``<level>.func.sdc``,             functional and shift
-                ``<level>.shift.sdc``             modes, copied from
-                                                  ``constraints/``
-==============  ================================  =========================
+========  ====================================  ==================================
+Reset     Minimum low time                      Ports after it
+========  ====================================  ==================================
+rst_n     8 clk cycles                          act_ready and wgt_ready are 1 from
+                                                the 5th clk edge that samples
+                                                rst_n high, so the first transfer
+                                                is at the 6th
+presetn   4 pclk cycles, with clk running       pready is 1 from the 2nd pclk edge
+                                                that samples presetn high
+========  ====================================  ==================================
 
-The Liberty views are written one corner per session, from the SDC without
-the driving cell on the clock pin, so that the chip's own driver is not
-counted twice. The constraints are the block's own, with budgets that count
-from the mean clock arrival.
+After rst_n no weight bank is ready, so the first activation waits for a
+weight set. If clk is stopped during presetn, a CTRL request in flight can
+stay pending and CTRL writes are refused until clk runs. What each reset
+alone does to the other domain is in the specification's section Resets.
+
+
+APB registers
+=============
+
+The register map, its reset values and the outcome of accesses that meet
+are complete in the interface description, section APB.
 
 
 Scan
 ====
 
-Scan is full scan with mux-D flops and 17 chains. Chains 0 to 15 are on
-clk, chain 4y + x holding the four chains of tile (x, y) and a share of the
-top's clk flops. Chain 16 holds the pclk flops. scan_en is 1 for shift and
-opens every clock gate, and it must be 0 in functional use. The chain
-lengths are known once the netlist is stitched and are reported with the
-netlist.
+Scan is full scan with mux-D flops in 17 chains. Chain 4y + x, on clk,
+holds the four chains of tile (x, y) and a sixteenth of the top's clk flops.
+Chain 16 holds the pclk flops. To shift, both clocks run at 10 ns with
+scan_en at 1, which also opens every clock gate. scan_en falls between the
+last shift edge and the capture edge, and that transition is timed in shift
+mode. In functional operation the test protocol holds scan_en at 0, and the
+functional views assume it. The chain lengths are to be measured on the
+final databases.
 
 
 Power
 =====
 
-The supply nets are VDD and VSS. The block's power mesh is on M8 and M9
-and is fed directly from the chip's bump array, one site of each rail every
-40 um in each direction. The block routes signals up to M7. The static IR
-drop within the block, from the bumps to the cells, stays within the share
-given in the specification's section Power grid, and the chip's own drop to
-the bumps comes on top of that.
+=======  ====  =========================================================
+Rail     Pins
+=======  ====  =========================================================
+VDD      M9    37 vertical stripes, 1.6 um wide, on a 10.8 um pitch
+VDD      M8    34 horizontal stripes, the same width and pitch
+VSS      M9    37 vertical stripes, interleaved with VDD
+VSS      M8    39 horizontal stripes
+=======  ====  =========================================================
 
-At idle the tiles switch off their own clocks shortly after the last
-work. The chip needs to do nothing for this, and clk and pclk may keep
-running.
+The mesh is fed from the chip's bump array, one site of each rail every
+40 um in each direction, about 80 sites of each rail over the die, and these
+sites are the sources of the block's IR analysis. The block takes the whole
+3% static IR limit of each rail from the bumps to its cells, 2% in the top
+and 1% in the tiles, and the chip's drop up to the bumps comes on top.
+
+At idle the top drops the tile enables 16 cycles after the last work, and
+the tiles stop their own clocks. The chip needs to do nothing for this, and
+clk and pclk may keep running. With no valid input, no weight load and pclk
+running, the block takes 2.96 mW against 258.8 mW on the sustained workload,
+1.14% (TT, tests/own/power.tcl on top route 3 and tile route 2).
 
 
-Placement
-=========
+Hand-off views
+==============
 
-The outline is derived in the specification's section Sizes. It follows
-from the first synthesis of the tile, and the LEF has the exact figure.
+``make handoff`` copies the views of both levels into
+``build/handoff/dpe/`` and ``build/handoff/dpe_tile/``, with their MD5 sums,
+and ``make check-views`` checks them against each other.
 
-=====  =========================================================
-Edge   Pins
-=====  =========================================================
-west   act_*, wgt_*
-east   res_*
-south  clk, pclk, rst_n, presetn, APB, scan_en, scan_in, scan_out
-north  none
-=====  =========================================================
+============  ===================================  ==================================
+View          File                                 Notes
+============  ===================================  ==================================
+layout        ``8_final.gds``                      contains the tiles
+abstract      ``dpe.lef``                          pins, VDD and VSS on M8 and M9,
+                                                   obstructions on M1 to M9 and on
+                                                   the cut layers V0 to V8
+timing model  ``dpe_func_slow.lib``,               func and shift mode at SS
+              ``dpe_func_typical.lib``,            (0.63 V, 100 C), TT (0.70 V,
+              ``dpe_func_fast.lib``, and the       0 C) and FF (0.77 V, 25 C)
+              same with ``shift``
+netlist       ``8_final.v``                        after scan stitching and the
+                                                   timing ECO
+parasitics    ``8_final.spef``                     one RC set for ASAP7
+constraints   ``dpe.func.sdc``, ``dpe.shift.sdc``  the block's own budgets
+============  ===================================  ==================================
+
+The netlist instantiates the 16 tiles, so timing it with its SPEF needs the
+tile's Liberty views from ``build/handoff/dpe_tile/`` as well. The timing
+models of ``dpe`` are written without a driving cell on the inputs, so the
+chip's own drivers are not counted twice. Their arcs count from the clk and
+pclk pins, and the clock pins carry the block's insertion as clock tree
+path arcs. The chip must time the macro with propagated clocks, because with
+an ideal clock OpenSTA leaves the insertion out of the output arcs
+(prdata[0] at 5 fF reads 135.3 ps ideal and 262.4 ps propagated in
+``dpe_func_slow.lib`` of top route 3). VDD and VSS appear in the Liberty as
+inputs without arcs, and the netlist has no supply ports.
+
+
+Known limits
+============
+
+- The top is not signed off. Top sign-off 2 gave setup -318.2 ps at SS on 7
+  endpoints of the weight sequencer, hold -14.4 ps at FF on 12 endpoints,
+  104 slew violations, clock pin slew of 100.9 ps on 15 pins against 60, a
+  VSS IR drop of 13.92% against 2% (VDD passes), and 1718 markers of the
+  M6.W.2 rule at the power grid's via stacks.
+- The clock skew over both levels is 138.3 ps at SS against 100 ps, and
+  91.9 ps at FF (tests/own/clock_tree.tcl on top route 3).
+- The timing models carry no on-chip variation. ``write_timing_model``
+  drops the SDC's 5% derates, and a model written with the derates removed
+  is identical. Against the flat extracted run with the derates, the input
+  setup and hold constraints read up to 40 ps optimistic at SS (50.5 ps on
+  scan_en in shift mode) and 27 ps at FF, and the output arcs 37 ps at SS
+  and 25 ps at FF. The chip's own 5% late derate on the output arcs gives
+  back the flat figure within about 2 ps, but no derate on the chip side
+  restores the inputs (views check on top route 3).
+- scan_out[15] and scan_out[0] leave the block through long wires, which the
+  models fold into the pin capacitance. Without derates scan_out[15] reads
+  36.3 ps early at SS and 38.1 ps at FF, and scan_out[0] 3.5 ps and 5.1 ps
+  (views check on top route 3). Their setup is timed in shift mode only.
+- Every figure above is to be measured on the final databases once they are
+  rebuilt.

@@ -199,20 +199,21 @@ $(TOP_DIR)/8_final.gds: $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final_wires.txt $(BU
 $(TOP_DIR)/reports/%.png: $(TOP_DIR)/%.def $(call top_sources,flow/top/image.py)
 	$(call run_stage,$(TOP_DIR),image_$*,TOP_LEFS="$(TOP_IMAGE_LEFS)" $(PYTHON) flow/top/image.py $< $@)
 
-# Views of the final top for the chip, one corner per session
-$(TOP_DIR)/views/dpe_slow.lib: CORNER = SS
-$(TOP_DIR)/views/dpe_typical.lib: CORNER = TT
-$(TOP_DIR)/views/dpe_fast.lib: CORNER = FF
-$(TOP_DIR)/views/dpe_%.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef $(top_sdc) \
-	$(call top_sources,flow/top/views.tcl) | $(TOP_TILE_LIB_TYPICAL)
-	$(call run_stage,$(TOP_DIR),views_$*,$(top_env) TOP_VIEW_CORNER=$(CORNER) TOP_VIEW_NAME=$* \
-		$(openroad_tcl) flow/top/views.tcl)
+# Views of the final top for the chip, in each mode at SS, TT and FF, one mode and corner per session
+top_view_corner.slow := SS
+top_view_corner.typical := TT
+top_view_corner.fast := FF
+TOP_VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(TOP_DIR)/views/dpe_$(mode)_$(corner).lib))
 
-$(TOP_DIR)/views/dpe.lef: $(TOP_DIR)/views/dpe_slow.lib ;
+$(TOP_DIR)/views/dpe_%.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef $(top_sdc) \
+	$(call top_sources,flow/top/views.tcl) | $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST)
+	$(call run_stage,$(TOP_DIR),views_$*,$(top_env) TOP_VIEW_MODE=$(word 1,$(subst _, ,$*)) \
+		TOP_VIEW_CORNER=$(top_view_corner.$(word 2,$(subst _, ,$*))) TOP_VIEW_NAME=$* $(openroad_tcl) flow/top/views.tcl)
+
+$(TOP_DIR)/views/dpe.lef: $(TOP_DIR)/views/dpe_func_slow.lib ;
 
 .PHONY: top-views
-top-views: $(TOP_DIR)/views/dpe.lef $(TOP_DIR)/views/dpe_slow.lib $(TOP_DIR)/views/dpe_typical.lib \
-	$(TOP_DIR)/views/dpe_fast.lib
+top-views: $(TOP_DIR)/views/dpe.lef $(TOP_VIEW_LIBS)
 
 .PHONY: top-cts top-route top-final
 top-cts: $(TOP_DIR)/5_cts.odb
