@@ -7,7 +7,9 @@ who had no part in it, each working concrete cases through the plan. Their
 findings R1 to R13 are those of the Design review of the architecture plan,
 and the plan was fixed as below before design work started. C1 is a further
 case worked through the plan in the same way. It changed the activation tag,
-and the fix is part of the specification.
+and the fix is part of the specification. F1 to F3 are design faults that the
+first whole sign-off runs of both levels showed, and their fixes are part of
+the specification too.
 
 Bench runs are named by their plusargs. Coverage marked planned does not
 exist yet.
@@ -152,3 +154,33 @@ exist yet.
        ``pass_last`` flags. A pass may span several weight sets.
      - +test=passes (a pass over three sets), +test=cases (the 48 example
        and a 128-element dot product with its own weights)
+   * - F1
+     - The top bounded scan_en at 1 ns in func while the tile held it at 0,
+       so the tiles' scan_en trees were never timed and the flat timing
+       missed the bound by 1,079.8 ps at SS. The 1 ns tree took 260 buffers
+       in the strips.
+     - Serious
+     - scan_en is 0 in func by the test protocol, by case analysis at both
+       levels. In shift it is a clocked input in the shift port budget, and
+       the top's tree is sized for 10 ns.
+     - tests/own/flat_timing.tcl in both modes at SS and FF; signoff timing
+       of both levels in shift mode
+   * - F2
+     - Hold was met by 8,065 buffers after the top's tree, most on scan inputs
+       and the port registers, because every leaf group had its own chain of
+       pads after the tree parted, where pessimism removal gives nothing back.
+     - Serious
+     - Pads go ahead of the highest driver whose subtree needs them, aimed at
+       the 99th percentile at SS and the mean at FF, and hold repair may use
+       the kit's hold buffers.
+     - hold buffer count and hold slack in runs/top_route.rst; signoff slack
+       at FF
+   * - F3
+     - The tile's power run used its own bench's light activity (3.85 mW), so
+       the top's sign-off power counted each tile at a quarter of its load
+       (84.3 mW against 258.8 mW flat).
+     - Minor
+     - The tile bench's +test=workload drives a tile as the top's sustained
+       workload does, and the tile's power run uses it (14.70 mW).
+     - signoff power of the tile; the top's power against the flat figure of
+       tests/own/power.tcl

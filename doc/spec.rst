@@ -611,8 +611,17 @@ random start state, and at each cycle of a CTRL handshake.
 Modes and scan
 ==============
 
-There are two modes. In func, scan_en is 0. In shift, scan_en is 1 and both
-clocks run at 10 ns. Scan is full scan with mux-D scan flops, stitched in the
+There are two modes. In func, scan_en is 0, which the test protocol
+guarantees, and the functional constraints of both levels hold it there by
+case analysis. In shift, both clocks run at 10 ns and scan_en is a clocked
+input inside the shift port budget (4 ns at the top, on both clocks, and
+5 ns at the tile), so its switch between the last shift and the capture edge
+is timed at test speed. Its tree at the top is sized for slew and load only,
+with a BUFx4f for each group of up to 48 loads in a 60 um bin and a BUFx12f
+over up to 16 of those in a 180 um bin. An earlier 1 ns bound in func left
+the tiles' scan_en trees, which the tile constraints never timed, 1,079.8 ps
+over it in the flat timing of top route 3, and its 260 buffers added to the
+crowding of the west strip. Scan is full scan with mux-D scan flops, stitched in the
 netlist after synthesis (scan_out is tied to 0 in the RTL).
 
 Chains never cross clock domains. Each tile has four clk chains. The top
@@ -758,6 +767,15 @@ each rail every 40 um in each direction, which gives about 80 sites of each
 rail over the die. These sites are the top's power sources in the IR
 analysis.
 
+Each via stack from the top's M5 straps to M8 has four rows of cuts, so
+its M6 and M7 shapes are 0.29 um tall, within M6's 0.64 um limit on
+vertical width. Stacks as tall as the 1.6 um M8 strap broke that rule at
+every crossing (1,718 drc markers in top sign-off 2). The top's M5 straps
+stop half a row short of each tile, beyond the outermost rail of every
+channel row. When they stopped at that rail, the rail had its M2 to M5 vias
+only in the strips, and VSS dropped by 13.9% at a clock buffer in the channel
+between tile rows 0 and 1 (top sign-off 2).
+
 The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add. The tile gets 1% from its M5 straps to its cells,
 and the top gets 2% from the bumps to the tile straps and strip rails.
@@ -767,9 +785,24 @@ Clock tree
 
 clk enters at the middle of the south edge. A balanced tree in the
 horizontal channels reaches the 16 tile clock pins, which sit at the middle
-of each tile's south edge. The top's own flops get branches delayed to match
-the tile's internal insertion. Clock buffers are LVT, so that the insertion
-stays short.
+of each tile's south edge. The top's own flops hang on a tree of their own
+below a root buffer next to the clock pin, and the two roots are padded so
+that the mean arrival at the top's registers meets the middle of the tiles'
+own spread (the tile view's minimum and maximum clock tree path behind its
+pin). Clock buffers are LVT, so that the insertion stays short.
+
+The tree builder leaves the top's leaf groups (the registers on one leaf
+net) spread over about 120 ps. They are levelled to the 99th percentile of
+the group means at SS, and to their mean at FF, with BUFx4 pads. A pad goes
+in front of the input of the highest driver whose whole subtree needs it,
+so that groups share their pads in the common part of the tree, where the
+timer's pessimism removal takes the pads out of hold checks, and every leaf
+net keeps its own BUFx12 driver. Both levellings are repeated on the first
+global route. In top route 3 each group had its own chain of pads in front
+of its registers, levelled to the latest group: 1,912 pads, 8,065 hold
+buffers after the tree and 100.9 ps of clock pin slew where a pad drove a
+leaf 100 um wide. Hold repair may use the kit's hold buffers (HBxp67), which
+are kept out of the tree builder's reach.
 
 =========================================  ===========
 Item                                       Limit

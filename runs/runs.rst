@@ -28,6 +28,11 @@ top route 3           clock tree   -15.9     -0.02     -14.5      n/a       n/a 
 top route 3           global rt.   -508.2    -3.14     +3.3       591       n/a    n/a          top_route.rst
 top route 3           ECO          -318.2    n/a       -17.0      n/a       0      n/a          top_route.rst
 top sign-off 2        sign-off     -318.2    -0.98     -14.4      n/a       0      3,657        top_signoff.rst
+top route 4           global rt.   +16.3     0         +3.2       0         n/a    n/a          top_route.rst
+top route 5           global rt.   +15.8     0         -1.2       0         n/a    n/a          top_route.rst
+top route 6           placement    +32.4     0         -20.8      n/a       n/a    n/a          top_route.rst
+top route 6           clock tree   +27.4     0         +3.5       n/a       n/a    n/a          top_route.rst
+top route 6           global rt.   +14.7     0         +7.0       1         n/a    n/a          top_route.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).

@@ -235,3 +235,73 @@ For the next run
 - The clock skew over both levels at SS (138 ps against 100) comes from
   the tiles' early registers against the top's late ones; the levelling aim
   must count the tiles' spread.
+
+
+Top routes 4 to 6
+=================
+
+These runs start from the floorplan with the fixes of the first full pass:
+scan_en by case analysis in func and sized for 10 ns, the power grid's
+four-row via stacks and M5 straps past the outermost channel rails, the kit's
+hold buffers, and clock levelling ahead of the tree's drivers (see the
+specification's sections Modes and scan, Power grid and Clock tree).
+
+Where the hold buffers were
+---------------------------
+
+A report of the hold misses at FF on top route 3's tree, before repair
+(2,699 endpoints below 0 ps, on placement parasitics), gave the cause::
+
+    SI  pins  2,225   mostly -20 to 0 ps   Q to SI of the next flop in a chain
+    D   pins    474   233 of them -50 to -40 ps   act_data and wgt_data into the port registers
+
+Every leaf group had its own chain of up to six BUFx4 pads in front of its
+registers (1,912 pads), levelled to the latest group, so two registers
+parted early in the tree, and the pessimism removal gave back only the
+common part (15.7 ps on a drain path with 230 ps of clock path each side
+below the split at FF). The port inputs carry 0 ps of minimum input delay
+from the mean arrival with 5% derates on both clock paths.
+
+Top route 4: pins along the whole west edge
+--------------------------------------------
+
+The act and wgt pins were spread evenly over the west edge in bit order,
+so that the port registers and the skids' bit slices would spread along the
+strip. At the last global route the total wire overflow was 0 (591 in top
+route 3), setup +16.3 ps at SS and hold +3.2 ps at FF with no slew miss.
+But every skid entry gate then reached 148 registers over the strip's whole
+height, its subtree got five levels, and the top's registers came to a mean
+arrival of 601.3 ps at SS after the tree (614.4 ps on the global route),
+which leaves no room under the 600 ps insertion cap once the tiles are
+levelled to it. Hold repair placed 3,884 buffers after the tree.
+
+Top route 5: pins as before
+---------------------------
+
+With the pins placed by the pin placer as in top route 3, the same fixes
+gave overflow 0 at the last global route too, setup +15.8 ps and hold
+-1.2 ps at one endpoint, and a mean arrival at the top's registers of
+553.9 ps after the tree and 575.1 ps on the global route. So the overflow of
+top route 3 came from the cells in the strip (the hold buffers and the
+scan_en tree), not from the pins, and the pins stay where the pin placer
+puts them. Two leaf groups stayed 56 ps early on the global route: repair
+had put a buffer on their leaf net, which the levelling could not pad for
+its registers alone. Such a group now gets its pads right in front of its
+registers. 24 tile-row bus pins were over the slew limit after the last
+route, up to 34 ps, so repair on the global routes keeps a 25% margin.
+
+Top route 6
+-----------
+
+Top route 5 with those two changes, and 10 threads throughout::
+
+    stage              hold buffers   leaf pads   setup (SS)   hold (FF)   overflow
+    clock tree + repair        3,452        183     +27.4 ps      +3.5 ps
+    first global route           198         45
+    second global route           20
+    last global route                                +14.7 ps      +7.0 ps          1
+
+The leaf groups end within -12.5 to +17.2 ps of their mean at SS and -9.8 to
++21.2 ps at FF, the mean arrival at the top's registers is 576.8 ps at SS
+against 582.6 ps for the middle of the tiles' spread, and no pin misses its
+slew or capacitance limit.

@@ -3,7 +3,7 @@
 # cell share one layout, so the swap moves no pin and no wire, and the
 # extracted parasitics stay valid. Hold at FF is read after each round, since
 # faster cells shorten the early paths too, and a round that makes hold worse
-# than before the ECO is undone.
+# than before the ECO is undone. Hold misses then get the opposite swap.
 source [file join [file dirname [info script]] session.tcl]
 open_top_stage $::env(TOP_ROUTED)
 read_spef -corner slow $::env(TOP_BUILD)/8_1_extract.spef
@@ -44,6 +44,45 @@ for {set round 0} {$round < 10 && $setup < $margin} {incr round} {
   incr swapped [dict size $cells]
 }
 puts $summary "cells swapped to LVT: $swapped"
+
+# Hold misses at FF: LVT data cells on the failing paths become RVT, which
+# slows them without a new layout. A cell on a path with less than 50 ps of
+# setup slack at SS stays, and a round that takes setup below its level
+# before the round is undone.
+set slowed 0
+lassign [record $summary "before hold swaps"] setup hold
+for {set round 0} {$round < 6 && $hold < 0} {incr round} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {![string match */* [get_full_name $pin]]} continue
+      if {[llength [get_property $pin clocks]]} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![string match *_ASAP7_75t_L $master] || [string match ICG* $master] || [string match *DFF* $master]
+          || [string match SDF* $master]} continue
+      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+      if {$output eq "" || [get_property $output slack_max] < 50} continue
+      dict set cells [get_full_name $cell] [list $master [string range $master 0 end-1]R]
+    }
+  }
+  if {![dict size $cells]} break
+  dict for {name masters} $cells {
+    replace_cell [get_cells $name] [lindex $masters 1]
+  }
+  set setup_before $setup
+  lassign [record $summary "hold round $round, [dict size $cells] cells to RVT"] setup hold
+  if {$setup < min($margin, $setup_before)} {
+    dict for {name masters} $cells {
+      replace_cell [get_cells $name] [lindex $masters 0]
+    }
+    lassign [record $summary "hold round $round undone, setup below its level before the round"] setup hold
+    break
+  }
+  incr slowed [dict size $cells]
+}
+puts $summary "cells swapped to RVT for hold: $slowed"
 close $summary
 
 set fillers {}

@@ -32,7 +32,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_
 # the placement is legal already, so that run moves nothing)
 if {$::env(TOP_GRT_LEAVES)} {
   detailed_placement
-  level_clock clk_route_leaf mean mean 15 10 1 -global_routing
+  level_clock clk_route_leaf mean mean 15 10 4 -global_routing
   level_roots clk_route -global_routing
 }
 

@@ -199,6 +199,18 @@ proc clock_pads_given {key} {
   return [dict get $given $key]
 }
 
+# A leaf net that repair has given a buffer as well as registers cannot be
+# padded for its registers alone, so such a group gets its pads right in
+# front of its registers
+proc pad_in_front_of {pins count label index_name} {
+  upvar $index_name index
+  for {set pad 0} {$pad < $count} {incr pad} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::primary_vt -load_pins $pins \
+      -buffer_name ${label}_pad_$index -net_name ${label}_pad_net_$index
+    incr index
+  }
+}
+
 # Aims are in ps, or "mean" for the mean of the registers at that corner.
 # A group more than a window early gets the pads that bring it nearest the aim.
 proc level_clock {label slow_aim fast_aim slow_window fast_window rounds parasitics} {
@@ -243,7 +255,8 @@ proc level_clock {label slow_aim fast_aim slow_window fast_window rounds parasit
     set parent [dict create]
     dict for {name count} $steps {
       set path [clock_tree_path [sta::sta_to_db_net [get_nets $name]]]
-      set below ""
+      set below "group $name"
+      dict set least $below $count
       foreach net $path {
         set key [$net getName]
         if {![dict exists $least $key] || [dict get $least $key] > $count} {
@@ -271,7 +284,11 @@ proc level_clock {label slow_aim fast_aim slow_window fast_window rounds parasit
       }
     }
     foreach {key extra} $plan {
-      pad_ahead_of [$block findNet $key] $extra $label pads
+      if {[string match "group *" $key]} {
+        pad_in_front_of [dict get $groups [string range $key 6 end]] $extra $label pads
+      } else {
+        pad_ahead_of [$block findNet $key] $extra $label pads
+      }
     }
     puts "$label round $round: [expr {[llength $plan] / 2}] drivers padded"
     estimate_parasitics $parasitics
