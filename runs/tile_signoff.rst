@@ -63,3 +63,29 @@ Left open: the drc check ran on 36 of the 81 windows that it draws, and the
 mutant survivor 103 (a reset constant in the accumulator's capture flag) is
 the one listed in ``runs/mutants.rst``. The IR drop counts the tile alone
 from its M5 straps; the top's share is measured at the top.
+
+
+Tile sign-off 3
+===============
+
+The tile database is the one of tile sign-off 2: the tile was routed again
+after the constraint change and came out identical (same database hash,
+same views). What changed is what sign-off reads. The shift mode now times
+scan_en as a clocked input in its 5 ns budget instead of holding it at 1,
+and the power run uses the new full-load bench run ``+test=workload``.
+
+The whole run took 23 minutes with ``-j 4`` beside a top sign-off. 26 checks
+pass, among them power (14.70 mW at TT, against 3.85 mW with the default
+run), goals (die area 6,640 um2), drc (36 of 81 windows) and clocks. One
+fails::
+
+    FAIL  slack  hold/shift/FF: -0.006417 ns, scan_en to act_bank_q[1]$_DFF_P_/SE; 9 of 8496 endpoints miss
+                 hold/shift/TT: -0.004847 ns, 6 endpoints
+
+scan_en has 0 ps of minimum input delay from the mean clock arrival, and a
+few scan enable pins behind the shortest branches of its tree see their
+clock late against that mean. The tile flow repairs hold in func mode only,
+where scan_en is held at 0, so these paths were never repaired. The next
+tile run repairs hold with scan_en free. The run used ``--record``, and its
+figures were taken back out of runs/signoff.csv, whose tile rows stay those of
+the signed-off tile sign-off 2.

@@ -305,3 +305,27 @@ The leaf groups end within -12.5 to +17.2 ps of their mean at SS and -9.8 to
 +21.2 ps at FF, the mean arrival at the top's registers is 576.8 ps at SS
 against 582.6 ps for the middle of the tiles' spread, and no pin misses its
 slew or capacitance limit.
+
+The detailed router converged to 0 violations in 1 hour 22 minutes on 10
+threads (first pass 28 minutes with 5,188 violations, against 39 minutes and
+8,864 in top route 3). Routed wire: 326.5 mm on M6, 120.1 mm on M3, 96.0 mm
+on M4, 67.5 mm on M7, 40.6 mm on M5 and 7.7 mm on M2, 658 mm in all against
+720 mm. Per 2 um bin the busiest layer reaches 0.63 of its tracks (0.72 in
+top route 3), median 0.19.
+
+On the extracted database setup is +39.6 ps at SS with no endpoint below 0,
+so the timing ECO swapped no cell, and hold is -7.5 ps at FF on one
+endpoint::
+
+    scan_in[9] (input port, 0 ps from the mean arrival, 329.3 ps at the pin)
+      -> u_broadcast.gen_row[0].valid_reg/SI, a bare wire from the south edge
+    capture clock 331.2 ps at FF, behind its own gate and five of the tree
+    builder's delay buffers, against 292.2 ps for the mean
+
+The path has no cell to slow, so the ECO's hold swap found nothing. A hold
+buffer on that net needs a route of it, which the repair-and-reroute stage
+would do.
+
+.. image:: top_route6.png
+
+.. image:: top_congestion6.png

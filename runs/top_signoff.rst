@@ -144,3 +144,54 @@ Run on the final netlists and SPEF of top route 3 and tile route 2:
 - Idle against sustained power: 1.14% (2.96 mW against 258.8 mW at TT), all
   nets annotated, under the 15% limit.
 - Vt shares with the tiles: LVT 25.3%, RVT 74.7%, SLVT 0%.
+
+
+Top sign-off 3
+==============
+
+The whole run on top route 6 (``runs/top_route.rst``), with the tile of tile
+sign-off 3, ``-j 8``. Against top sign-off 2, setup now passes at every
+corner, slew and capacitance pass, and the IR drop passes (the pending row
+for it failed as stale). What fails::
+
+    crossings    chain 16 ends on u_apb_regs.u_status_sync.first_stage[2], which then feeds scan_out[16]
+    electrical   port_buffers: 38 ports meet logic with no buffer between (act_valid, paddr and 33 more)
+    slack        hold -30.6 ps at SS, -18.5 ps at TT, -11.8 ps at FF, one endpoint in both modes:
+                 scan_in[9] to u_broadcast.gen_row[0].valid_reg/SI
+    clocks       clock pin slew 112.7 ps at TT on 35 pins (u_stall_ctrl.tile_reset registers)
+    constrained  shift: scan_en's paths between the clocks have no bound
+
+Causes, each for the next run:
+
+- The stitch by location ended chain 16 on a synchroniser's first stage in
+  the new placement. The stitch must keep such a flop off a chain's end.
+- The top's placement inserts no port buffers, so 38 inputs reach logic
+  directly. One of them is scan_in[9], whose bare wire into a late scan
+  input gives the one hold miss; a port buffer there gives hold repair a
+  cell to work with.
+- The 35 tile_reset registers share a leaf net on which repair had placed a
+  buffer, and the levelling padded the group with BUFx4 pads right in front
+  of its registers, which span about 100 um of channel. Those pads need the
+  BUFx12 of the tree, or the group must stay on its driver.
+- In shift mode scan_en carries an input delay on each clock, and two false
+  paths keep each copy out of the other clock's registers. The constrained
+  check wants a bound on every path between the clocks instead.
+
+Own checks on top route 6
+-------------------------
+
+Clock tree over both levels (tests/own/clock_tree.tcl, final netlists and
+SPEF of top route 6 and the tile)::
+
+    SS  all 49,707 flops  insertion 446.5 to 585.4 ps  skew 138.9 ps  late arrivals alone 504.4 to 585.4 ps
+        top    4,779      insertion 446.5 to 555.6 ps  skew 109.1 ps
+        tiles 44,928      insertion 458.8 to 585.4 ps  skew 126.7 ps
+    FF  all               insertion 269.9 to 361.1 ps  skew  91.3 ps
+    adjacent tile clock pins within 14.3 ps at SS, 13.1 ps at FF
+
+Insertion now stays under 600 ps and FF passes, but SS fails. The check
+takes the latest late arrival less the earliest early one, so the 5%
+derates on about 500 ps of clock path give some 50 ps of it, and the tiles'
+own flops already span 126.7 ps by that measure. Closing it needs either a
+shorter insertion or a tighter tile tree; levelling between the levels alone
+cannot reach 100 ps.

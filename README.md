@@ -12,23 +12,27 @@ and counters.
 
 ![Final tile, 34,068 cells, signed off](runs/tile_route.png)
 
-The RTL is frozen, with the outline in the specification. The tile is
-signed off: a whole `signoff run` of `signoff/dpe_tile.toml` gives SIGNOFF
-PASS (runs/tile_signoff.rst). The top is routed with no router violation
-and has a GDS, and a whole sign-off run of it, drc included, passes 17
-checks and fails on setup, hold, slew, clock pin slew, IR drop, one drc rule
-of the power grid and the missing record (runs/top_signoff.rst, top
-sign-off 2). The block as a whole is not signed off. signoff/pending lists
-every miss with its figure.
+The RTL is frozen, with the outline in the specification. Neither level is
+signed off now. The tile's last whole sign-off run (tile sign-off 3, on the
+tile database that passed tile sign-off 2) fails one check: scan_en is now
+timed as a clocked input in shift mode, and 9 scan enable pins miss hold by
+up to 6.4 ps at FF, because the tile flow repairs hold in func only. The top
+(top route 6) routes with no router violation and meets setup by 39.6 ps at
+SS after extraction. Its whole sign-off run (top sign-off 3) fails on one
+hold path (scan_in[9] into a scan input, -30.6 ps at SS), port buffers,
+clock pin slew on 35 pins, a scan chain that ends on a synchroniser, and
+the shift-mode bound on scan_en's crossings. signoff/pending lists every
+miss with its figure and cause, and runs/top_route.rst and
+runs/top_signoff.rst give the runs.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +6.3 ps | tile sign-off (runs/tile_signoff.rst) |
-| Tile hold at FF, extracted | 0 ps | +6.5 ps | tile sign-off |
-| Top setup at SS, extracted, tile views | 0 ps | -318.2 ps on 7 endpoints (weight sequencer row registers) | top sign-off 2 (runs/top_signoff.rst) |
-| Top hold, extracted, tile views | 0 ps | -14.4 ps at FF on 12 endpoints (scan_in into the weight skid) | top sign-off 2 |
+| Tile hold at FF, extracted | 0 ps | +6.5 ps in func; -6.4 ps in shift on 9 scan enable pins (fails) | tile sign-off 2; tile sign-off 3 (runs/tile_signoff.rst) |
+| Top setup at SS, extracted, tile views | 0 ps | +39.6 ps | top route 6, top sign-off 3 (runs/top_signoff.rst) |
+| Top hold, extracted, tile views | 0 ps | -30.6 ps at SS, -11.8 ps at FF on one endpoint (scan_in[9] into a scan input; fails) | top sign-off 3 |
 | Sustained rate | act_rate_pct at least 99 | 100 | bench `+test=workload` |
 | Stall latency | at most 4 cycles | 4 | bench `+test=stall_latency` |
 | Weight-limited rate (fresh set per 4 blocks) | 4 blocks per 32 cycles | 4 | bench `+test=weight_rate` |
@@ -38,11 +42,11 @@ every miss with its figure.
 | SLVT share | at most 35% | 0% (tests/own/vt_share.py) | both placed levels |
 | Line and branch coverage | 90% | tile 98.9% and 98.6%, top 100% and 100% | signoff `--only coverage` |
 | Mutants caught | 85% and 70% | tile 100% and 95% | tile sign-off |
-| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 439.0 to 577.3 ps; skew 138.3 ps at SS (fails), 91.9 ps at FF | tests/own/clock_tree.tcl on top route 3 |
-| Adjacent tile clock pins | 30 ps | 28.0 ps at SS, 23.8 ps at FF, extracted | tests/own/clock_tree.tcl on top route 3 |
-| Static IR drop | 1% tile, 2% top | tile 0.16%; top VSS 13.92% at one cell (fails), VDD within the limit | tile sign-off, top sign-off 2 |
+| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 446.5 to 585.4 ps; skew 138.9 ps at SS (fails; late arrivals alone 81.0 ps), 91.3 ps at FF | tests/own/clock_tree.tcl on top route 6 |
+| Adjacent tile clock pins | 30 ps | 14.3 ps at SS, 13.1 ps at FF, extracted | tests/own/clock_tree.tcl on top route 6 |
+| Static IR drop | 1% tile, 2% top | tile 0.16%; top within 2% on both rails (13.92% on VSS in top sign-off 2, before the channel rails were strapped) | tile sign-off, top sign-off 3 |
 | Idle power ratio | at most 15% | 1.14% (2.96 mW idle, 258.8 mW sustained, TT, all nets annotated; the flat gate-level figure, where sign-off counts each tile with its own run) | tests/own/power.tcl on top route 3 and tile route 2 |
-| Tile power, sustained workload (TT) | | 3.85 mW | tile sign-off |
+| Tile power, sustained workload (TT) | | 14.70 mW on the tile bench's full-load run (3.85 mW on its default run) | tile sign-off 3 |
 | Top power, sustained workload (TT) | | 84.3 mW, each tile counted with its own 3.85 mW | top sign-off 2 |
 
 ## Tools
@@ -72,6 +76,8 @@ Vt shares. It prints `N passed, N failed` at the end.
     make top-final     # top: the same, with the 16 tiles as macros from those views
                        # (TOP_ECO_ROUTE=1 adds repair on the routed top and routes of the changed nets;
                        # it has not run to the end yet)
+    make top-views     # top: LEF, and Liberty in func and shift at SS, TT and FF
+    make check-views   # hand-off views: ports, sides and layers agree, Liberty against flat timing
     make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make signoff       # all of the above, the whole sign-off of each level and the own checks (hours)
 
