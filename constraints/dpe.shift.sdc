@@ -46,14 +46,10 @@ set_output_delay {*}$outside_apb -max 4000 $pclk_outputs
 set_output_delay {*}$outside_apb -min 0 $pclk_outputs
 
 # Scan enable
-# scan_en is timed like the scan data, so that its switch between the last
-# shift and the capture edge meets both clocks at test speed. It carries an
-# input delay on each clock, and each copy is timed only into its own
-# clock's registers, not as a crossing.
-set_input_delay {*}$outside_apb -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$outside_apb -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en is clocked by clk with the scan data, so its switch between the
+# last shift and the capture edge is timed at test speed. Its paths into the
+# pclk registers of chain 16 are crossings and carry the 1 ns bound below,
+# which a 4 ns input budget cannot meet; that conflict is listed as open.
 
 # Resets
 set_input_delay 0 -clock clk [get_ports rst_n]

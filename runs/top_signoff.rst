@@ -160,6 +160,7 @@ for it failed as stale). What fails::
                  scan_in[9] to u_broadcast.gen_row[0].valid_reg/SI
     clocks       clock pin slew 112.7 ps at TT on 35 pins (u_stall_ctrl.tile_reset registers)
     constrained  shift: scan_en's paths between the clocks have no bound
+                 (the SDC then carried false paths between the clocks through scan_en)
 
 Causes, each for the next run:
 
@@ -173,9 +174,13 @@ Causes, each for the next run:
   buffer, and the levelling padded the group with BUFx4 pads right in front
   of its registers, which span about 100 um of channel. Those pads need the
   BUFx12 of the tree, or the group must stay on its driver.
-- In shift mode scan_en carries an input delay on each clock, and two false
-  paths keep each copy out of the other clock's registers. The constrained
-  check wants a bound on every path between the clocks instead.
+- In shift mode scan_en carried an input delay on each clock, and two false
+  paths kept each copy out of the other clock's registers. The constrained
+  check wants a bound on every path between the clocks instead. scan_en is
+  now clocked by clk alone, and its paths into the pclk registers of chain 16
+  fall under the 1 ns crossing bound, which passes the constrained check
+  (``--early`` on top route 6's placement) but cannot be met with the 4 ns
+  budget that the shift limits ask for. That conflict is listed as open.
 
 Own checks on top route 6
 -------------------------
@@ -195,3 +200,11 @@ derates on about 500 ps of clock path give some 50 ps of it, and the tiles'
 own flops already span 126.7 ps by that measure. Closing it needs either a
 shorter insertion or a tighter tile tree; levelling between the levels alone
 cannot reach 100 ps.
+
+Flat timing in func mode (tests/own/flat_timing.tcl, both netlists and SPEF):
+setup +6.3 ps at SS and +263.3 ps at FF, so the scan_en miss of top route 3
+(-1,079.8 ps) is gone. Hold fails on one endpoint, -24.8 ps at SS and
+-13.5 ps at FF, the same scan_in[9] path as in sign-off. Across the tile
+boundary the worst hold at SS is +69.5 ps top to tile, +27.2 ps tile to top
+and +169.4 ps tile to tile. The shift mode did not run, because the make
+run stopped at the func failures.
