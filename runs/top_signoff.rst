@@ -162,6 +162,12 @@ for it failed as stale). What fails::
     constrained  shift: scan_en's paths between the clocks have no bound
                  (the SDC then carried false paths between the clocks through scan_en)
 
+drc passes on the 304 windows that it drew: no M6.W.2 marker is left, and
+the pending row for it failed as stale, like the one for IR. The levels
+check fails because no passing run of the tile has judged its GDS, which
+the tile's rerun wrote again, and so the power figure (18.7 mW) counts no
+tile power. The whole run took 60 minutes.
+
 Causes, each for the next run:
 
 - The stitch by location ended chain 16 on a synchroniser's first stage in

@@ -20,8 +20,10 @@ up to 6.4 ps at FF, because the tile flow repairs hold in func only. The top
 (top route 6) routes with no router violation and meets setup by 39.6 ps at
 SS after extraction. Its whole sign-off run (top sign-off 3) fails on one
 hold path (scan_in[9] into a scan input, -30.6 ps at SS), port buffers,
-clock pin slew on 35 pins, a scan chain that ends on a synchroniser, and
-the shift-mode bound on scan_en's crossings. signoff/pending lists every
+clock pin slew on 35 pins, a scan chain that ends on a synchroniser, the
+shift-mode bound on scan_en's crossings, and the levels check, since no
+passing run of the tile has judged its new GDS. Setup, IR drop and drc
+(the power grid's M6.W.2 markers are gone) pass. signoff/pending lists every
 miss with its figure and cause, and runs/top_route.rst and
 runs/top_signoff.rst give the runs.
 
