@@ -35,7 +35,12 @@ for {set round 0} {$round < 20} {incr round} {
 puts "Chain hold buffers: $added"
 
 # Remaining hold at FF without giving setup back
+# scan_en is released for hold repair: func holds it at 0, but shift times
+# its paths into every SE pin, and tile sign-off 3 found them 6.4 ps short
+# at FF after a repair that had never seen them.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $margin -max_buffer_percent 10 -verbose
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalise the new buffers and resized cells
 detailed_placement

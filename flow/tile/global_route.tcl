@@ -22,7 +22,11 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -verbose
+# scan_en free for hold repair, so that its shift-mode paths into the SE
+# pins are repaired too (as at the tree)
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_legal_placement $reports_dir/5_global_route_placement.rpt
 global_route -end_incremental -congestion_report_file $reports_dir/5_global_route_overflow_final.rpt
