@@ -62,6 +62,8 @@ top_sources = $(call content,$(COMMON_SOURCES) flow/top/libraries.tcl $(1))
 top_lef = $(call content,$(TOP_TILE_LEF))
 top_libs = $(call content,$(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST))
 top_sdc = $(call content,$(TOP_SDC_FUNC) $(TOP_SDC_SHIFT))
+# The layout stages read the functional SDC alone
+top_flow_sdc = $(call content,$(TOP_SDC_FUNC))
 
 # Settings stamps: a stage reruns when its own settings change
 top_settings.synth = $(TOP_RTL) $(TOP_CLOCK_PERIOD) $(TOP_CELL_ESTIMATE)
@@ -113,11 +115,12 @@ $(TOP_DIR)/3_floorplan.odb: $(TOP_DIR)/2_scan.odb $(TOP_DIR)/settings/floorplan 
 	$(call run_stage,$(TOP_DIR),3_floorplan,$(top_env) $(openroad_tcl) flow/top/floorplan.tcl)
 
 # 4 Placement and timing at SS and FF
-$(TOP_DIR)/4_1_gplace.odb: $(TOP_DIR)/3_floorplan.odb $(TOP_DIR)/settings/place $(top_libs) $(top_sdc) \
-	$(call top_sources,flow/top/global_place.tcl flow/top/stitch.tcl flow/top/scan_enable_tree.tcl)
+$(TOP_DIR)/4_1_gplace.odb: $(TOP_DIR)/3_floorplan.odb $(TOP_DIR)/settings/place $(top_libs) $(top_flow_sdc) \
+	$(call top_sources,flow/top/global_place.tcl flow/top/stitch.tcl flow/top/scan_enable_tree.tcl \
+	flow/top/port_buffers.tcl)
 	$(call run_stage,$(TOP_DIR),4_1_gplace,$(top_env) $(openroad_tcl) flow/top/global_place.tcl)
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_1_gplace.odb $(TOP_DIR)/settings/place $(top_libs) $(top_sdc) \
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_1_gplace.odb $(TOP_DIR)/settings/place $(top_libs) $(top_flow_sdc) \
 	$(call top_sources,flow/top/place.tcl)
 	$(call run_stage,$(TOP_DIR),4_place,$(top_env) $(openroad_tcl) flow/top/place.tcl)
 
@@ -132,20 +135,20 @@ $(TOP_DIR)/reports/4_place.png: $(TOP_DIR)/4_place.def $(call top_sources,flow/t
 	$(call run_stage,$(TOP_DIR),4_image,TOP_LEFS="$(TOP_IMAGE_LEFS)" $(PYTHON) flow/top/image.py $< $@)
 
 # 5 Clock trees, then setup and hold repair
-$(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(top_libs) $(top_sdc) $(call top_sources,flow/top/session.tcl flow/top/cts.tcl)
+$(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(top_libs) $(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/cts.tcl)
 	$(call run_stage,$(TOP_DIR),5_1_cts,$(top_env) $(openroad_tcl) flow/top/cts.tcl)
 
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_1_cts.odb $(TOP_DIR)/settings/repair $(top_sdc) \
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_1_cts.odb $(TOP_DIR)/settings/repair $(top_flow_sdc) \
 	$(call top_sources,flow/top/session.tcl flow/top/cts_repair.tcl)
 	$(call run_stage,$(TOP_DIR),5_cts,$(top_env) $(openroad_tcl) flow/top/cts_repair.tcl)
 
 # 6 Global route and repair on its parasitics, twice, then a global route of the repaired design
-$(TOP_DIR)/6_1_grt_repair.odb: $(TOP_DIR)/5_cts.odb $(TOP_DIR)/settings/global_route $(top_sdc) \
+$(TOP_DIR)/6_1_grt_repair.odb: $(TOP_DIR)/5_cts.odb $(TOP_DIR)/settings/global_route $(top_flow_sdc) \
 	$(call top_sources,flow/top/session.tcl flow/top/global_route_repair.tcl)
 	$(call run_stage,$(TOP_DIR),6_1_grt_repair,$(top_env) TOP_GRT_FROM=5_cts TOP_GRT_TO=6_1_grt_repair \
 		TOP_GRT_LEAVES=1 $(openroad_tcl) flow/top/global_route_repair.tcl)
 
-$(TOP_DIR)/6_2_grt_repair.odb: $(TOP_DIR)/6_1_grt_repair.odb $(TOP_DIR)/settings/global_route $(top_sdc) \
+$(TOP_DIR)/6_2_grt_repair.odb: $(TOP_DIR)/6_1_grt_repair.odb $(TOP_DIR)/settings/global_route $(top_flow_sdc) \
 	$(call top_sources,flow/top/session.tcl flow/top/global_route_repair.tcl)
 	$(call run_stage,$(TOP_DIR),6_2_grt_repair,$(top_env) TOP_GRT_FROM=6_1_grt_repair TOP_GRT_TO=6_2_grt_repair \
 		TOP_GRT_LEAVES=0 $(openroad_tcl) flow/top/global_route_repair.tcl)
@@ -170,7 +173,7 @@ $(TOP_DIR)/7_1_extract.spef: $(TOP_DIR)/7_detail_route.odb $(call top_sources,fl
 		$(openroad_tcl) flow/top/extract.tcl)
 
 $(TOP_DIR)/7_2_eco_route.odb: $(TOP_DIR)/7_detail_route.odb $(TOP_DIR)/7_1_extract.spef $(TOP_DIR)/settings/repair \
-	$(top_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco_route.tcl)
+	$(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco_route.tcl)
 	$(call run_stage,$(TOP_DIR),7_2_eco_route,$(top_env) $(openroad_tcl) flow/top/eco_route.tcl)
 
 $(TOP_DIR)/8_1_extract.spef: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/settings/final \
@@ -180,7 +183,7 @@ $(TOP_DIR)/8_1_extract.spef: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/settings/fi
 
 # Timing ECO on the extracted database (Vt swaps), fill, and the final database, netlist and parasitics
 $(TOP_DIR)/8_final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/8_1_extract.spef $(TOP_DIR)/settings/eco \
-	$(TOP_DIR)/settings/final $(top_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco.tcl)
+	$(TOP_DIR)/settings/final $(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco.tcl)
 	$(call run_stage,$(TOP_DIR),8_final,$(top_env) TOP_ROUTED=$(TOP_ROUTED) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 		$(openroad_tcl) flow/top/eco.tcl)
 

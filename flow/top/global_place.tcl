@@ -26,6 +26,9 @@ global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) -pad_left 1 -
 source [file join [file dirname [info script]] stitch.tcl]
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
+# Port buffers, before repair sees the ports
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # Repair follows in a session of its own: in this one, repair_design crashed
 # in the timer (signal 11 in findFlatDbNet) after the scan_en tree's edits
 write_db $::env(TOP_BUILD)/4_1_gplace.odb

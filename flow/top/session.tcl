@@ -201,11 +201,13 @@ proc clock_pads_given {key} {
 
 # A leaf net that repair has given a buffer as well as registers cannot be
 # padded for its registers alone, so such a group gets its pads right in
-# front of its registers
+# front of its registers. Such a pad drives the whole group, so it is the
+# tree's own BUFx12: BUFx4 pads there gave 35 tile_reset clock pins 112.7 ps
+# of slew at TT over a 100 um group (top sign-off 3).
 proc pad_in_front_of {pins count label index_name} {
   upvar $index_name index
   for {set pad 0} {$pad < $count} {incr pad} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::primary_vt -load_pins $pins \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::primary_vt -load_pins $pins \
       -buffer_name ${label}_pad_$index -net_name ${label}_pad_net_$index
     incr index
   }

@@ -143,8 +143,20 @@ for {set chain 0} {$chain < 17} {incr chain} {
   set flops [order_by_distance $flops [list [$port xMin] [$port yMin]]]
   if {$chain == 16} {
     # A chain must not end on a synchroniser's first stage
-    set first_stages [lsearch -all -inline $flops *first_stage*]
-    set flops [concat $first_stages [lsearch -all -inline -not $flops *first_stage*]]
+    # by instance name, since the list holds database handles
+    set first_stages {}
+    set others {}
+    foreach flop $flops {
+      if {[string match *first_stage* [$flop getName]]} {
+        lappend first_stages $flop
+      } else {
+        lappend others $flop
+      }
+    }
+    if {![llength $first_stages] || ![llength $others]} {
+      error "chain 16: [llength $first_stages] synchroniser first stages and [llength $others] other flops"
+    }
+    set flops [concat $first_stages $others]
   }
 
   set previous $scan_in
