@@ -27,6 +27,12 @@ $(POWER_DIR)/activity/windows.done: $(POWER_DIR)/sim/obj/Vdpe_tb tests/own/power
 	bash tests/own/power_sim.sh run $(POWER_DIR)/sim $(POWER_DIR)/activity
 	touch $@
 
+# Stall latency of the final netlist, from the bench's stall_latency test
+STALL_LATENCY_LIMIT ?= 4
+.PHONY: own-stall-latency
+own-stall-latency: $(POWER_DIR)/sim/obj/Vdpe_tb
+	bash tests/own/power_sim.sh latency $(POWER_DIR)/sim $(STALL_LATENCY_LIMIT)
+
 # Power of each window at TT with both SPEFs, and the ratio against its limit
 $(POWER_DIR)/power.done: $(POWER_DIR)/activity/windows.done $(filter-out none,$(POWER_TOP_SPEF)) $(POWER_TILE_SPEF) \
 	$(power_sources)

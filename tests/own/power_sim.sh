@@ -133,6 +133,28 @@ run() {
     echo "power_sim: pass"
 }
 
+# Stall latency on the gate-level netlist: the bench's own stall_latency
+# test, its figure against the limit of the specification (4 cycles)
+latency() {
+    folder=$1
+    limit=$2
+    simulator=$folder/obj/Vdpe_tb
+    [ -x "$simulator" ] || fail "no simulator $simulator, run the build stage first"
+    log=$folder/run_stall_latency.log
+    rm -f "$log"
+    measure run_stall_latency timeout 3600 "$simulator" +test=stall_latency > "$log" 2>&1
+    status=$?
+    [ $status -eq 124 ] && fail "stall latency run timed out"
+    grep -E '^(FIGURE|ERROR|BENCH)' "$log" | head -20
+    [ $status -eq 0 ] || fail "stall latency run exit status $status, see $log"
+    [ "$(grep '^BENCH' "$log" | tail -1)" = "BENCH PASS" ] || fail "no BENCH PASS, see $log"
+    cycles=$(figure stall_latency_cycles "$log")
+    [ -n "$cycles" ] || fail "the bench printed no FIGURE stall_latency_cycles"
+    [[ $cycles =~ ^[0-9]+$ ]] || fail "unparsed stall latency '$cycles'"
+    [ "$cycles" -le "$limit" ] || fail "stall latency $cycles cycles at gate level, above $limit"
+    echo "power_sim: stall latency $cycles cycles at gate level, limit $limit: pass"
+}
+
 case $stage in
     build)
         [ $# -eq 4 ] || fail "usage: power_sim.sh build TOP_NETLIST TILE_NETLIST FOLDER"
@@ -142,7 +164,11 @@ case $stage in
         [ $# -eq 3 ] || fail "usage: power_sim.sh run FOLDER ACTIVITY_FOLDER"
         run "$2" "$3"
         ;;
+    latency)
+        [ $# -eq 3 ] || fail "usage: power_sim.sh latency FOLDER LIMIT_CYCLES"
+        latency "$2" "$3"
+        ;;
     *)
-        fail "usage: power_sim.sh build TOP_NETLIST TILE_NETLIST FOLDER | run FOLDER ACTIVITY_FOLDER"
+        fail "usage: power_sim.sh build TOP_NETLIST TILE_NETLIST FOLDER | run FOLDER ACTIVITY_FOLDER | latency FOLDER LIMIT_CYCLES"
         ;;
 esac
