@@ -47,9 +47,11 @@ set_output_delay {*}$outside_apb -min 0 $pclk_outputs
 
 # Scan enable
 # scan_en is clocked by clk with the scan data, so its switch between the
-# last shift and the capture edge is timed at test speed. Its paths into the
-# pclk registers of chain 16 are crossings and carry the 1 ns bound below,
-# which a 4 ns input budget cannot meet; that conflict is listed as open.
+# last shift and the capture edge is timed at test speed. In shift mode the
+# tester drives clk and pclk from one timing edge at the same 10 ns period,
+# so its paths into the scan enables of the pclk registers (chain 16 and the
+# pclk clock gates) are synchronous to pclk as well: they keep the period's
+# setup check and their hold check, and stay out of the crossing bounds below.
 
 # Resets
 set_input_delay 0 -clock clk [get_ports rst_n]
@@ -61,9 +63,19 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
-# The two clocks stay asynchronous in shift mode, and no chain crosses between them. Every
-# functional crossing keeps the same bound as in the functional mode, and hold has no meaning.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No chain crosses between the two clocks. Every functional crossing keeps the same bound as
+# in the functional mode, and hold has no meaning there, since in shift every scan flop takes
+# SI. Into pclk, the bound ends at every pclk endpoint but the scan enables, whose paths from
+# scan_en are synchronous (Scan enable, above) and keep their setup and hold checks.
+set pclk_endpoints {}
+foreach pin [get_pins -of_objects [all_registers -clock pclk -cells]] {
+  if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]
+      && [get_property $pin lib_pin_name] ni {SE CLK}} {
+    lappend pclk_endpoints $pin
+  }
+}
+set pclk_endpoints [concat $pclk_endpoints $pclk_outputs]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $pclk_endpoints
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to $pclk_endpoints
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
