@@ -19,6 +19,46 @@ proc group_mw {power group} {
   return [expr {1e3 * [lindex $power [expr {4 * $index + 3}]]}]
 }
 
+# Power of the leaf cells by level (top or tiles) and kind: clock tree (a
+# cell whose output carries a clock, the clock gates among them), register
+# (a cell with a register clock pin) or logic. Also counts the clock gates
+# whose output toggles in the window. Returns a dict level -> kind -> mW, with
+# gates_open and gates_closed per level.
+proc power_breakdown {} {
+  set scene [sta::cmd_scene]
+  set result [dict create]
+  foreach level {top tiles} {
+    foreach kind {clock register logic gates_open gates_closed} {
+      dict set result $level $kind 0
+    }
+  }
+  foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst is_hierarchical] || [get_property $inst liberty_cell] eq ""} {
+      continue
+    }
+    set level [expr {[string match u_tile_* [get_full_name $inst]] ? "tiles" : "top"}]
+    set kind logic
+    set gate [string match ICG* [get_property $inst ref_name]]
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin direction] eq "output" && [llength [get_property $pin clocks]]} {
+        set kind clock
+        if {$gate} {
+          set density [lindex [get_property $pin activity] 0]
+          dict set result $level [expr {$density > 0 ? "gates_open" : "gates_closed"}] \
+            [expr {[dict get $result $level [expr {$density > 0 ? "gates_open" : "gates_closed"}]] + 1}]
+        }
+        break
+      }
+      if {[get_property $pin is_register_clock]} {
+        set kind register
+      }
+    }
+    set total [lindex [sta::instance_power $inst $scene] 3]
+    dict set result $level $kind [expr {[dict get $result $level $kind] + 1e3 * $total}]
+  }
+  return $result
+}
+
 if {[catch {
   file mkdir $folder
 
@@ -76,7 +116,15 @@ if {[catch {
     report_power -digits 4 > $folder/$window.power.txt
     set power [sta::design_power [sta::cmd_scene]]
     set cells_mw [expr {[group_mw $power total] - [group_mw $power macro] - [group_mw $power pad]}]
-    dict set results $window [dict create saif $saif pins $pins annotated $annotated coverage_pct $coverage_pct \
+    set breakdown [power_breakdown]
+    foreach level {top tiles} {
+      foreach kind {clock register logic} {
+        puts [format "FIGURE %s_%s_%s_mw %.3f" $window $level $kind [dict get $breakdown $level $kind]]
+      }
+      puts [format "%s %s: %d clock gates toggle, %d stay closed" $window $level \
+        [dict get $breakdown $level gates_open] [dict get $breakdown $level gates_closed]]
+    }
+    dict set results $window [dict create breakdown $breakdown saif $saif pins $pins annotated $annotated coverage_pct $coverage_pct \
       cells_mw $cells_mw clock_mw [group_mw $power clock] sequential_mw [group_mw $power sequential] \
       combinational_mw [group_mw $power combinational] leakage_mw [expr {1e3 * [lindex $power 2]}]]
     puts [format "FIGURE %s_annotated_pct %.2f" $window $coverage_pct]
@@ -121,6 +169,17 @@ if {[catch {
       [dict get $result pins] [dict get $result annotated] [dict get $result coverage_pct] \
       [dict get $result cells_mw] [dict get $result clock_mw] [dict get $result sequential_mw] \
       [dict get $result combinational_mw] [dict get $result leakage_mw]]
+  }
+  puts $summary ""
+  puts $summary "by level and kind, mW (clock: the tree's buffers and clock gates; gates: clock gates toggling / closed)"
+  puts $summary [format "%-10s %-6s %10s %10s %10s %8s %8s" window level clock register logic open closed]
+  dict for {window result} $results {
+    foreach level {top tiles} {
+      set parts [dict get $result breakdown $level]
+      puts $summary [format "%-10s %-6s %10.3f %10.3f %10.3f %8d %8d" $window $level \
+        [dict get $parts clock] [dict get $parts register] [dict get $parts logic] \
+        [dict get $parts gates_open] [dict get $parts gates_closed]]
+    }
   }
   puts $summary ""
   puts $summary [format "idle / sustained %.2f%%, limit %s%%" $ratio_pct $limit_pct]
