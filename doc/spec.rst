@@ -616,7 +616,18 @@ guarantees, and the functional constraints of both levels hold it there by
 case analysis. In shift, both clocks run at 10 ns and scan_en is a clocked
 input inside the shift port budget (4 ns at the top, on both clocks, and
 5 ns at the tile), so its switch between the last shift and the capture edge
-is timed at test speed. Its tree at the top is sized for slew and load only,
+is timed at test speed. In shift the tester drives clk and pclk from one
+timing edge at the same period, so scan_en's paths into the scan enables of
+the pclk registers (chain 16 and the pclk clock gates) are timed as
+synchronous paths with their setup and hold checks. Every other path between
+the clocks keeps the 1 ns crossing bound of the functional mode with no hold
+check, since in shift every scan flop takes SI and no chain crosses between
+the clocks. Under the bound, those scan_en paths could not meet the 4 ns
+shift budget that the port limits ask for. A run of the sign-off's
+constrained, exceptions and sdc checks on top route 6 with these constraints
+passed. Hold repair at both levels runs with scan_en released, so that
+its paths into the SE pins are repaired too: tile sign-off 3 found 9 of them
+6.4 ps short at FF when the tile's repair held scan_en at 0. Its tree at the top is sized for slew and load only,
 with a BUFx4f for each group of up to 48 loads in a 60 um bin and a BUFx12f
 over up to 16 of those in a 180 um bin. An earlier 1 ns bound in func left
 the tiles' scan_en trees, which the tile constraints never timed, 1,079.8 ps
@@ -626,8 +637,19 @@ netlist after synthesis (scan_out is tied to 0 in the RTL).
 
 Chains never cross clock domains. Each tile has four clk chains. The top
 stitches the four chains of tile (x, y) and a sixteenth of its own clk flops
-into chain 4y + x, and its pclk flops into chain 16. The top ports are
-scan_in[16:0] and scan_out[16:0]. A scan shift simulation runs every chain.
+into chain 4y + x, and its pclk flops into chain 16. Chain 16 starts on the
+first stages of the pclk synchronisers, since a first stage at a chain's end
+would feed the scan_out port as well as its second stage (in top sign-off 3
+the stitch's filter had missed them and chain 16 ended on one). The top ports
+are scan_in[16:0] and scan_out[16:0]. A scan shift simulation runs every
+chain.
+
+Each top port that meets logic, and every scan_in, has a BUFx4 of its own
+next to it, inserted after global placement: 49 in top route 7. Top
+sign-off 3 found 38 ports that met logic with nothing between, and scan_in[9]
+missing hold by 30.6 ps at SS over a bare wire that hold repair could not
+lengthen. Ports that meet only registers, buffers, inverters or tiles get
+none, since the west strip is where the top's routing demand sits.
 
 
 Partitions and floorplan
@@ -798,7 +820,10 @@ in front of the input of the highest driver whose whole subtree needs it,
 so that groups share their pads in the common part of the tree, where the
 timer's pessimism removal takes the pads out of hold checks, and every leaf
 net keeps its own BUFx12 driver. Both levellings are repeated on the first
-global route. In top route 3 each group had its own chain of pads in front
+global route. Where a leaf net also feeds a repair buffer, the group cannot
+be padded at its driver, and its pads go right in front of its registers as
+BUFx12, the tree's own buffer: BUFx4 pads there gave 35 tile_reset clock pins
+112.7 ps of slew at TT in top sign-off 3. In top route 3 each group had its own chain of pads in front
 of its registers, levelled to the latest group: 1,912 pads, 8,065 hold
 buffers after the tree and 100.9 ps of clock pin slew where a pad drove a
 leaf 100 um wide. Hold repair may use the kit's hold buffers (HBxp67), which
