@@ -31,7 +31,7 @@ flat_session = @mkdir -p $(FLAT_DIR)/$(1); \
 	exit $$status
 
 FLAT_TIMING := func-SS func-FF shift-SS shift-FF
-FLAT_CLOCK := SS FF
+FLAT_CLOCK := SS TT FF
 
 .PHONY: own-flat own-clock $(addprefix own-flat-,$(FLAT_TIMING)) $(addprefix own-clock-,$(FLAT_CLOCK))
 own-flat: $(addprefix own-flat-,$(FLAT_TIMING))

@@ -43,12 +43,15 @@ proc spread {label entries} {
   set early [lsort -real -index 2 $entries]
   set max [lindex $late end 1]
   set min [lindex $early 0 2]
-  note [format "  %-6s %6d flops, insertion %s to %s ps, skew %s ps, late arrivals alone %s to %s ps" \
-    $label [llength $entries] [ps $min] [ps $max] [ps [expr {$max - $min}]] [ps [lindex $late 0 1]] [ps $max]]
+  set late_mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
+  set early_mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
+  note [format "  %-6s %6d flops, insertion %s to %s ps, skew %s ps, late arrivals alone %s to %s ps, mean %s late and %s early" \
+    $label [llength $entries] [ps $min] [ps $max] [ps [expr {$max - $min}]] [ps [lindex $late 0 1]] [ps $max] \
+    [ps $late_mean] [ps $early_mean]]
   return [list $max $min [lindex $late end 0] [lindex $early 0 0]]
 }
 
-if {$corner ni {SS FF}} {
+if {$corner ni {SS TT FF}} {
   fail "unknown corner $corner"
   finish
 }
