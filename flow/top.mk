@@ -117,7 +117,7 @@ $(TOP_DIR)/3_floorplan.odb: $(TOP_DIR)/2_scan.odb $(TOP_DIR)/settings/floorplan 
 # 4 Placement and timing at SS and FF
 $(TOP_DIR)/4_1_gplace.odb: $(TOP_DIR)/3_floorplan.odb $(TOP_DIR)/settings/place $(top_libs) $(top_flow_sdc) \
 	$(call top_sources,flow/top/global_place.tcl flow/top/stitch.tcl flow/top/scan_enable_tree.tcl \
-	flow/top/port_buffers.tcl)
+	flow/top/port_buffers.tcl flow/top/port_names.tcl)
 	$(call run_stage,$(TOP_DIR),4_1_gplace,$(top_env) $(openroad_tcl) flow/top/global_place.tcl)
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_1_gplace.odb $(TOP_DIR)/settings/place $(top_libs) $(top_flow_sdc) \
@@ -183,7 +183,7 @@ $(TOP_DIR)/8_1_extract.spef: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/settings/fi
 
 # Timing ECO on the extracted database (Vt swaps), fill, and the final database, netlist and parasitics
 $(TOP_DIR)/8_final.odb: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/8_1_extract.spef $(TOP_DIR)/settings/eco \
-	$(TOP_DIR)/settings/final $(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco.tcl)
+	$(TOP_DIR)/settings/final $(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco.tcl flow/top/port_names.tcl)
 	$(call run_stage,$(TOP_DIR),8_final,$(top_env) TOP_ROUTED=$(TOP_ROUTED) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 		$(openroad_tcl) flow/top/eco.tcl)
 

@@ -94,6 +94,11 @@ global_connect
 check_supply_pins
 check_legal_placement $reports_dir/8_final_placement.rpt
 
+# Port nets named after their ports, for the netlist (top route 7 needed it,
+# a database placed since needs no rename)
+source [file join [file dirname [info script]] port_names.tcl]
+keep_port_net_names
+
 # The database, DEF and netlist go out before extraction, which drops the
 # router's patches. Fill adds no signal wire, so the parasitics are those of
 # the routed database, extracted again from the final one.

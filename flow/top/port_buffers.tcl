@@ -81,3 +81,7 @@ foreach bterm [$block getBTerms] {
   lappend buffered $name
 }
 puts "Port buffers: [llength $buffered] ([join $buffered {, }])"
+
+# The moved ports take their names back from the nets behind the buffers
+source [file join [file dirname [info script]] port_names.tcl]
+keep_port_net_names
