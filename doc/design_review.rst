@@ -8,8 +8,8 @@ findings R1 to R13 are those of the Design review of the architecture plan,
 and the plan was fixed as below before design work started. C1 is a further
 case worked through the plan in the same way. It changed the activation tag,
 and the fix is part of the specification. F1 to F3 are design faults that the
-first whole sign-off runs of both levels showed, and their fixes are part of
-the specification too.
+first whole sign-off runs of both levels showed, F4 and F5 faults that the
+third ones showed, and their fixes are part of the specification too.
 
 Bench runs are named by their plusargs. Coverage marked planned does not
 exist yet.
@@ -184,3 +184,24 @@ exist yet.
        workload does, and the tile's power run uses it (14.70 mW).
      - signoff power of the tile; the top's power against the flat figure of
        tests/own/power.tcl
+   * - F4
+     - In shift mode scan_en, clocked by clk with a 4 ns input budget, reaches
+       the scan enables of the pclk registers. As a crossing under the 1 ns
+       bound that path could not meet the budget, and as a false path it left
+       a crossing without a bound.
+     - Serious
+     - The tester drives clk and pclk from one edge in shift, so those paths
+       are synchronous and keep their setup and hold checks; every other
+       path between the clocks keeps the crossing bound. Hold repair at both
+       levels runs with scan_en released, which closed 9 SE pins of the tile
+       that missed hold by 6.4 ps at FF.
+     - signoff constrained, exceptions, sdc and slack in shift mode at both
+       levels; tests/own/flat_timing.tcl in shift mode
+   * - F5
+     - 38 top ports met logic with no buffer between, and scan_in[9] reached
+       its scan input over a bare wire that hold repair could not lengthen
+       (-30.6 ps at SS).
+     - Minor
+     - A BUFx4 next to each port that meets logic and next to every scan_in,
+       inserted after global placement, with the port's net keeping its name.
+     - signoff electrical (port_buffers) and slack of the top

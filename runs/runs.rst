@@ -33,6 +33,13 @@ top route 5           global rt.   +15.8     0         -1.2       0         n/a 
 top route 6           placement    +32.4     0         -20.8      n/a       n/a    n/a          top_route.rst
 top route 6           clock tree   +27.4     0         +3.5       n/a       n/a    n/a          top_route.rst
 top route 6           global rt.   +14.7     0         +7.0       1         n/a    n/a          top_route.rst
+tile route 3          clock tree   -8.2      n/a       +7.1       n/a       n/a    4,160        tile_route.rst
+tile route 3          global rt.   -24.8     -0.69     +7.9       0         n/a    4,201        tile_route.rst
+tile route 3          ECO          +5.5      0         +5.7       0         0      4,201        tile_route.rst
+top route 7           placement    +32.4     0         -20.8      n/a       n/a    n/a          top_route.rst
+top route 7           clock tree   +36.6     0         +3.5       n/a       n/a    n/a          top_route.rst
+top route 7           global rt.   +11.0     0         +9.0       0         n/a    n/a          top_route.rst
+top route 7           final        +60.1     0         +4.6       n/a       0      n/a          top_route.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).

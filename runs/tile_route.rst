@@ -123,3 +123,33 @@ Routed wire usage per 2 um bin, on the busiest layer of each bin, peaks at
 .. image:: tile_congestion.png
 
 .. image:: tile_route.png
+
+Run 3: hold repair with scan_en released
+----------------------------------------
+
+Tile sign-off 3 timed scan_en as a clocked input in shift mode for the first
+time and found 9 scan enable pins 6.4 ps short of hold at FF: the flow had
+repaired hold in the functional mode only, where scan_en is 0 by case
+analysis, so no repair had seen those paths. Run 3 starts again from the
+clock tree's hold stage with scan_en released for both hold repairs (the
+tree's and the global route's); setup repair still holds it at 0. 5
+threads, beside the top's run.
+
+==============================  =========  =========  =========  ========  =====  ==========
+Stage                           WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC    Area (um2)
+==============================  =========  =========  =========  ========  =====  ==========
+clock tree, after repair        -8.2       n/a        +7.1       n/a       n/a    4,160
+global route, after repair      -24.8      -0.69      +7.9       0         n/a    4,201
+detailed route, extracted       -0.7       n/a        +5.7       0         0      4,201
+after the ECO (41 cells)        +5.5       0          +5.7       0         0      4,201
+==============================  =========  =========  =========  ========  =====  ==========
+
+The tree's hold repair inserted 1,152 chain buffers on res_in and tok_in (as
+before) and 2,058 others, the global route's 61. Stage times: the tree's hold
+stage 5 minutes, global route 26, detailed route 60 (0 violations after six
+iterations), the rest 4. At SS the clock reaches the registers at 207.7 to
+253.8 ps (mean 231.0 ps), at FF at 120.4 to 149.2 ps.
+
+The whole sign-off on this database passed (tile sign-off 4, in
+``runs/tile_signoff.rst``): setup +5.5 ps at SS and hold +7.4 ps in both
+modes.

@@ -89,3 +89,22 @@ where scan_en is held at 0, so these paths were never repaired. The next
 tile run repairs hold with scan_en free. The run used ``--record``, and its
 figures were taken back out of runs/signoff.csv, whose tile rows stay those of
 the signed-off tile sign-off 2.
+
+Tile sign-off 4
+===============
+
+The database of tile route 3 (hold repaired with scan_en released), judged
+by a whole run with ``--record`` at the commit that also carries top route
+7's final stage. It took about 25 minutes with ``-j 4`` beside a top
+sign-off, and gives SIGNOFF PASS: 27 checks pass, frozen, macros, antenna,
+rebuilt, levels, faults and record are not applicable (record: the run
+wrote its figures). runs/signoff.csv holds its rows::
+
+    setup_slack_ns 0.005458   hold_slack_ns 0.00738 (worst of both modes, all corners)
+    power_mw 14.704 (TT, +test=workload)   cell_area_um2 4171.2   die_area_um2 6640
+    timed_endpoints 14428   exceptions 1   wire_length_um 123997
+
+The shift-mode hold misses of tile sign-off 3 are gone. An earlier whole
+run on the same database, one commit before, failed only slack, on the
+pending row that named those misses (the row was then taken out), and
+record.

@@ -329,3 +329,53 @@ would do.
 .. image:: top_route6.png
 
 .. image:: top_congestion6.png
+
+Top route 7
+===========
+
+Top route 6 with the fixes that top sign-off 3 asked for, from global
+placement on, 9 to 10 threads beside the tile's run 3:
+
+- A BUFx4 next to each port that meets logic and next to every scan_in
+  (``flow/top/port_buffers.tcl``), 49 in all: sign-off found 38 ports that
+  met logic bare, and scan_in[9] missing hold over a bare wire.
+- Chain 16 starts on the pclk synchronisers' first stages. The stitch's
+  filter had matched database handles, not names, so chain 16 ended on one;
+  it now ends on ``u_apb_regs.prdata[4]_reg``.
+- Pads right in front of a register group are BUFx12, the tree's buffer, in
+  place of BUFx4 (the 112.7 ps clock pin slew on tile_reset).
+
+Placement through detailed routing used the tile views of tile route 2, the
+database that tile sign-offs 2 and 3 judged, since tile run 3 was routing at
+the same time. The final stage and every run after it time the top with the
+views of tile route 3. Both tile databases share the clock tree and the pins.
+A rebuild from the committed files places the top against the new views.
+
+::
+
+    stage                hold buffers   leaf pads   setup (SS)   hold (FF)   overflow
+    placement                                        +32.4 ps     -20.8 ps
+    clock tree + repair         3,444        183     +36.6 ps      +3.5 ps
+    first global route            219         42
+    second global route            28
+    last global route                                +11.0 ps      +9.0 ps          0
+    routed, extracted                                +60.1 ps      +4.6 ps
+
+The detailed router converged to 0 violations in 1 hour 38 minutes on 10
+threads (5,124 violations after the first pass at 35 minutes, then 546, 268,
+3 and 0). Routed wire: 327.2 mm on M6, 119.7 mm on M3, 95.6 mm on M4, 67.3 mm
+on M7, 41.0 mm on M5 and 7.7 mm on M2. Per 2 um bin the busiest layer reaches
+0.61 of its tracks, median 0.19. Setup and hold met on the extracted
+database, so the timing ECO swapped no cell.
+
+The port buffers moved each port to a new net and left the port's name on
+the net behind the buffer. The database was right, but write_verilog named
+the port's net after the port, so the netlist drove scan_in from inside and
+the gate-level build stopped (Verilator, ASSIGNIN). The final stage now
+gives each port's net its port's name back (67 nets, the port buffers' and
+those that repair had renamed), and the port buffer script does the same at
+insertion for later runs (``flow/top/port_names.tcl``).
+
+.. image:: top_route7.png
+
+.. image:: top_congestion7.png
