@@ -162,8 +162,8 @@ $(TOP_DIR)/6_global_route.odb: $(TOP_DIR)/6_2_grt_repair.odb $(TOP_DIR)/settings
 $(TOP_DIR)/7_detail_route.odb: $(TOP_DIR)/6_global_route.odb $(call top_sources,flow/top/session.tcl flow/top/detail_route.tcl)
 	$(call run_stage,$(TOP_DIR),7_detail_route,$(top_env) $(openroad_tcl) flow/top/detail_route.tcl)
 
-# Repair on the routed database and routes of the nets it changes, off by
-# default (see flow/top/eco_route.tcl)
+# Port buffers, wide clock leaves and repair on the routed database, and
+# routes of the nets they change (see flow/top/eco_route.tcl); off by default
 TOP_ECO_ROUTE ?= 0
 TOP_ROUTED := $(if $(filter 1,$(TOP_ECO_ROUTE)),7_2_eco_route,7_detail_route)
 top_settings.final = $(TOP_ROUTED)
@@ -173,7 +173,8 @@ $(TOP_DIR)/7_1_extract.spef: $(TOP_DIR)/7_detail_route.odb $(call top_sources,fl
 		$(openroad_tcl) flow/top/extract.tcl)
 
 $(TOP_DIR)/7_2_eco_route.odb: $(TOP_DIR)/7_detail_route.odb $(TOP_DIR)/7_1_extract.spef $(TOP_DIR)/settings/repair \
-	$(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco_route.tcl)
+	$(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco_route.tcl \
+	flow/top/port_buffers.tcl flow/top/port_names.tcl flow/top/clock_leaves.tcl)
 	$(call run_stage,$(TOP_DIR),7_2_eco_route,$(top_env) $(openroad_tcl) flow/top/eco_route.tcl)
 
 $(TOP_DIR)/8_1_extract.spef: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/settings/final \

@@ -8,9 +8,11 @@
 # route those nets again around the rest. Extraction, the timing ECO's Vt
 # swaps and fill follow in the stages after it.
 #
-# Not in the default flow (TOP_ECO_ROUTE = 0): its detailed route visits the
-# whole die, about as long as the first detailed route, and it has not yet
-# run to the end on a top.
+# Off by default (TOP_ECO_ROUTE = 0). On top route 7 it added the 19 port
+# buffers and split the 4 wide clock leaves that top sign-off 4 asked for,
+# and its detailed route, which visits the whole die, was at 30% after 15
+# minutes on 10 threads when it was stopped for time; it has not yet run to
+# the end on a top.
 source [file join [file dirname [info script]] session.tcl]
 open_top_stage 7_detail_route
 read_spef -corner slow $::env(TOP_BUILD)/7_1_extract.spef
@@ -34,9 +36,22 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Ports that are still bare get their buffers (top sign-off 4: the resets
+# and the scan_out ports)
+set port_buffer_prefix port_buffer_eco
+set port_buffer_data_exempt 0
+source [file join [file dirname [info script]] port_buffers.tcl]
+
+# Clock leaves wider than 90 um split into groups of at most 45 um
+source [file join [file dirname [info script]] clock_leaves.tcl]
+split_wide_clock_leaves 90 45
+
+# Hold is repaired to 0 here: the margin served the stages that timed
+# estimated wires, and this one times the extracted routes
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 2 -verbose
+repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -verbose
 record $summary "repaired, before the new routes"
 
 # Only new and resized cells move; a Vt swap keeps the layout, so it stays

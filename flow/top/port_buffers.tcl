@@ -1,28 +1,40 @@
 # Port buffers
-# A port that meets logic gets a buffer of its own beside it, so that the
-# logic sees a cell's drive, the port sees one load, and hold repair has a
-# driver to work from. Top sign-off 3 found 38 ports meeting logic with
-# nothing between (electrical, port_buffers), and scan_in[9] missing hold by
-# 30.6 ps at SS over a bare wire that repair could not lengthen. Ports whose
-# only neighbours are registers, buffers, inverters or tiles are left as
-# they are, since the west strip is where the top's routing demand sits;
-# every scan_in port gets one for the hold reason.
+# Each port that switches needs a buffer or inverter as its only neighbour
+# (signoff electrical, port_buffers). Top sign-off 3 found 38 ports meeting
+# logic bare, and scan_in[9] missing hold by 30.6 ps at SS over a bare wire
+# that repair could not lengthen; top sign-off 4 found 19 more that the first
+# version of this script had taken as plain: the resets into their
+# synchronisers' reset pins, the scan_out ports driven by the tiles, and
+# scan_out[16] driven by its chain's last flop. So a port gets a BUFx4 of its
+# own next to it unless every neighbour is a buffer or inverter. An input
+# whose every load is a register's D pin is left to hold repair, which gives
+# each of them a delay cell at the port (all 310 in top route 7), since 300
+# more buffers in the west strip cost routing there; the ECO on the routed
+# top then buffers any that stays bare, such as rst_n and presetn, whose
+# synchronisers' D pins need no hold delay. Sourced after global placement, and again by the ECO on the
+# routed top, where it finds only what is still bare.
 set block [ord::get_db_block]
+# Instance and net names start with this prefix (the ECO sets its own)
+if {![info exists port_buffer_prefix]} {
+  set port_buffer_prefix port_buffer
+}
+# Inputs into register D pins alone are left to hold repair (above), but not
+# by the ECO, which comes after it
+if {![info exists port_buffer_data_exempt]} {
+  set port_buffer_data_exempt 1
+}
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
 if {$port_buffer_master eq "NULL"} {
   error "no BUFx4_ASAP7_75t_$primary_vt"
 }
 
-proc port_neighbour_is_plain {inst} {
+proc port_neighbour_is_buffer {inst} {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    return 1
+    return 0
   }
   set name [$master getName]
-  if {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]} {
-    return 1
-  }
-  return [expr {[$master findMTerm CLK] ne "NULL" && ![string match ICG* $name]}]
+  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
 }
 
 # The port's place, moved a micron inside the core for the legaliser
@@ -47,20 +59,29 @@ foreach bterm [$block getBTerms] {
   if {![llength [$net getITerms]]} {
     continue
   }
-  set plain 1
+  set buffered_only 1
+  set data_only 1
   foreach iterm [$net getITerms] {
-    if {![port_neighbour_is_plain [$iterm getInst]]} {
-      set plain 0
+    if {![port_neighbour_is_buffer [$iterm getInst]]} {
+      set buffered_only 0
+      set master [[$iterm getInst] getMaster]
+      if {!$port_buffer_data_exempt || [$bterm getIoType] ne "INPUT" || [$master isBlock] || [$master findMTerm CLK] eq "NULL"
+          || [[$iterm getMTerm] getName] ne "D"} {
+        set data_only 0
+      }
     }
   }
-  if {$plain && ![string match scan_in* $name]} {
+  if {$buffered_only || $data_only} {
     continue
   }
 
   # The port moves to a net of its own; the buffer joins the two
   set index [llength $buffered]
-  set inst [odb::dbInst_create $block $port_buffer_master port_buffer_$index]
-  set port_net [odb::dbNet_create $block port_buffer_net_$index]
+  set inst [odb::dbInst_create $block $port_buffer_master ${port_buffer_prefix}_$index]
+  set port_net [odb::dbNet_create $block ${port_buffer_prefix}_net_$index]
+  if {$inst eq "NULL" || $port_net eq "NULL"} {
+    error "cannot create ${port_buffer_prefix}_$index or its net"
+  }
   $bterm disconnect
   $bterm connect $port_net
   switch [$bterm getIoType] {
