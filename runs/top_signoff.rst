@@ -214,3 +214,57 @@ setup +6.3 ps at SS and +263.3 ps at FF, so the scan_en miss of top route 3
 boundary the worst hold at SS is +69.5 ps top to tile, +27.2 ps tile to top
 and +169.4 ps tile to tile. The shift mode did not run, because the make
 run stopped at the func failures.
+
+Top sign-off 4
+==============
+
+The whole run on top route 7 (``runs/top_route.rst``), with the tile of tile
+sign-off 4, ``-j 8``, 64 minutes, beside the tile's own run. 23 checks pass,
+among them slack (setup +57.3 ps, hold +4.6 ps, both modes, every corner),
+crossings, constrained, exceptions, sdc (the new shift constraints of
+scan_en into pclk), levels (the tile's passing run judged its GDS), power,
+lvs, drc, gatesim, mutants and goals. Figures::
+
+    setup_slack_ns 0.057333   hold_slack_ns 0.004595   timed_endpoints 38143
+    exceptions 15   excepted_endpoints 452   max_delays_ns 1
+    power_mw 253.96 (TT, +test=workload, the 16 tiles counted with their own runs)
+    cell_area_um2 3200.5   wire_length_um 654980   die_area_um2 148340
+
+The sign-off power now counts the tiles: 254.0 mW against 258.8 mW from the
+flat gate-level run (tests/own/power.tcl on top route 3), 1.9% apart. What
+fails::
+
+    electrical  port_buffers: 19 ports meet logic with no buffer or pad between:
+                presetn, rst_n, scan_out[0] to scan_out[16]
+    clocks      clock pin slew 111.2 ps at TT on 36 pins (u_stall_ctrl.tile_reset[2]_reg the worst)
+    ir          VDD 3.90% (27.3 mV at u_tile_x0y1), VSS 4.42% (30.9 mV at u_tile_x0y0), limit 2%
+
+and record, since the run wrote its figures with ``--record``; those rows
+were taken back out of runs/signoff.csv, since the run does not pass.
+
+Causes:
+
+- Port buffers: the first script took a port as plain when it met only
+  registers, buffers, inverters or tiles. Sign-off accepts only buffers,
+  inverters and pads: rst_n and presetn meet their synchronisers' first
+  stages, scan_out[0] to [15] the tiles' scan outputs, and scan_out[16] its
+  chain's last flop. The script now buffers those (flow/top/port_buffers.tcl).
+- Clock slew: four leaf nets of the top's tree hold registers 115 to 186 um
+  apart (the tile_reset registers next to their tiles), two behind a BUFx24
+  that repair put on the long wire. The group pads of top route 7 were
+  aimed at the wrong cause. Each such net now splits into groups of at most
+  45 um, each behind a BUFx12 (flow/top/clock_leaves.tcl).
+- IR: the first run that counts the tiles' current. The top's own cells
+  reach 2.26% (15.8 mV in the west strip); each tile draws its current at
+  one node, which reads 3.9 to 4.4% in tile row 0. The bump sites are one
+  1.6 um point each on an M9 strap, 40 um apart per rail. Top sign-off 3
+  passed IR because it counted no tile power.
+
+The ECO on the routed top (flow/top/eco_route.tcl, TOP_ECO_ROUTE=1) added
+the 19 buffers and split the 4 leaves on top route 7, and repair found
+nothing else (setup +60.1 ps, hold +5.4 ps before the new routes). Its
+detailed route visits the whole die: it was at 30% with 407 violations after
+15 minutes on 10 threads, beside the sign-off run, when it was stopped for
+time. The IR miss needs a change of the power grid or of the source model,
+which means a new top run from the floorplan; the port buffer and clock leaf
+fixes join that run.

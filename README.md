@@ -10,46 +10,57 @@ four FP32 accumulators. That is 512 multiply-accumulates per cycle. Results
 leave as 128-bit beats of four FP32 sums, and an APB register set gives status
 and counters.
 
-![Final tile, 34,068 cells, signed off](runs/tile_route.png)
+![Final tile of tile route 3, signed off](runs/tile_route.png)
 
-The RTL is frozen, with the outline in the specification. Neither level is
-signed off now. The tile's last whole sign-off run (tile sign-off 3, on the
-tile database that passed tile sign-off 2) fails one check: scan_en is now
-timed as a clocked input in shift mode, and 9 scan enable pins miss hold by
-up to 6.4 ps at FF, because the tile flow repairs hold in func only. The top
-(top route 6) routes with no router violation and meets setup by 39.6 ps at
-SS after extraction. Its whole sign-off run (top sign-off 3) fails on one
-hold path (scan_in[9] into a scan input, -30.6 ps at SS), port buffers,
-clock pin slew on 35 pins, a scan chain that ends on a synchroniser, the
-shift-mode bound on scan_en's crossings, and the levels check, since no
-passing run of the tile has judged its new GDS. Setup, IR drop and drc
-(the power grid's M6.W.2 markers are gone) pass. signoff/pending lists every
-miss with its figure and cause, and runs/top_route.rst and
-runs/top_signoff.rst give the runs.
+The RTL is frozen, with the outline in the specification. The tile is
+signed off: a whole `signoff run` of tile route 3 gives SIGNOFF PASS (tile
+sign-off 4, recorded in runs/signoff.csv). The top is not. Its last whole
+run (top sign-off 4, on top route 7) passes 23 checks, setup and hold in
+both modes at every corner, crossings, lvs, drc and levels among them. It
+fails three:
+
+- electrical: 19 ports without a port buffer (the resets, scan_out);
+- clocks: 36 clock pins at 111.2 ps of slew at TT, behind four leaf nets
+  that spread over 115 to 186 um;
+- ir: 3.90% on VDD and 4.42% on VSS against 2%, in the first run that counts
+  the tiles' current.
+
+The flow now fixes the first two (port buffers at placement, and an ECO
+stage on a routed top that adds them and splits wide clock leaves); that
+stage's detailed route has not run to its end. The IR miss needs a change to
+the power grid and a new top run. The own clock check also fails: skew over
+both levels is 138.9 ps at SS against 100 (top route 6). signoff/pending
+lists every miss with its figure and cause, and runs/top_route.rst,
+runs/top_signoff.rst and runs/tile_signoff.rst give the runs. The figures
+below come from commit a58759d (top route 7, tile route 3) unless a row
+names another run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +6.3 ps | tile sign-off (runs/tile_signoff.rst) |
-| Tile hold at FF, extracted | 0 ps | +6.5 ps in func; -6.4 ps in shift on 9 scan enable pins (fails) | tile sign-off 2; tile sign-off 3 (runs/tile_signoff.rst) |
-| Top setup at SS, extracted, tile views | 0 ps | +39.6 ps | top route 6, top sign-off 3 (runs/top_signoff.rst) |
-| Top hold, extracted, tile views | 0 ps | -30.6 ps at SS, -11.8 ps at FF on one endpoint (scan_in[9] into a scan input; fails) | top sign-off 3 |
+| Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +5.5 ps | tile sign-off 4 (runs/tile_signoff.rst) |
+| Tile hold, extracted, both modes | 0 ps | +7.4 ps | tile sign-off 4 |
+| Top setup at SS, extracted, tile views | 0 ps | +57.3 ps | top sign-off 4 (runs/top_signoff.rst) |
+| Top hold, extracted, both modes | 0 ps | +4.6 ps | top sign-off 4 |
+| Clock pin slew at TT (top) | 60 ps | 111.2 ps on 36 pins (fails) | top sign-off 4 |
+| Port registers about their mean (top) | 50 ps | 13.8 ps at SS | top sign-off 4 |
+| Port buffers (top) | every port | 19 ports bare (fails) | top sign-off 4 |
+| Static IR drop | 1% tile, 2% top | tile 0.16%; top 3.90% VDD, 4.42% VSS with the tiles' current (fails) | tile sign-off, top sign-off 4 |
 | Sustained rate | act_rate_pct at least 99 | 100 | bench `+test=workload` |
-| Stall latency | at most 4 cycles | 4 | bench `+test=stall_latency` |
+| Stall latency | at most 4 cycles | 4 on the RTL, 4 on the final gate-level netlist | bench `+test=stall_latency`; `make own-stall-latency` on top route 7 |
 | Weight-limited rate (fresh set per 4 blocks) | 4 blocks per 32 cycles | 4 | bench `+test=weight_rate` |
-| Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,143 top, 464,599 in all (synthesis) | first synthesis |
-| Tile utilisation | 58% at the start | 58.4% at the floorplan, 66.7% final | tile sign-off |
-| Outline | aspect 1.0 to 1.2, channels at most 12 um | 399.276 x 371.520 um, aspect 1.075, channels 11.88 and 11.34 um | top route 1 |
+| Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,127 top, 464,583 in all (synthesis) | sign-offs 4 |
+| Tile utilisation | 58% at the start | 58.4% at the floorplan, 67% after the global route's repair | tile route 3 |
+| Outline | aspect 1.0 to 1.2, channels at most 12 um | 399.276 x 371.520 um (148,340 um2), aspect 1.075, channels 11.88 and 11.34 um | top sign-off 4 (goals) |
 | SLVT share | at most 35% | 0% (tests/own/vt_share.py) | both placed levels |
 | Line and branch coverage | 90% | tile 98.9% and 98.6%, top 100% and 100% | signoff `--only coverage` |
-| Mutants caught | 85% and 70% | tile 100% and 95% | tile sign-off |
+| Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 85.0% | tile sign-off 4, top sign-off 4 |
 | Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 446.5 to 585.4 ps; skew 138.9 ps at SS (fails; late arrivals alone 81.0 ps), 91.3 ps at FF | tests/own/clock_tree.tcl on top route 6 |
 | Adjacent tile clock pins | 30 ps | 14.3 ps at SS, 13.1 ps at FF, extracted | tests/own/clock_tree.tcl on top route 6 |
-| Static IR drop | 1% tile, 2% top | tile 0.16%; top within 2% on both rails (13.92% on VSS in top sign-off 2, before the channel rails were strapped) | tile sign-off, top sign-off 3 |
-| Idle power ratio | at most 15% | 1.14% (2.96 mW idle, 258.8 mW sustained, TT, all nets annotated; the flat gate-level figure, where sign-off counts each tile with its own run) | tests/own/power.tcl on top route 3 and tile route 2 |
-| Tile power, sustained workload (TT) | | 14.70 mW on the tile bench's full-load run (3.85 mW on its default run) | tile sign-off 3 |
-| Top power, sustained workload (TT) | | 84.3 mW, each tile counted with its own 3.85 mW | top sign-off 2 |
+| Idle power ratio | at most 15% | 1.14% (2.96 mW idle, 258.8 mW sustained, TT, all nets annotated) | tests/own/power.tcl on top route 3 and tile route 2 |
+| Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 4 |
+| Top power, sustained workload (TT) | | 254.0 mW, each tile counted with its own run (258.8 mW flat) | top sign-off 4 |
 
 ## Tools
 
@@ -76,9 +87,13 @@ Vt shares. It prints `N passed, N failed` at the end.
     make tile-final    # tile: clock tree, repair, routes, ECO, fill, GDS
     make tile-views    # tile: LEF and Liberty at SS, TT and FF from the final tile
     make top-final     # top: the same, with the 16 tiles as macros from those views
-                       # (TOP_ECO_ROUTE=1 adds repair on the routed top and routes of the changed nets;
-                       # it has not run to the end yet)
+                       # (TOP_ECO_ROUTE=1 adds port buffers, wide clock leaf splits and repair on the
+                       # routed top, and routes of the changed nets; it has not run to the end yet)
     make top-views     # top: LEF, and Liberty in func and shift at SS, TT and FF
+    make own-flat      # flat timing of dpe with its 16 tiles, func and shift at SS and FF
+    make own-clock     # insertion and skew over both levels at SS, TT and FF, adjacent tile pins
+    make own-power     # idle against sustained power from gate-level activity, by level and kind
+    make own-stall-latency  # the bench's stall latency on the final gate-level netlist
     make check-views   # hand-off views: ports, sides and layers agree, Liberty against flat timing
     make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make signoff       # all of the above, the whole sign-off of each level and the own checks (hours)
