@@ -224,13 +224,15 @@ inputs without arcs, and the netlist has no supply ports.
 Known limits
 ============
 
-- The top is not signed off. Top sign-off 2 gave setup -318.2 ps at SS on 7
-  endpoints of the weight sequencer, hold -14.4 ps at FF on 12 endpoints,
-  104 slew violations, clock pin slew of 100.9 ps on 15 pins against 60, a
-  VSS IR drop of 13.92% against 2% (VDD passes), and 1718 markers of the
-  M6.W.2 rule at the power grid's via stacks.
-- The clock skew over both levels is 138.3 ps at SS against 100 ps, and
-  91.9 ps at FF (tests/own/clock_tree.tcl on top route 3).
+- The top is not signed off. Top sign-off 4 (top route 7) meets setup
+  (+57.3 ps at SS) and hold (+4.6 ps) in both modes, but 19 ports have no
+  port buffer (rst_n, presetn and scan_out), 36 clock pins reach 111.2 ps
+  of slew at TT against 60, and the static IR drop with the tiles' current
+  is 3.90% on VDD and 4.42% on VSS against 2%, with one bump site per rail
+  every 40 um taken as a point on an M9 strap.
+- The clock skew over both levels is 138.9 ps at SS against 100 ps, and
+  91.3 ps at FF (tests/own/clock_tree.tcl on top route 6), counted as the
+  latest late arrival less the earliest early one.
 - The timing models carry no on-chip variation. ``write_timing_model``
   drops the SDC's 5% derates, and a model written with the derates removed
   is identical. Against the flat extracted run with the derates, the input
