@@ -644,12 +644,17 @@ the stitch's filter had missed them and chain 16 ended on one). The top ports
 are scan_in[16:0] and scan_out[16:0]. A scan shift simulation runs every
 chain.
 
-Each top port that meets logic, and every scan_in, has a BUFx4 of its own
-next to it, inserted after global placement: 49 in top route 7. Top
-sign-off 3 found 38 ports that met logic with nothing between, and scan_in[9]
-missing hold by 30.6 ps at SS over a bare wire that hold repair could not
-lengthen. Ports that meet only registers, buffers, inverters or tiles get
-none, since the west strip is where the top's routing demand sits.
+Each top port that switches has a BUFx4 of its own next to it, inserted
+after global placement, unless all its neighbours are buffers or inverters:
+sign-off accepts only those, or pads, at a port. Top sign-off 3 found 38
+ports that met logic with nothing between, and scan_in[9] missing hold by
+30.6 ps at SS over a bare wire that hold repair could not lengthen; top
+route 7 then buffered 49 ports, and top sign-off 4 found 19 more that the
+script had taken as plain (rst_n and presetn into their synchronisers,
+scan_out from the tiles and from chain 16's last flop). Inputs whose only
+loads are register D pins are left to hold repair, which puts a delay cell
+at each of them (all 310 in top route 7), since 300 more buffers would crowd
+the west strip. The ECO on a routed top buffers any port still bare.
 
 
 Partitions and floorplan
@@ -823,7 +828,12 @@ net keeps its own BUFx12 driver. Both levellings are repeated on the first
 global route. Where a leaf net also feeds a repair buffer, the group cannot
 be padded at its driver, and its pads go right in front of its registers as
 BUFx12, the tree's own buffer: BUFx4 pads there gave 35 tile_reset clock pins
-112.7 ps of slew at TT in top sign-off 3. In top route 3 each group had its own chain of pads in front
+112.7 ps of slew at TT in top sign-off 3. That was not the cause: in top
+sign-off 4 the same registers read 111.2 ps behind four leaf nets whose
+registers sit 115 to 186 um apart, next to their tiles. A leaf net wider
+than 90 um is therefore split into groups of at most 45 um, each behind a
+BUFx12 at its centre, so that all its registers pass one more buffer; the
+ECO on a routed top does it (flow/top/clock_leaves.tcl). In top route 3 each group had its own chain of pads in front
 of its registers, levelled to the latest group: 1,912 pads, 8,065 hold
 buffers after the tree and 100.9 ps of clock pin slew where a pad drove a
 leaf 100 um wide. Hold repair may use the kit's hold buffers (HBxp67), which
