@@ -806,6 +806,10 @@ between tile rows 0 and 1 (top sign-off 2).
 The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add. The tile gets 1% from its M5 straps to its cells,
 and the top gets 2% from the bumps to the tile straps and strip rails.
+The grid does not meet the top's share yet: top sign-off 4, the first run
+that counts the tiles' current (254 mW at TT, about 1.7 W/mm2), reads 3.90%
+on VDD and 4.42% on VSS at the tiles of row 0, and up to 2.26% at the top's
+own cells. Top sign-off 3 had passed only because it counted no tile power.
 
 Clock tree
 ----------

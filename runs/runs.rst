@@ -40,6 +40,8 @@ top route 7           placement    +32.4     0         -20.8      n/a       n/a 
 top route 7           clock tree   +36.6     0         +3.5       n/a       n/a    n/a          top_route.rst
 top route 7           global rt.   +11.0     0         +9.0       0         n/a    n/a          top_route.rst
 top route 7           final        +60.1     0         +4.6       n/a       0      n/a          top_route.rst
+tile sign-off 4       sign-off     +5.5      0         +7.4       0         0      4,171        tile_signoff.rst
+top sign-off 4        sign-off     +57.3     0         +4.6       n/a       0      3,201        top_signoff.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).
