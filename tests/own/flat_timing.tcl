@@ -87,10 +87,14 @@ if {[catch {
   }
 
   # Scan enable
+  # The functional SDC holds scan_en at 0, and the shift SDC times it as a
+  # clocked input, free of case analysis (specification, Modes and scan)
+  set expected [dict get {func 0 shift X} $mode]
   if {[dict get $facts scan_enable] eq "1"} {
     note "scan_en held at 1, and SE at 0 on the [dict get $facts gate_pins] clock gates"
-  } elseif {$mode eq "shift"} {
-    fail "the shift SDC leaves scan_en at [dict get $facts scan_enable]"
+  }
+  if {[dict get $facts scan_enable] ne $expected} {
+    fail "the $mode SDC leaves scan_en at [dict get $facts scan_enable], where the specification asks for $expected"
   }
 
   # Constraint checks

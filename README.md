@@ -58,9 +58,9 @@ names another run.
 | Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 85.0% | tile sign-off 4, top sign-off 4 |
 | Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 446.5 to 585.4 ps; skew 138.9 ps at SS (fails; late arrivals alone 81.0 ps), 91.3 ps at FF | tests/own/clock_tree.tcl on top route 6 |
 | Adjacent tile clock pins | 30 ps | 14.3 ps at SS, 13.1 ps at FF, extracted | tests/own/clock_tree.tcl on top route 6 |
-| Idle power ratio | at most 15% | 1.14% (2.96 mW idle, 258.8 mW sustained, TT, all nets annotated) | tests/own/power.tcl on top route 3 and tile route 2 |
+| Idle power ratio | at most 15% | 0.98% (2.49 mW idle, 254.7 mW sustained, TT, all nets annotated); idle: clock tree 1.77 mW, registers 0.37, logic 0.35; 519 of 630 clock gates closed | tests/own/power.tcl on top route 7 and tile route 3 |
 | Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 4 |
-| Top power, sustained workload (TT) | | 254.0 mW, each tile counted with its own run (258.8 mW flat) | top sign-off 4 |
+| Top power, sustained workload (TT) | | 254.0 mW, each tile counted with its own run; 254.7 mW flat at gate level | top sign-off 4; tests/own/power.tcl on top route 7 |
 
 ## Tools
 
