@@ -268,3 +268,38 @@ detailed route visits the whole die: it was at 30% with 407 violations after
 time. The IR miss needs a change of the power grid or of the source model,
 which means a new top run from the floorplan; the port buffer and clock leaf
 fixes join that run.
+
+Own checks on top route 7
+=========================
+
+On the final databases of top route 7 and tile route 3 (commit a58759d for
+the layouts; the checks at the commits that follow it):
+
+- Flat timing, dpe with its 16 tiles and both SPEFs (tests/own/flat_timing.tcl)::
+
+      func  SS  setup +5.5 ps, hold +6.0 ps    PASS
+      func  FF  setup +270.3 ps, hold +2.7 ps  PASS
+      shift SS  setup +533.2 ps, hold +6.0 ps  PASS
+      shift FF  setup +766.9 ps, hold +2.7 ps  PASS
+
+  Worst hold across the tile boundary at FF: top to tile +25.0 ps, tile to
+  top +2.7 ps (u_tile_x3y2 res_out_data[9] into the drain). The check first
+  failed in shift mode on its own stale expectation that the shift SDC holds
+  scan_en at 1; it now expects scan_en free in shift and 0 in func. The
+  typical corner was not run.
+- Clock tree over both levels (tests/own/clock_tree.tcl), skew counted as
+  the latest late arrival less the earliest early one::
+
+      SS  insertion 444.8 to 585.0 ps, skew 140.2 ps (FAIL), late arrivals alone 81.1 ps
+          mean late 553.6 ps (top 532.2, tiles 555.9)
+      TT  insertion 334.1 to 441.0 ps, skew 106.8 ps (FAIL), late arrivals alone 64.9 ps
+      FF  insertion 269.7 to 359.6 ps, skew 89.9 ps (PASS)
+      adjacent tile clock pins within 13.1 ps (SS and TT), 12.7 ps (FF)
+
+  The tiles' own flops alone span 126.9 ps at SS by the same measure.
+- Idle power (tests/own/power.tcl, TT, every pin annotated): 2.485 mW idle
+  against 254.695 mW sustained, 0.98%. Idle by level: top 1.377 mW in its
+  clock tree, 0.178 in registers, 0.185 in logic, with 39 of its 54 clock
+  gates closed; tiles 0.389, 0.190 and 0.165 mW, with 480 of 576 closed.
+- Stall latency on the final gate-level netlist (make own-stall-latency):
+  4 cycles, the same as on the RTL; seen failing with a limit of 3.

@@ -29,7 +29,8 @@ The flow now fixes the first two (port buffers at placement, and an ECO
 stage on a routed top that adds them and splits wide clock leaves); that
 stage's detailed route has not run to its end. The IR miss needs a change to
 the power grid and a new top run. The own clock check also fails: skew over
-both levels is 138.9 ps at SS against 100 (top route 6). signoff/pending
+both levels is 140.2 ps at SS and 106.8 ps at TT against 100 (top route 7);
+flat timing over both levels passes in both modes at SS and FF. signoff/pending
 lists every miss with its figure and cause, and runs/top_route.rst,
 runs/top_signoff.rst and runs/tile_signoff.rst give the runs. The figures
 below come from commit a58759d (top route 7, tile route 3) unless a row
@@ -56,8 +57,9 @@ names another run.
 | SLVT share | at most 35% | 0% (tests/own/vt_share.py) | both placed levels |
 | Line and branch coverage | 90% | tile 98.9% and 98.6%, top 100% and 100% | signoff `--only coverage` |
 | Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 85.0% | tile sign-off 4, top sign-off 4 |
-| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 446.5 to 585.4 ps; skew 138.9 ps at SS (fails; late arrivals alone 81.0 ps), 91.3 ps at FF | tests/own/clock_tree.tcl on top route 6 |
-| Adjacent tile clock pins | 30 ps | 14.3 ps at SS, 13.1 ps at FF, extracted | tests/own/clock_tree.tcl on top route 6 |
+| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 444.8 to 585.0 ps at SS; skew 140.2 ps at SS and 106.8 ps at TT (fail; late arrivals alone 81.1 and 64.9 ps), 89.9 ps at FF | tests/own/clock_tree.tcl on top route 7 |
+| Adjacent tile clock pins | 30 ps | 13.1 ps at SS and TT, 12.7 ps at FF, extracted | tests/own/clock_tree.tcl on top route 7 |
+| Flat timing, dpe with 16 tiles, extracted | 0 ps | func: setup +5.5 ps SS, hold +2.7 ps FF; shift: setup +533.2 ps SS, hold +2.7 ps FF (TT not run) | tests/own/flat_timing.tcl on top route 7 |
 | Idle power ratio | at most 15% | 0.98% (2.49 mW idle, 254.7 mW sustained, TT, all nets annotated); idle: clock tree 1.77 mW, registers 0.37, logic 0.35; 519 of 630 clock gates closed | tests/own/power.tcl on top route 7 and tile route 3 |
 | Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 4 |
 | Top power, sustained workload (TT) | | 254.0 mW, each tile counted with its own run; 254.7 mW flat at gate level | top sign-off 4; tests/own/power.tcl on top route 7 |
