@@ -49,10 +49,20 @@ Every port budget counts from the mean clock arrival at the top's own
 registers (the tiles' are left out), not from the clk pin. The SDC takes it with ``at_mean_arrival``
 once the tree is built, and the port registers must arrive within 30 ps of
 it. The operand buffer and the vector unit must therefore be clocked to
-match that arrival. On top route 3 the mean is 496.9 ps after the clk pin
-at SS and 313.9 ps at FF, and for pclk 121.8 ps and 74.1 ps, each midway
-between early and late arrival (views check on top route 3). The insertion over both levels is 439.0 to
-577.3 ps (tests/own/clock_tree.tcl on top route 3).
+match that arrival. On top route 7 (top sign-off 4) the means are:
+
+======  ==========  ===========  ========================  ===========================
+Corner  clk mean    pclk mean    clk port registers off    clk insertion, both levels
+======  ==========  ===========  ========================  ===========================
+SS      499.6 ps    139.5 ps     13.8 ps at most           444.8 to 585.0 ps
+TT      377.4 ps    101.8 ps     10.4 ps at most           334.1 to 441.0 ps
+FF      307.2 ps    81.0 ps      9.7 ps at most            269.7 to 359.6 ps
+======  ==========  ===========  ========================  ===========================
+
+Each mean is over the top's own registers of that clock, each register's
+arrival taken midway between early and late; the third column is the
+farthest that a clk port register lies from it (the sign-off clocks check).
+The insertion comes from tests/own/clock_tree.tcl on top route 7.
 
 ==============================  ======  ==========  ==========  =======
 Ports                           Clock   Max delay   Driver      Load
