@@ -303,3 +303,8 @@ the layouts; the checks at the commits that follow it):
   gates closed; tiles 0.389, 0.190 and 0.165 mW, with 480 of 576 closed.
 - Stall latency on the final gate-level netlist (make own-stall-latency):
   4 cycles, the same as on the RTL; seen failing with a limit of 3.
+- Scan shift through all 17 chains of the final netlists, tiles included
+  (make own-scan-top with the final databases): chains 0 to 15 of 3,106 or
+  3,107 flops, chain 16 of 144, SCAN PASS after 6,214 edges in Verilator
+  (compile 12 minutes, shift 2 s). The 4,923 top and 2,808 tile scan flops
+  all sit on the chains.
