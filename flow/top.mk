@@ -144,12 +144,14 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_1_cts.odb $(TOP_DIR)/settings/repair $(top_fl
 
 # 6 Global route and repair on its parasitics, twice, then a global route of the repaired design
 $(TOP_DIR)/6_1_grt_repair.odb: $(TOP_DIR)/5_cts.odb $(TOP_DIR)/settings/global_route $(top_flow_sdc) \
-	$(call top_sources,flow/top/session.tcl flow/top/global_route_repair.tcl)
+	$(call top_sources,flow/top/session.tcl flow/top/global_route_repair.tcl flow/top/clock_leaves.tcl \
+	flow/top/port_buffers.tcl flow/top/port_names.tcl)
 	$(call run_stage,$(TOP_DIR),6_1_grt_repair,$(top_env) TOP_GRT_FROM=5_cts TOP_GRT_TO=6_1_grt_repair \
 		TOP_GRT_LEAVES=1 $(openroad_tcl) flow/top/global_route_repair.tcl)
 
 $(TOP_DIR)/6_2_grt_repair.odb: $(TOP_DIR)/6_1_grt_repair.odb $(TOP_DIR)/settings/global_route $(top_flow_sdc) \
-	$(call top_sources,flow/top/session.tcl flow/top/global_route_repair.tcl)
+	$(call top_sources,flow/top/session.tcl flow/top/global_route_repair.tcl flow/top/clock_leaves.tcl \
+	flow/top/port_buffers.tcl flow/top/port_names.tcl)
 	$(call run_stage,$(TOP_DIR),6_2_grt_repair,$(top_env) TOP_GRT_FROM=6_1_grt_repair TOP_GRT_TO=6_2_grt_repair \
 		TOP_GRT_LEAVES=0 $(openroad_tcl) flow/top/global_route_repair.tcl)
 

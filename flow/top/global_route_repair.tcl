@@ -30,8 +30,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_
 # (insert_buffer legalises each pad with the detailed placer, which crashes
 # with a floating point exception here unless it has run once in the session;
 # the placement is legal already, so that run moves nothing)
+# Leaf nets whose registers spread too far for the clock pin slew limit are
+# split by location first (flow/top/clock_leaves.tcl), so that the levelling
+# below counts their new buffers.
 if {$::env(TOP_GRT_LEAVES)} {
   detailed_placement
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+  split_wide_clock_leaves 90 45
   level_clock clk_route_leaf mean mean 15 10 4 -global_routing
   level_roots clk_route -global_routing
 }
@@ -42,6 +47,12 @@ if {$::env(TOP_GRT_LEAVES)} {
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 20 -verbose
+
+# A data input that hold repair left bare gets its port buffer now, before
+# the detailed route (flow/top/port_buffers.tcl left such inputs to hold repair)
+set port_buffer_data_exempt 0
+set port_buffer_prefix port_buffer_${to}
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_legal_placement $reports_dir/${to}_placement.rpt
 global_connect

@@ -9,8 +9,13 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M8 and M9 straps as wide as the kit allows (2 um), centred where the 1.6 um
+# straps of top route 7 were, so that the bump points stay on them: in top
+# sign-off 4 the mesh took about 10.7 of the 14.1 mV that the west strip's
+# top cells drop on VSS once each tile's current is spread along its straps
+# (the own IR check), and wider straps lower that share by a fifth.
+add_pdn_stripe -grid top -layer M8 -width 1.96 -spacing 3.44 -pitch 10.8 -offset 1.82
+add_pdn_stripe -grid top -layer M9 -width 1.96 -spacing 3.44 -pitch 10.8 -offset 1.82
 set stack_rows 4
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -4,24 +4,32 @@
 # logic bare, and scan_in[9] missing hold by 30.6 ps at SS over a bare wire
 # that repair could not lengthen; top sign-off 4 found 19 more that the first
 # version of this script had taken as plain: the resets into their
-# synchronisers' reset pins, the scan_out ports driven by the tiles, and
+# synchronisers' first stages, the scan_out ports driven by the tiles, and
 # scan_out[16] driven by its chain's last flop. So a port gets a BUFx4 of its
 # own next to it unless every neighbour is a buffer or inverter. An input
 # whose every load is a register's D pin is left to hold repair, which gives
 # each of them a delay cell at the port (all 310 in top route 7), since 300
-# more buffers in the west strip cost routing there; the ECO on the routed
-# top then buffers any that stays bare, such as rst_n and presetn, whose
-# synchronisers' D pins need no hold delay. Sourced after global placement, and again by the ECO on the
-# routed top, where it finds only what is still bare.
+# more buffers in the west strip cost routing there; the repair after
+# global route then buffers any that hold repair left bare. The resets are
+# never left to it:
+# rst_n and presetn meet only their synchronisers' D pins, but their hold is
+# a false path (the constraints), so hold repair gives them no delay cell and
+# top sign-off 4 found both bare. Sourced after global placement, again by
+# the repair after global route, and by the optional ECO on the routed top,
+# where it finds only what is still bare.
 set block [ord::get_db_block]
 # Instance and net names start with this prefix (the ECO sets its own)
 if {![info exists port_buffer_prefix]} {
   set port_buffer_prefix port_buffer
 }
 # Inputs into register D pins alone are left to hold repair (above), but not
-# by the ECO, which comes after it
+# by the later passes, which come after it
 if {![info exists port_buffer_data_exempt]} {
   set port_buffer_data_exempt 1
+}
+# Inputs whose hold is not timed, so that hold repair never reaches them
+if {![info exists port_buffer_untimed_hold]} {
+  set port_buffer_untimed_hold {rst_n presetn}
 }
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
 if {$port_buffer_master eq "NULL"} {
@@ -65,7 +73,7 @@ foreach bterm [$block getBTerms] {
     if {![port_neighbour_is_buffer [$iterm getInst]]} {
       set buffered_only 0
       set master [[$iterm getInst] getMaster]
-      if {!$port_buffer_data_exempt || [$bterm getIoType] ne "INPUT" || [$master isBlock] || [$master findMTerm CLK] eq "NULL"
+      if {!$port_buffer_data_exempt || $name in $port_buffer_untimed_hold || [$bterm getIoType] ne "INPUT" || [$master isBlock] || [$master findMTerm CLK] eq "NULL"
           || [[$iterm getMTerm] getName] ne "D"} {
         set data_only 0
       }
