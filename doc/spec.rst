@@ -654,7 +654,9 @@ script had taken as plain (rst_n and presetn into their synchronisers,
 scan_out from the tiles and from chain 16's last flop). Inputs whose only
 loads are register D pins are left to hold repair, which puts a delay cell
 at each of them (all 310 in top route 7), since 300 more buffers would crowd
-the west strip. The ECO on a routed top buffers any port still bare.
+the west strip; the resets are not, since their hold is a false path and
+hold repair never reaches them. The repair after the first global route
+buffers any input that hold repair left bare, before the detailed route.
 
 
 Partitions and floorplan
@@ -836,8 +838,9 @@ BUFx12, the tree's own buffer: BUFx4 pads there gave 35 tile_reset clock pins
 sign-off 4 the same registers read 111.2 ps behind four leaf nets whose
 registers sit 115 to 186 um apart, next to their tiles. A leaf net wider
 than 90 um is therefore split into groups of at most 45 um, each behind a
-BUFx12 at its centre, so that all its registers pass one more buffer; the
-ECO on a routed top does it (flow/top/clock_leaves.tcl). In top route 3 each group had its own chain of pads in front
+BUFx12 at its centre, so that all its registers pass one more buffer. The
+repair after the first global route does it, ahead of the levelling, on the
+routed clock wires (flow/top/clock_leaves.tcl). In top route 3 each group had its own chain of pads in front
 of its registers, levelled to the latest group: 1,912 pads, 8,065 hold
 buffers after the tree and 100.9 ps of clock pin slew where a pad drove a
 leaf 100 um wide. Hold repair may use the kit's hold buffers (HBxp67), which

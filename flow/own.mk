@@ -48,3 +48,12 @@ $(FLAT_DIR)/stages/%.v $(FLAT_DIR)/stages/%.estimate.spef &: $(BUILD)/dpe/%.odb 
 	@mkdir -p $(@D)
 	FLAT_STAGE_DB=$< FLAT_STAGE_NETLIST=$(FLAT_DIR)/stages/$*.v FLAT_STAGE_SPEF=$(FLAT_DIR)/stages/$*.estimate.spef \
 		$(openroad_tcl) tests/own/flat_stage.tcl > $(FLAT_DIR)/stages/$*.log 2>&1 || { tail -20 $(FLAT_DIR)/stages/$*.log; exit 1; }
+
+# Static IR drop per rail over both levels, each tile's current spread along its straps
+# (tests/own/ir_levels.py). It reads the power and drop figures of both sign-off runs, so it
+# runs after them, on the final databases that they judged.
+.PHONY: own-ir
+own-ir:
+	python3 tests/own/ir_levels.py --def $(BUILD)/dpe/8_final.def --tile-lef $(BUILD)/dpe_tile/views/dpe_tile.lef \
+		--top-report $(BUILD)/signoff/dpe --tile-report $(BUILD)/signoff/dpe_tile --config signoff/dpe.toml \
+		--work $(BUILD)/own/ir --openroad $(OPENROAD)

@@ -17,6 +17,7 @@ step own-flat make -j2 own-flat
 step own-clock make -j2 own-clock
 step own-scan-top make own-scan-top OWN_SCAN_TOP_DESIGN=build/dpe/8_final.v OWN_SCAN_TILE_DESIGN=build/dpe_tile/6_final.v
 step own-power make own-power
+step own-ir make own-ir
 
 for level in tile top; do
     verdict=$(grep -h '^SIGNOFF' "$STEP_LOGS/signoff-$level.log" 2> /dev/null | tail -1)
