@@ -72,7 +72,7 @@ exist yet.
        for about 600 um² of cells.
      - Serious
      - The west strip is 20 um and the east strip 18 um wide, and any
-       shorter row that holds cells gets taps from our own script.
+       shorter row that holds cells gets taps from the project's own script.
      - signoff placement on the top, the floorplan check in CI (flow/check_floorplan.py)
    * - R6
      - Against an ideal clock, a result output leaves about 600 ps after the

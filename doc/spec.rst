@@ -594,7 +594,7 @@ asynchronous to clk, and the synchroniser can lose one cycle at each end of
 the pulse to metastability, which makes 4 cycles. The tree delays the reset
 by the same number of edges everywhere and adds nothing to the length. The
 clk side of the APB crossings has no reset, so no handshake needs clearing.
-The logic thus needs 4 cycles, and we ask for 8 to keep a factor of two.
+The logic thus needs 4 cycles, and the specification asks for 8 to keep a factor of two.
 
 For presetn, the internal pclk reset clears the request flags at its first
 edge. The clk side follows with its acknowledge within 3 clk cycles, well
@@ -758,7 +758,7 @@ strip holds the APB register set, the synchronisers, the reset and clock
 entry and the scan ports. The strip widths are set by the row length that
 taps need rather than by cell area, because the stock tap placement skips
 rows shorter than 14 um beside a macro. An east strip of 12 um was too
-narrow, and any row shorter than 14 um that holds cells gets taps from our
+narrow, and any row shorter than 14 um that holds cells gets taps from the project's
 own script.
 
 The horizontal channels hold the stall registers, the clock tree buffers and
@@ -855,7 +855,7 @@ skew between adjacent tile clock pins      30 ps
 port registers from their mean arrival     30 ps
 =========================================  ===========
 
-Of the insertion we give the tile 250 ps from its clock pin to its leaves
+Of the insertion the tile gets 250 ps from its clock pin to its leaves
 and the top 300 ps to the tile clock pins, which leaves 50 ps. The adjacent-pin limit protects
 the result and token chains, which cross a bare 12 um channel and have almost
 no hold margin. The tile's res_in and tok_in inputs also carry a hold budget

@@ -3,7 +3,7 @@ Tile DRC window coverage
 
 On ASAP7 the drc check runs the flow's KLayout deck on a draw of 36 of the
 tile's 81 windows (a 9 by 9 grid over the 81.432 x 81.540 um die), and
-``--seed`` draws another set. We ran the drc check alone on the final tile
+``--seed`` draws another set. The drc check ran alone on the final tile
 GDS (``build/dpe_tile/6_final.gds``, sha256 ``ba82623f...``) for seeds 1 to
 10 until every window had run at least once::
 

@@ -54,7 +54,7 @@ res_in and tok_in endpoints, which carry the 80 ps budget::
 
     780 |       0 |    1219 |            0 |    +2.3% | -81.070 | -9192.423 | res_in_data_q[57]$_DFF_P_/D
 
-We stopped that run. The hold stage now puts a chain of RVT BUFx2 in front of
+That run was stopped. The hold stage now puts a chain of RVT BUFx2 in front of
 each of the 136 endpoints behind these ports, one buffer per round, until
 each meets the 10 ps margin. That took 1,152 buffers in 11 rounds. The
 following ``repair_timing -hold`` then fixed the other 1,186 endpoints with

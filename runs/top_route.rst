@@ -20,7 +20,7 @@ registers with chains of delay buffers, so the tile pins arrived at 450 to
     delaybuf_55_clk/Y (BUFx12_ASAP7_75t_L)      1104.89
     u_tile_x0y2/clk (dpe_tile)                  1108.92
 
-Hiding the tile pins behind a buffer of our own did not help: the tree
+Hiding the tile pins behind a buffer of the top's own did not help: the tree
 builder built through it and delayed it the same way. The stage now takes
 the tile pins off the clock net while the tree builder makes the top's own
 tree, and then builds the tile tree of the plan by script
