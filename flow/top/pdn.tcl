@@ -9,8 +9,8 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-# M8 and M9 straps as wide as the kit allows (2 um), centred where the 1.6 um
-# straps of top route 7 were, so that the bump points stay on them: in top
+# M8 and M9 straps nearly as wide as the kit allows (2 um; the bump points
+# in the sign-off configuration follow their centres, flow/top/bumps.py): in top
 # sign-off 4 the mesh took about 10.7 of the 14.1 mV that the west strip's
 # top cells drop on VSS once each tile's current is spread along its straps
 # (the own IR check), and wider straps lower that share by a fifth.
