@@ -83,6 +83,54 @@ for {set round 0} {$round < 6 && $hold < 0} {incr round} {
   incr slowed [dict size $cells]
 }
 puts $summary "cells swapped to RVT for hold: $slowed"
+
+# Slew misses: an RVT cell that drives a pin over its slew limit becomes LVT,
+# which drives the same wire harder without a new layout. In top route 8
+# five tile-row bus buffers (BUFx3 and BUFx4, four tile pins each) were 7 to
+# 49 ps over 320 ps at SS on the extracted routes; the repair and reroute of
+# their nets (TOP_ECO_ROUTE) had its detailed route at 30% after 10 minutes,
+# and LVT drivers met the limit. A round that takes hold below zero, or
+# below its level before the round, is undone.
+proc slew_violators {path} {
+  report_check_types -max_slew -violators > $path
+  set drivers {}
+  foreach line [split [read_file $path] "\n"] {
+    if {[regexp {^(\S+)/\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> cell]} {
+      if {[lsearch -exact $drivers $cell] < 0} {
+        lappend drivers $cell
+      }
+    }
+  }
+  return $drivers
+}
+set fastened 0
+for {set round 0} {$round < 3} {incr round} {
+  set cells {}
+  foreach name [slew_violators $reports_dir/8_eco_slew_round$round.txt] {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} continue
+    set master [get_property $cell ref_name]
+    if {[string match *_ASAP7_75t_R $master]} {
+      dict set cells $name [list $master [string range $master 0 end-1]L]
+    }
+  }
+  if {![dict size $cells]} break
+  dict for {name masters} $cells {
+    replace_cell [get_cells $name] [lindex $masters 1]
+  }
+  set hold_before_round $hold
+  lassign [record $summary "slew round $round, [dict size $cells] drivers to LVT"] setup hold
+  if {$hold < min(0.0, $hold_before_round)} {
+    dict for {name masters} $cells {
+      replace_cell [get_cells $name] [lindex $masters 0]
+    }
+    lassign [record $summary "slew round $round undone, hold below its level before the round"] setup hold
+    break
+  }
+  incr fastened [dict size $cells]
+}
+puts $summary "drivers swapped to LVT for slew: $fastened"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/8_eco_electrical_after.txt
 close $summary
 
 set fillers {}
