@@ -49,20 +49,20 @@ Every port budget counts from the mean clock arrival at the top's own
 registers (the tiles' are left out), not from the clk pin. The SDC takes it with ``at_mean_arrival``
 once the tree is built, and the port registers must arrive within 30 ps of
 it. The operand buffer and the vector unit must therefore be clocked to
-match that arrival. On top route 7 (top sign-off 4) the means are:
+match that arrival. On top route 8 (top sign-off 5) the means are:
 
 ======  ==========  ===========  ========================  ===========================
 Corner  clk mean    pclk mean    clk port registers off    clk insertion, both levels
 ======  ==========  ===========  ========================  ===========================
-SS      499.6 ps    139.5 ps     13.8 ps at most           444.8 to 585.0 ps
-TT      377.4 ps    101.8 ps     10.4 ps at most           334.1 to 441.0 ps
-FF      307.2 ps    81.0 ps      9.7 ps at most            269.7 to 359.6 ps
+SS      501.1 ps    139.1 ps     17.2 ps at most           438.9 to 564.8 ps
+TT      379.2 ps    101.7 ps     12.4 ps at most           330.4 to 428.1 ps
+FF      309.4 ps    81.0 ps      14.5 ps at most           266.4 to 349.7 ps
 ======  ==========  ===========  ========================  ===========================
 
 Each mean is over the top's own registers of that clock, each register's
 arrival taken midway between early and late; the third column is the
 farthest that a clk port register lies from it (the sign-off clocks check).
-The insertion comes from tests/own/clock_tree.tcl on top route 7.
+The insertion comes from tests/own/clock_tree.tcl on top route 8.
 
 ==============================  ======  ==========  ==========  =======
 Ports                           Clock   Max delay   Driver      Load
@@ -234,15 +234,22 @@ inputs without arcs, and the netlist has no supply ports.
 Known limits
 ============
 
-- The top is not signed off. Top sign-off 4 (top route 7) meets setup
-  (+57.3 ps at SS) and hold (+4.6 ps) in both modes, but 19 ports have no
-  port buffer (rst_n, presetn and scan_out), 36 clock pins reach 111.2 ps
-  of slew at TT against 60, and the static IR drop with the tiles' current
-  is 3.90% on VDD and 4.42% on VSS against 2%, with one bump site per rail
-  every 40 um taken as a point on an M9 strap.
-- The clock skew over both levels is 138.9 ps at SS against 100 ps, and
-  91.3 ps at FF (tests/own/clock_tree.tcl on top route 6), counted as the
-  latest late arrival less the earliest early one.
+- The top is not signed off. Top sign-off 5 (top route 8) meets setup
+  (+57.1 ps at SS) and hold (+0.8 ps at SS, +6.2 ps at FF) in both modes,
+  with every port buffered, but 21 clock pins reach 89.4 ps of slew at TT
+  against 60. The command's static IR drop reads 3.52% on VDD and 3.59% on
+  VSS against 2%; it draws each tile's current at the middle of each tile
+  strap, and with the current spread along the straps the top drops 1.09%
+  and 1.61% (tests/own/ir_levels.py), 1.30% and 1.82% with the tile's own.
+  The macro takes that share of the chip's IR budget, with one bump site per
+  rail every 40 um taken as a point on an M9 strap.
+- The clock skew over both levels is 126.0 ps at SS against 100 ps; TT
+  (97.7 ps) and FF (83.3 ps) meet it (tests/own/clock_tree.tcl on top
+  route 8), counted as the latest late arrival less the earliest early one.
+- 240 tile input pins on the tile-row buses see more than 320 ps of slew at
+  SS, up to 1.27 ns, and the flat timing of both levels misses setup at SS
+  by 30.9 ps on one of them (top route 8). The macro's own Liberty times
+  its ports and is not affected; the miss is inside the macro.
 - The timing models carry no on-chip variation. ``write_timing_model``
   drops the SDC's 5% derates, and a model written with the derates removed
   is identical. Against the flat extracted run with the derates, the input
@@ -255,5 +262,5 @@ Known limits
   models fold into the pin capacitance. Without derates scan_out[15] reads
   36.3 ps early at SS and 38.1 ps at FF, and scan_out[0] 3.5 ps and 5.1 ps
   (views check on top route 3). Their setup is timed in shift mode only.
-- Every figure above is to be measured on the final databases once they are
-  rebuilt.
+- The timing-model figures above come from top route 3 and are to be
+  measured again on the final databases.

@@ -767,6 +767,15 @@ activation and weight buses run east over the row on M6 and drop to the tile
 pins in the vertical channel west of each tile. Result and token chains
 cross each vertical channel straight on M4.
 
+Each bus bit has one driver in the west strip for the four tiles of its
+row, about 300 um of wire. That is not yet enough: on top route 8, 240 tile
+input pins on 141 of those nets see more than the kit's 320 ps of slew at
+SS, up to 1.27 ns, and the flat timing of both levels misses setup by
+30.9 ps at SS on one of them. Sign-off does not see it, since the tile views
+carry no slew limit on their inputs. The plan's remedy, not yet built, is a
+repeater column in each vertical channel, with taps by script, and a slew
+limit on the views' inputs so that repair sees those pins.
+
 In the tile, column 0 fills the south half and column 1 the north half, and
 data flows west to east. Input registers and multipliers are on the west
 side, the adder tree in the middle, and conversion, accumulation and the
@@ -808,10 +817,25 @@ between tile rows 0 and 1 (top sign-off 2).
 The static IR drop limit of 3% per rail is shared between the levels,
 because their drops add. The tile gets 1% from its M5 straps to its cells,
 and the top gets 2% from the bumps to the tile straps and strip rails.
-The grid does not meet the top's share yet: top sign-off 4, the first run
-that counts the tiles' current (254 mW at TT, about 1.7 W/mm2), reads 3.90%
-on VDD and 4.42% on VSS at the tiles of row 0, and up to 2.26% at the top's
-own cells. Top sign-off 3 had passed only because it counted no tile power.
+The M8 and M9 straps are 1.96 um wide at a pitch of 10.8 um per rail, near
+the kit's 2 um limit: with 1.6 um straps (top route 7) the mesh took about
+10.7 of the 14.1 mV that the west strip's cells dropped on VSS, since the
+first column of VSS bumps lies 35 um east of the die's edge.
+
+The sign-off command draws a hardened block's whole current at one node in
+the middle of each of its supply pin shapes. The tile's pins are 0.12 um M5
+straps 79 um long, at about 3.9 ohm per um, so each strap's 1.4 mA enters
+the top up to 5 um from the nearest via stack, and that piece of strap,
+which the tile's cells do not draw their current through, gives most of the
+command's figure: 3.52% on VDD and 3.59% on VSS at the tiles (top sign-off
+5), where the top's own cells drop about 1.6%. Even a via stack and an M8
+strap at the middle of every tile strap, for both rails at once, read 2.40%
+and 2.74% on top route 7. So the top's share is judged by the project's own
+check (tests/own/ir_levels.py), which runs the same solver, bumps and powers
+with the tile's straps cut into 5.4 um segments, each taking its share of
+the current at its own middle, and adds the tile's own drop from its
+sign-off: on top route 8 the top drops 1.09% on VDD and 1.61% on VSS, and
+both levels 1.30% and 1.82%.
 
 Clock tree
 ----------
@@ -840,7 +864,10 @@ registers sit 115 to 186 um apart, next to their tiles. A leaf net wider
 than 90 um is therefore split into groups of at most 45 um, each behind a
 BUFx12 at its centre, so that all its registers pass one more buffer. The
 repair after the first global route does it, ahead of the levelling, on the
-routed clock wires (flow/top/clock_leaves.tcl). In top route 3 each group had its own chain of pads in front
+routed clock wires (flow/top/clock_leaves.tcl). Top route 8 split four nets
+this way, and top sign-off 5 then found 21 registers at 89.4 ps behind leaf
+nets whose registers sit close together but 50 to 120 um from their
+driver; the extent now counts the driver, and a net over 60 um is split. In top route 3 each group had its own chain of pads in front
 of its registers, levelled to the latest group: 1,912 pads, 8,065 hold
 buffers after the tree and 100.9 ps of clock pin slew where a pad drove a
 leaf 100 um wide. Hold repair may use the kit's hold buffers (HBxp67), which

@@ -30,7 +30,7 @@ flat_session = @mkdir -p $(FLAT_DIR)/$(1); \
 	if [ -f $(FLAT_DIR)/$(1)/summary.txt ]; then cat $(FLAT_DIR)/$(1)/summary.txt; else tail -20 $(FLAT_DIR)/$(1)/session.log; fi; \
 	exit $$status
 
-FLAT_TIMING := func-SS func-FF shift-SS shift-FF
+FLAT_TIMING := func-SS func-TT func-FF shift-SS shift-TT shift-FF
 FLAT_CLOCK := SS TT FF
 
 .PHONY: own-flat own-clock $(addprefix own-flat-,$(FLAT_TIMING)) $(addprefix own-clock-,$(FLAT_CLOCK))

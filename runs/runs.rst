@@ -42,6 +42,13 @@ top route 7           global rt.   +11.0     0         +9.0       0         n/a 
 top route 7           final        +60.1     0         +4.6       n/a       0      n/a          top_route.rst
 tile sign-off 4       sign-off     +5.5      0         +7.4       0         0      4,171        tile_signoff.rst
 top sign-off 4        sign-off     +57.3     0         +4.6       n/a       0      3,201        top_signoff.rst
+top route 8           placement    +120.6    0         -20.3      n/a       n/a    n/a          top_route.rst
+top route 8           clock tree   +3.9      0         -4.6       n/a       n/a    n/a          top_route.rst
+top route 8           global rt.   +32.8     0         +8.9       3         n/a    n/a          top_route.rst
+top route 8           final        +61.9     0         +6.2       n/a       0      n/a          top_route.rst
+tile sign-off 5       sign-off     +5.5      0         +7.4       0         0      4,171        tile_signoff.rst
+tile sign-off 6       sign-off     +5.5      0         +7.4       0         0      4,171        tile_signoff.rst
+top sign-off 5        sign-off     +57.1     0         +0.8       n/a       0      3,268        top_signoff.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).

@@ -108,3 +108,23 @@ The shift-mode hold misses of tile sign-off 3 are gone. An earlier whole
 run on the same database, one commit before, failed only slack, on the
 pending row that named those misses (the row was then taken out), and
 record.
+
+Tile sign-off 5
+===============
+
+The same database (tile route 3) judged again by a whole run with
+``--record`` at commit 9243617, meant as the commit of top route 8's
+sign-off; the final stage's ECO then changed (commit d28cf7d), so tile
+sign-off 6 ran again at that commit. It took 35 minutes
+with ``-j 4`` beside the top's detailed route, and gives SIGNOFF PASS with
+the figures of tile sign-off 4 unchanged: 27 checks pass; frozen, macros,
+antenna, rebuilt, levels, faults and record are not applicable (record: the
+run wrote its figures). Static drop 0.213% on VDD and 0.205% on VSS against
+the tile's 1%.
+
+Tile sign-off 6
+===============
+
+The same database at commit d28cf7d, with ``--record`` and an ``--out`` of
+its own, beside top sign-off 5: SIGNOFF PASS with the same figures, and
+runs/signoff.csv unchanged.

@@ -379,3 +379,55 @@ insertion for later runs (``flow/top/port_names.tcl``).
 .. image:: top_route7.png
 
 .. image:: top_congestion7.png
+
+
+Top route 8
+===========
+
+Top route 7 with the fixes that top sign-off 4 asked for, from the
+floorplan on, 10 threads (12 for the final stage), at commit 1d23fcd and,
+for the final stage, d28cf7d:
+
+- M8 and M9 straps 1.96 um wide in place of 1.6 (the kit allows 2 um), at
+  the same pitch; the bump points in the sign-off configuration follow their
+  centres (``flow/top/bumps.py``).
+- Port buffers on rst_n and presetn at placement: their hold is a false
+  path, so hold repair never gave them a delay cell. 68 port buffers in all.
+  The repair after the first global route buffers any data input that hold
+  repair left bare (none here).
+- Leaf nets wider than 90 um are split in the repair after the first global
+  route, ahead of the levelling: 4 nets (159.5 to 278.4 um), 11 BUFx12.
+- The timing ECO of the final stage swaps RVT drivers of slew misses to LVT.
+
+::
+
+    stage                hold buffers   leaf pads   setup (SS)   hold (FF)   overflow
+    placement                                        +120.6 ps    -20.3 ps
+    clock tree + repair         3,616        213       +3.9 ps     -4.6 ps
+    first global route            354        201     -128.0 ps   -33.9 ps   (before repair)
+    second global route            58                 -76.5 ps    +2.7 ps   (before repair)
+    last global route                                 +32.8 ps    +8.9 ps          3
+    routed, extracted                                 +61.9 ps    +6.2 ps
+
+The last global route left 3 overflowing edges and two tile-row bus
+drivers over the slew limit at its estimate (345.6 and 320.4 ps against
+320). The detailed router converged to 0 violations in 1 hour 48 minutes
+(4,615 after the first pass at 33 minutes, then 506, 284, 13 and 0) beside
+a tile sign-off at ``-j 4``. Routed wire: 325.7 mm on M6, 119.4 mm on M3,
+96.6 mm on M4, 66.8 mm on M7, 40.2 mm on M5 and 7.2 mm on M2; per 2 um bin
+the busiest layer reaches 0.61 of its tracks, median 0.19.
+
+On the extracted routes five tile-row bus buffers (BUFx3 and BUFx4, each
+driving one bus bit to the four tiles of a row) were 7 to 49 ps over the
+320 ps slew limit at SS. The repair and reroute stage (``TOP_ECO_ROUTE=1``)
+resized three cells and added one hold buffer, and its detailed route, which
+visits the whole die, was at 30% with 394 violations after 10 minutes; it
+was stopped. A timing session on the routed database showed that LVT
+drivers meet the limit, so the final stage's ECO now swaps the RVT drivers
+of slew misses to LVT (the same layout, no new wire) and undoes a round
+that makes hold worse. It swapped the five and left no slew, capacitance or
+fanout miss; setup and hold stayed at +61.9 and +6.2 ps.
+
+.. image:: top_route8.png
+
+.. image:: top_congestion8.png

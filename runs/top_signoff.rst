@@ -308,3 +308,71 @@ the layouts; the checks at the commits that follow it):
   3,107 flops, chain 16 of 144, SCAN PASS after 6,214 edges in Verilator
   (compile 12 minutes, shift 2 s). The 4,923 top and 2,808 tile scan flops
   all sit on the chains.
+
+Top sign-off 5
+==============
+
+The final database of top route 8, judged by a whole run with ``--record``
+at commit d28cf7d, 57 minutes with ``-j 8`` beside a tile sign-off and the
+own checks. Verdict SIGNOFF FAIL: 26 checks pass; clocks and ir are open
+(their rows in signoff/pending); electrical and record fail only on stale
+pending rows ("nothing fails under the pending row dpe:electrical" and
+"dpe:record": the run wrote its figures), so with those rows as they stand
+now the same results read SIGNOFF OPEN. Its rows were taken back out of
+runs/signoff.csv, as the top is not signed off.
+
+::
+
+    slack        setup +57.1 ps at SS (res_ready to the drain's output gate), hold +0.8 ps at SS
+                 (scan_in[9] to u_broadcast.gen_row[0].valid_reg/SI), +6.2 ps at FF, +11.9 ps at TT
+    electrical   no slew, capacitance or fanout miss (worst slew 312.5 ps of 320 at SS); port_buffers:
+                 0 ports meet logic bare (68 port buffers, rst_n and presetn among them)
+    clocks       OPEN: clock pin slew 89.4 ps at TT on 21 of 4,923 pins (u_broadcast.gen_row[3]'s
+                 data registers and others behind leaf drivers 50 to 120 um away);
+                 port registers within 17.2 ps of their mean at SS
+    ir           OPEN: 3.52% on VDD at u_tile_x0y1, 3.59% on VSS at u_tile_x0y0 (top sign-off 4:
+                 3.90% and 4.42% with 1.6 um M8 and M9 straps)
+    power        254.28 mW at TT, each tile with the 14.7 mW of its own run
+    mutants      93.3% of all and 85.0% of control mutants caught
+    drc          pass on the 304 of 1,520 windows that the run drew
+    lvs, routing, levels, goals, crossings, equiv, gatesim, bench, coverage: pass
+
+The wider mesh lowered the command's figures by 0.38 and 0.83 points. The
+own IR check (``make own-ir``), the same solver with each tile's current
+spread along its straps, reads 1.09% on VDD and 1.61% on VSS for the top
+and 1.30% and 1.82% over both levels, against 2% and 3%: PASS. On top route
+7 it had read 1.47% and 2.01%, so the wider straps took the west strip's
+VSS drop from 14.1 to 11.3 mV. With the straps left whole it reads the
+command's figures on top route 7 (3.90% and 4.43%) and fails, which is its
+test on a bad input.
+
+Tile sign-off 6, the same tile database at the same commit with its own
+``--out``, gave SIGNOFF PASS with the figures of tile sign-off 4.
+
+Own checks on top route 8
+=========================
+
+On the final databases of top route 8 and tile route 3 (layouts from
+commit d28cf7d; the flat timing check's typical corner added after it):
+
+- Flat timing (tests/own/flat_timing.tcl)::
+
+      func  SS  setup -30.9 ps (1 endpoint), hold +4.5 ps   FAIL
+      func  TT  setup +123.2 ps, hold +11.9 ps              PASS
+      func  FF  setup and hold pass                          PASS
+      shift SS, TT, FF                                       PASS
+
+  The miss is u_weight_seq.gen_row[3].data[123]_reg into tile x3y3's
+  wgt_data[123]: its bus bit reaches the far tile with 1.27 ns of slew, and
+  the tile's first input buffer takes 620 ps. A probe of all tile inputs at
+  SS found 240 pins on 141 tile-row bus nets over the kit's 320 ps. The
+  sign-off times the tiles from their views, which carry no slew limit on
+  inputs, and passes. Top route 7 had passed this check by 5.5 ps.
+- Clock tree over both levels (tests/own/clock_tree.tcl)::
+
+      SS  insertion 438.9 to 564.8 ps, skew 126.0 ps (FAIL), late arrivals alone 63.1 ps
+      TT  insertion 330.4 to 428.1 ps, skew 97.7 ps (PASS)
+      FF  insertion 266.4 to 349.7 ps, skew 83.3 ps (PASS)
+      adjacent tile clock pins within 16.2 ps (SS), 15.4 ps (TT), 14.4 ps (FF)
+
+- Static IR over both levels (tests/own/ir_levels.py): PASS, figures above.

@@ -56,7 +56,7 @@ proc report_hold {label hold} {
   close $file
 }
 
-if {$mode ni {func shift} || $corner ni {SS FF}} {
+if {$mode ni {func shift} || $corner ni {SS TT FF}} {
   fail "unknown mode $mode or corner $corner"
   finish
 }
