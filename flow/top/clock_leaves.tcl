@@ -7,6 +7,11 @@
 # grouped west to east into groups of at most `group` um half-perimeter,
 # and each group gets a BUFx12, the tree's buffer, at its centre. Every
 # register of the net then passes one more buffer, so the net stays level.
+# The extent counts the net's driver too: in top sign-off 5, 21 registers
+# reached 89.4 ps behind leaf nets whose registers sit within 30 um of each
+# other but 50 to 120 um from their driver (such as the BUFx12 of
+# u_broadcast.gen_row[3]'s data registers), which the registers' extent alone
+# did not catch. A net like that forms one group, with its BUFx12 among them.
 proc clock_leaf_extent {points} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
@@ -19,9 +24,15 @@ proc split_wide_clock_leaves {limit group} {
   set wide {}
   foreach net [$block getNets] {
     set loads {}
+    set driver {}
     set clock_only 1
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set driver [list [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
+          [expr {([$box yMin] + [$box yMax]) / 2000.0}] [$iterm getInst]]]
+        continue
+      }
       if {[[$iterm getMTerm] getName] ne "CLK"} {
         set clock_only 0
         break
@@ -30,7 +41,7 @@ proc split_wide_clock_leaves {limit group} {
       lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
         [expr {([$box yMin] + [$box yMax]) / 2000.0}] [$iterm getInst]]
     }
-    if {!$clock_only || [llength $loads] < 2 || [clock_leaf_extent $loads] <= $limit} continue
+    if {!$clock_only || [llength $loads] < 2 || [clock_leaf_extent [concat $loads $driver]] <= $limit} continue
     lappend wide [list $net $loads]
   }
   set buffers 0

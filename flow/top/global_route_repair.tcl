@@ -30,13 +30,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_
 # (insert_buffer legalises each pad with the detailed placer, which crashes
 # with a floating point exception here unless it has run once in the session;
 # the placement is legal already, so that run moves nothing)
-# Leaf nets whose registers spread too far for the clock pin slew limit are
-# split by location first (flow/top/clock_leaves.tcl), so that the levelling
-# below counts their new buffers.
+# Leaf nets whose registers, with their driver, spread over more than 60 um
+# are split by location first (flow/top/clock_leaves.tcl), so that the
+# levelling below counts their new buffers.
 if {$::env(TOP_GRT_LEAVES)} {
   detailed_placement
   source [file join [file dirname [info script]] clock_leaves.tcl]
-  split_wide_clock_leaves 90 45
+  split_wide_clock_leaves 60 45
   level_clock clk_route_leaf mean mean 15 10 4 -global_routing
   level_roots clk_route -global_routing
 }
