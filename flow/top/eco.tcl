@@ -10,6 +10,13 @@ read_spef -corner slow $::env(TOP_BUILD)/8_1_extract.spef
 read_spef -corner fast $::env(TOP_BUILD)/8_1_extract.spef
 
 set margin $::env(TOP_ECO_SETUP_MARGIN)
+
+# Each cell of a dict {name {old new}} takes its old (0) or new (1) master
+proc swap_masters {cells index} {
+  dict for {name masters} $cells {
+    replace_cell [get_cells $name] [lindex $masters $index]
+  }
+}
 set summary [open $reports_dir/8_eco_summary.txt w]
 
 set swapped 0
@@ -30,14 +37,10 @@ for {set round 0} {$round < 10 && $setup < $margin} {incr round} {
     }
   }
   if {![dict size $cells]} break
-  dict for {name masters} $cells {
-    replace_cell [get_cells $name] [lindex $masters 1]
-  }
+  swap_masters $cells 1
   lassign [record $summary "round $round, [dict size $cells] cells to LVT"] setup hold
   if {$hold < min(0.0, $hold_before)} {
-    dict for {name masters} $cells {
-      replace_cell [get_cells $name] [lindex $masters 0]
-    }
+    swap_masters $cells 0
     record $summary "round $round undone, hold below its level before the ECO"
     break
   }
@@ -68,15 +71,11 @@ for {set round 0} {$round < 6 && $hold < 0} {incr round} {
     }
   }
   if {![dict size $cells]} break
-  dict for {name masters} $cells {
-    replace_cell [get_cells $name] [lindex $masters 1]
-  }
+  swap_masters $cells 1
   set setup_before $setup
   lassign [record $summary "hold round $round, [dict size $cells] cells to RVT"] setup hold
   if {$setup < min($margin, $setup_before)} {
-    dict for {name masters} $cells {
-      replace_cell [get_cells $name] [lindex $masters 0]
-    }
+    swap_masters $cells 0
     lassign [record $summary "hold round $round undone, setup below its level before the round"] setup hold
     break
   }
@@ -115,15 +114,11 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   if {![dict size $cells]} break
-  dict for {name masters} $cells {
-    replace_cell [get_cells $name] [lindex $masters 1]
-  }
+  swap_masters $cells 1
   set hold_before_round $hold
   lassign [record $summary "slew round $round, [dict size $cells] drivers to LVT"] setup hold
   if {$hold < min(0.0, $hold_before_round)} {
-    dict for {name masters} $cells {
-      replace_cell [get_cells $name] [lindex $masters 0]
-    }
+    swap_masters $cells 0
     lassign [record $summary "slew round $round undone, hold below its level before the round"] setup hold
     break
   }
