@@ -191,8 +191,10 @@ and 1% in the tiles, and the chip's drop up to the bumps comes on top.
 At idle the top drops the tile enables 16 cycles after the last work, and
 the tiles stop their own clocks. The chip needs to do nothing for this, and
 clk and pclk may keep running. With no valid input, no weight load and pclk
-running, the block takes 2.96 mW against 258.8 mW on the sustained workload,
-1.14% (TT, tests/own/power.tcl on top route 3 and tile route 2).
+running, the block takes 2.59 mW against 255.1 mW on the sustained workload,
+1.01% (TT, tests/own/power.tcl on top route 8 and tile route 3). Most of
+the idle power is the top's clock tree up to the tiles' root gates
+(1.47 mW); 519 of the 630 clock gates stay closed.
 
 
 Hand-off views

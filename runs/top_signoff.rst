@@ -376,3 +376,17 @@ commit d28cf7d; the flat timing check's typical corner added after it):
       adjacent tile clock pins within 16.2 ps (SS), 15.4 ps (TT), 14.4 ps (FF)
 
 - Static IR over both levels (tests/own/ir_levels.py): PASS, figures above.
+- Idle power (tests/own/power.tcl, TT, every pin annotated): 2.586 mW idle
+  against 255.076 mW sustained, 1.01% (limit 15%). Idle by level: top
+  1.466 mW in its clock tree, 0.175 in registers, 0.200 in logic, with 39 of
+  its 54 clock gates closed; tiles 0.389, 0.190 and 0.165 mW, with 480 of 576
+  closed. Sustained: top 4.821, 4.843 and 9.457 mW; tiles 33.146, 51.119
+  and 151.723 mW.
+- Stall latency on the final gate-level netlist (make own-stall-latency):
+  4 cycles, limit 4.
+- Scan shift through all 17 chains of the final netlists (make own-scan-top
+  with the final databases): chains 0 to 15 of 3,106 or 3,107 flops, chain
+  16 of 144, SCAN PASS after 6,214 edges in Verilator (compile 10 minutes).
+- Four-state reset (tests/own/xstate.sh): 332 clk and 30 pclk samples, none
+  with X or Z, PASS. Vt shares of both final levels (tests/own/vt_share.py):
+  LVT 25.1%, RVT 74.9%, SLVT 0%, PASS.

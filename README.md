@@ -55,7 +55,7 @@ d28cf7d (top route 8, tile route 3) unless a row names another run.
 | Port buffers (top) | every port | every port (68 buffers) | top sign-off 5 |
 | Static IR drop | 1% tile, 2% top, 3% in all | tile 0.21%; top 3.52% VDD, 3.59% VSS by the command, which draws each tile's current at its strap middles (open, tool row); with the current spread along the straps top 1.09% VDD, 1.61% VSS, both levels 1.30% and 1.82% | tile sign-off 6, top sign-off 5, `make own-ir` on top route 8 |
 | Sustained rate | act_rate_pct at least 99 | 100 | bench `+test=workload` |
-| Stall latency | at most 4 cycles | 4 on the RTL, 4 on the final gate-level netlist | bench `+test=stall_latency`; `make own-stall-latency` on top route 7 |
+| Stall latency | at most 4 cycles | 4 on the RTL, 4 on the final gate-level netlist | bench `+test=stall_latency`; `make own-stall-latency` on top route 8 |
 | Weight-limited rate (fresh set per 4 blocks) | 4 blocks per 32 cycles | 4 | bench `+test=weight_rate` |
 | Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,127 top, 464,583 in all (synthesis) | sign-offs 5 and 6 |
 | Tile utilisation | 58% at the start | 58.4% at the floorplan, 67% after the global route's repair | tile route 3 |
@@ -66,9 +66,9 @@ d28cf7d (top route 8, tile route 3) unless a row names another run.
 | Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 438.9 to 564.8 ps at SS; skew 126.0 ps at SS (fails; late arrivals alone 63.1 ps), 97.7 ps at TT, 83.3 ps at FF | tests/own/clock_tree.tcl on top route 8 |
 | Adjacent tile clock pins | 30 ps | 16.2 ps at SS, 15.4 at TT, 14.4 at FF, extracted | tests/own/clock_tree.tcl on top route 8 |
 | Flat timing, dpe with 16 tiles, extracted | 0 ps | func SS setup -30.9 ps on one endpoint (fails; a tile-row bus bit with 1.27 ns of slew at its far tile); func TT +123.2 ps and hold +11.9 ps; func FF and shift at SS, TT and FF pass | tests/own/flat_timing.tcl on top route 8 |
-| Idle power ratio | at most 15% | 0.98% (2.49 mW idle, 254.7 mW sustained, TT, all nets annotated); idle: clock tree 1.77 mW, registers 0.37, logic 0.35; 519 of 630 clock gates closed | tests/own/power.tcl on top route 7 and tile route 3 |
+| Idle power ratio | at most 15% | 1.01% (2.59 mW idle, 255.1 mW sustained, TT, all nets annotated); idle: clock tree 1.86 mW, registers 0.37, logic 0.37; 519 of 630 clock gates closed | tests/own/power.tcl on top route 8 and tile route 3 |
 | Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 6 |
-| Top power, sustained workload (TT) | | 254.3 mW, each tile counted with its own run; 254.7 mW flat at gate level on top route 7 | top sign-off 5; tests/own/power.tcl on top route 7 |
+| Top power, sustained workload (TT) | | 254.3 mW, each tile counted with its own run; 255.1 mW flat at gate level | top sign-off 5; tests/own/power.tcl on top route 8 |
 
 ## Tools
 
