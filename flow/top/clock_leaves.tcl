@@ -12,6 +12,11 @@
 # other but 50 to 120 um from their driver (such as the BUFx12 of
 # u_broadcast.gen_row[3]'s data registers), which the registers' extent alone
 # did not catch. A net like that forms one group, with its BUFx12 among them.
+# A net of the tree whose loads are mostly clock gates and registers, with a
+# few of the tree's own buffers among them, is split the same way: in top
+# route 8, clknet_2_3_1_clk fed eleven of the drain's clock gates and one
+# delay buffer over 130 um of the east strip, and the gates' clock pins saw
+# 144 ps at TT. A net mostly of buffers is the trunk, and stays as built.
 proc clock_leaf_extent {points} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
@@ -26,6 +31,7 @@ proc split_wide_clock_leaves {limit group} {
     set loads {}
     set driver {}
     set clock_only 1
+    set buffer_loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set box [[$iterm getInst] getBBox]
@@ -33,15 +39,19 @@ proc split_wide_clock_leaves {limit group} {
           [expr {([$box yMin] + [$box yMax]) / 2000.0}] [$iterm getInst]]]
         continue
       }
-      if {[[$iterm getMTerm] getName] ne "CLK"} {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "A" && [$net getSigType] eq "CLOCK"} {
+        incr buffer_loads
+      } elseif {$pin ne "CLK"} {
         set clock_only 0
         break
       }
       set box [[$iterm getInst] getBBox]
       lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] \
-        [expr {([$box yMin] + [$box yMax]) / 2000.0}] [$iterm getInst]]
+        [expr {([$box yMin] + [$box yMax]) / 2000.0}] [$iterm getInst] $pin]
     }
-    if {!$clock_only || [llength $loads] < 2 || [clock_leaf_extent [concat $loads $driver]] <= $limit} continue
+    if {!$clock_only || 2 * $buffer_loads > [llength $loads] || [llength $loads] < 2
+        || [clock_leaf_extent [concat $loads $driver]] <= $limit} continue
     lappend wide [list $net $loads]
   }
   set buffers 0
@@ -62,7 +72,7 @@ proc split_wide_clock_leaves {limit group} {
     foreach members $groups {
       set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]] / [llength $members]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
-      set pins [lmap load $members {get_pins [[lindex $load 2] getName]/CLK}]
+      set pins [lmap load $members {get_pins [[lindex $load 2] getName]/[lindex $load 3]}]
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::primary_vt -load_pins $pins -location [list $x $y] \
         -buffer_name clk_leaf_split_$buffers -net_name clk_leaf_split_net_$buffers
       incr buffers
