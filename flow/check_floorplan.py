@@ -14,6 +14,9 @@ ASPECT = (1.0, 1.2)
 TILE_UTILISATION_PCT = 58.0
 UTILISATION_TOLERANCE_PCT = 2.0
 MIN_ROW_UM = 14.0
+# A vertical channel may hold one column of repeaters for the tile-row buses
+REPEATER_COLUMN_MAX_UM = 3.0
+REPEATER = re.compile(r"^(TAPCELL|BUF|INV|HB)")
 
 # Outline at RTL freeze, die and core width and height in um
 OUTLINE_UM = {
@@ -207,28 +210,53 @@ class Check:
         return passed, ", ".join(details)
 
     def keep_outs(self):
+        """Each vertical channel is a hard keep-out but for one soft-kept column, which holds only repeaters."""
         channels = self.vertical_channels()
-        blockages = [blockage.getBBox() for blockage in self.block.getBlockages()
-                     if not blockage.isSoft()]
-        uncovered = 0
+        hard = [blockage.getBBox() for blockage in self.block.getBlockages() if not blockage.isSoft()]
+        soft = [blockage.getBBox() for blockage in self.block.getBlockages() if blockage.isSoft()]
+        problems = []
+        columns = []
         for left, bottom, right, top in channels:
-            if not any(box.xMin() <= left and right <= box.xMax() and box.yMin() <= bottom and top <= box.yMax()
-                       for box in blockages):
-                uncovered += 1
-        intruders = []
+            inside = [box for box in soft if left <= box.xMin() and box.xMax() <= right
+                      and box.yMin() <= bottom and top <= box.yMax()]
+            if len(inside) != 1:
+                problems.append(f"channel at x {self.um(left):.3f} has {len(inside)} soft-kept columns")
+                continue
+            column = inside[0]
+            columns.append((column.xMin(), bottom, column.xMax(), top))
+            width = self.um(column.xMax() - column.xMin())
+            if width > REPEATER_COLUMN_MAX_UM:
+                problems.append(f"column at x {self.um(column.xMin()):.3f} is {width:.3f} um wide")
+            for low, high in ((left, column.xMin()), (column.xMax(), right)):
+                if not any(box.xMin() <= low and high <= box.xMax() and box.yMin() <= bottom and top <= box.yMax()
+                           for box in hard):
+                    problems.append(f"channel at x {self.um(left):.3f} has no hard keep-out over "
+                                    f"{self.um(low):.3f}..{self.um(high):.3f}")
+        outside = []
+        not_repeaters = []
+        in_columns = 0
         for inst in self.block.getInsts():
             if inst.getMaster().isBlock():
                 continue
             box = inst.getBBox()
             for left, bottom, right, top in channels:
                 if box.xMin() < right and box.xMax() > left and box.yMin() < top and box.yMax() > bottom:
-                    intruders.append(inst.getName())
+                    if not any(c_left <= box.xMin() and box.xMax() <= c_right and c_bottom <= box.yMin()
+                               and box.yMax() <= c_top for c_left, c_bottom, c_right, c_top in columns):
+                        outside.append(inst.getName())
+                    elif not REPEATER.match(inst.getMaster().getName()):
+                        not_repeaters.append(f"{inst.getName()} ({inst.getMaster().getName()})")
+                    else:
+                        in_columns += 1
                     break
-        passed = not uncovered and not intruders
-        detail = f"{len(channels)} vertical channels, {uncovered} without a placement blockage, {len(intruders)} cells inside"
-        if intruders:
-            detail += f" (first {intruders[0]})"
-        return passed, detail
+        if outside:
+            problems.append(f"{len(outside)} cells in a channel outside its column (first {outside[0]})")
+        if not_repeaters:
+            problems.append(f"{len(not_repeaters)} cells in a column that are not taps or repeaters "
+                            f"(first {not_repeaters[0]})")
+        detail = (f"{len(channels)} vertical channels, each kept out but for a column of at most "
+                  f"{REPEATER_COLUMN_MAX_UM} um; {in_columns} taps and repeaters in the columns")
+        return not problems, "; ".join(problems) or detail
 
     def utilisation(self):
         starting = self.settings.get("floorplan_block")

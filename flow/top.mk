@@ -22,6 +22,8 @@ TOP_EAST_STRIP := 18
 TOP_SOUTH_STRIP := 10
 TOP_CHANNEL := 12
 TOP_ROW_HALO := 1.08
+# Width of the repeater column in the middle of each vertical channel (um)
+TOP_REPEATER_COLUMN := 2.592
 TOP_MIN_ROW := 14
 TOP_TAP_DISTANCE := 25
 
@@ -54,7 +56,7 @@ top_env = DESIGN_NAME=$(TOP) BUILD_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_DIR) \
 	TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
 	TOP_RTL="$(TOP_RTL)" TOP_CLOCK_PERIOD=$(TOP_CLOCK_PERIOD) TOP_CELL_ESTIMATE=$(TOP_CELL_ESTIMATE) \
 	TOP_WEST_STRIP=$(TOP_WEST_STRIP) TOP_EAST_STRIP=$(TOP_EAST_STRIP) TOP_SOUTH_STRIP=$(TOP_SOUTH_STRIP) \
-	TOP_CHANNEL=$(TOP_CHANNEL) TOP_ROW_HALO=$(TOP_ROW_HALO) TOP_MIN_ROW=$(TOP_MIN_ROW) \
+	TOP_CHANNEL=$(TOP_CHANNEL) TOP_ROW_HALO=$(TOP_ROW_HALO) TOP_REPEATER_COLUMN=$(TOP_REPEATER_COLUMN) TOP_MIN_ROW=$(TOP_MIN_ROW) \
 	TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_MIN_LAYER=$(TOP_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
 	TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_SDC_FUNC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT)
@@ -68,7 +70,7 @@ top_flow_sdc = $(call content,$(TOP_SDC_FUNC))
 # Settings stamps: a stage reruns when its own settings change
 top_settings.synth = $(TOP_RTL) $(TOP_CLOCK_PERIOD) $(TOP_CELL_ESTIMATE)
 top_settings.floorplan = $(TOP_WEST_STRIP) $(TOP_EAST_STRIP) $(TOP_SOUTH_STRIP) $(TOP_CHANNEL) \
-	$(TOP_ROW_HALO) $(TOP_MIN_ROW) $(TOP_TAP_DISTANCE)
+	$(TOP_ROW_HALO) $(TOP_REPEATER_COLUMN) $(TOP_MIN_ROW) $(TOP_TAP_DISTANCE)
 top_settings.place = $(TOP_PLACE_DENSITY) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER)
 top_settings.repair = $(TOP_HOLD_MARGIN)
 top_settings.global_route = $(TOP_LAYER_ADJUSTMENT) $(TOP_HOLD_MARGIN)
@@ -106,7 +108,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/settings/synth $(call top_sources,$(TOP_RTL) rt
 	$(call run_stage,$(TOP_DIR),1_synth,$(top_env) $(YOSYS) -c flow/top/synth.tcl)
 
 # 2 Scan flops
-$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_synth.v $(call top_sources,flow/top/scan.tcl)
+$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_synth.v $(top_lef) $(call top_sources,flow/top/scan.tcl)
 	$(call run_stage,$(TOP_DIR),2_scan,$(top_env) $(openroad_tcl) flow/top/scan.tcl)
 
 # 3 Floorplan, tiles, rows, taps, pins and power grid

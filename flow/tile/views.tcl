@@ -93,4 +93,11 @@ merge_views $views_dir/$name.hold.lib $views_dir/$name.setup.lib $input_slew_lim
 file delete $views_dir/$name.hold.lib $views_dir/$name.setup.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$::env(DESIGN_NAME).lef
+    # Supply straps as 5.4 um pieces of the same shape (flow/tile/split_supply_pins.py):
+    # the sign-off's drop analysis draws a block's current at the middle of each
+    # supply pin shape, and with whole 79 um straps it put each strap's current
+    # up to 5 um from the top's nearest via stack (3.52% on VDD and 3.59% on VSS
+    # in top sign-off 5, where the same solver read 1.09% and 1.61% with the
+    # current spread along the straps)
+    puts [exec python3 $flow_root/flow/tile/split_supply_pins.py $views_dir/$::env(DESIGN_NAME).lef 5.4]
 }

@@ -64,10 +64,20 @@ for {set y 0} {$y < 4} {incr y} {
   }
 }
 
-# Vertical channels carry wires only, because rows there are shorter than taps need. The
-# keep-out reaches past the tiles by the row halo, where cut rows would be just as short.
+# Vertical channels carry wires and one column of repeaters
+# Each tile row's buses reach their tiles' west pins through the vertical
+# channels, and with no cells there the repeaters that the tiles' 320 ps input
+# slew limit asks for were legalised into the horizontal channels, up to 80 um
+# from their pins, and 110 tile pins still missed the limit after placement
+# (top route 9, first placement). So the middle of each vertical channel keeps
+# a column of short rows, TOP_REPEATER_COLUMN wide, each with a tap at its
+# start (below). The rest of the channel is a hard keep-out, reaching past the
+# tiles by the row halo, where cut rows would be just as short. The column
+# itself is a soft keep-out: the global placer leaves it to the repair
+# buffers, which the detailed placer may legalise into it.
 set halo $::env(TOP_ROW_HALO)
 set halo_dbu [expr {round($halo * $dbu)}]
+set column_dbu [expr {round($::env(TOP_REPEATER_COLUMN) * $dbu / double($site_dbu)) * $site_dbu}]
 set channels {}
 for {set y 0} {$y < 4} {incr y} {
   for {set x 0} {$x < 3} {incr x} {
@@ -75,22 +85,36 @@ for {set y 0} {$y < 4} {incr y} {
     set bottom [expr {$south + $y * $pitch_y - $halo_dbu}]
     set right [expr {$west + ($x + 1) * $pitch_x}]
     set top [expr {$south + $y * $pitch_y + $tile_height + $halo_dbu}]
-    odb::dbBlockage_create $block $left $bottom $right $top
-    lappend channels [list $left $bottom $right $top]
+    set column_left [expr {$left + ($right - $left - $column_dbu) / 2 / $site_dbu * $site_dbu}]
+    set column_right [expr {$column_left + $column_dbu}]
+    odb::dbBlockage_create $block $left $bottom $column_left $top
+    odb::dbBlockage_create $block $column_right $bottom $right $top
+    [odb::dbBlockage_create $block $column_left $bottom $column_right $top] setSoft
+    lappend channels [list $left $bottom $right $top $column_left $column_right]
   }
 }
 
 cut_rows -halo_width_x $halo -halo_width_y $halo
+set column_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   foreach channel $channels {
-    lassign $channel left bottom right top
+    lassign $channel left bottom right top column_left column_right
     if {[$box xMin] >= $left && [$box xMax] <= $right && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+      set orient [$row getOrient]
+      set row_y [$box yMin]
       odb::dbRow_destroy $row
+      # Only whole rows inside the channel become column rows
+      if {$row_y >= $bottom + $halo_dbu && $row_y + $row_dbu <= $top - $halo_dbu} {
+        odb::dbRow_create $block REPEATER_COLUMN_$column_rows $site $column_left $row_y $orient \
+          HORIZONTAL [expr {$column_dbu / $site_dbu}] $site_dbu
+        incr column_rows
+      }
       break
     }
   }
 }
+puts "repeater column rows: $column_rows"
 
 # Taps
 tapcell -distance $::env(TOP_TAP_DISTANCE) -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -137,6 +161,7 @@ set report [open $::env(TOP_BUILD)/reports/floorplan.txt w]
 puts $report [format "die %.3f x %.3f um, aspect %.3f" [lindex $die_um 2] [lindex $die_um 3] [expr {[lindex $die_um 2] / [lindex $die_um 3]}]]
 puts $report [format "tile %.3f x %.3f um, pitch %.3f x %.3f um" [expr {double($tile_width) / $dbu}] [expr {double($tile_height) / $dbu}] [expr {double($pitch_x) / $dbu}] [expr {double($pitch_y) / $dbu}]]
 puts $report [format "vertical channels %.3f um, horizontal channels %.3f um" [expr {double($pitch_x - $tile_width) / $dbu}] [expr {double($pitch_y - $tile_height) / $dbu}]]
+puts $report [format "repeater columns %.3f um in the vertical channels, %d rows" [expr {double($column_dbu) / $dbu}] $column_rows]
 puts $report [format "west strip %.3f um, east strip %.3f um, south strip %.3f um, north edge %.3f um" [expr {double($west) / $dbu}] [expr {double($die_width - $array_east) / $dbu}] [expr {double($south) / $dbu}] [expr {double($die_height - $array_north) / $dbu}]]
 close $report
 

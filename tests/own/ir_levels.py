@@ -38,38 +38,62 @@ def fail(message):
     sys.exit(1)
 
 
-def segment_lef(source, target, length):
-    """Cut the tile's M5 supply rectangles into equal segments of about `length` um."""
-    lines = []
+def rail_rects(lines):
+    """Yield (index, pin, indent, x0, y0, x1, y1) for each M5 rectangle of a supply pin."""
     pin = layer = None
-    cut = 0
+    for index, line in enumerate(lines):
+        match = re.match(r"\s*PIN (\S+)", line)
+        if match:
+            pin = match.group(1)
+        if re.match(r"\s*(OBS\b|END (\S+))", line) and not re.match(r"\s*END\s*$", line):
+            if re.match(r"\s*OBS\b", line) or line.split()[1] == pin:
+                pin = None
+        match = re.match(r"\s*LAYER (\S+)", line)
+        if match:
+            layer = match.group(1)
+        match = re.match(r"(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+        if match and pin in RAILS and layer == "M5":
+            yield (index, pin, match.group(1), *map(float, match.groups()[1:]))
+
+
+def segment_lef(source, target, length):
+    """Give the tile's M5 supply straps as equal segments of about `length` um.
+
+    The abstract may give a strap whole or in abutting pieces; the pieces are first joined into
+    whole straps, and with `length` 0 the straps stay whole."""
     with open(source) as handle:
-        for line in handle:
-            match = re.match(r"\s*PIN (\S+)", line)
-            if match:
-                pin = match.group(1)
-            if re.match(r"\s*(OBS\b|END (\S+))", line) and not re.match(r"\s*END\s*$", line):
-                if re.match(r"\s*OBS\b", line) or line.split()[1] == pin:
-                    pin = None
-            match = re.match(r"\s*LAYER (\S+)", line)
-            if match:
-                layer = match.group(1)
-            match = re.match(r"(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
-            if match and pin in RAILS and layer == "M5" and length > 0:
-                indent = match.group(1)
-                x0, y0, x1, y1 = map(float, match.groups()[1:])
-                if y1 - y0 < x1 - x0:
-                    fail(f"{pin} shape at ({x0}, {y0}) is not an upright strap")
-                count = max(1, round((y1 - y0) / length))
-                step = (y1 - y0) / count
-                for index in range(count):
-                    lines.append(f"{indent}RECT {x0:.4f} {y0 + index * step:.4f} {x1:.4f} "
-                                 f"{y0 + (index + 1) * step:.4f} ;\n")
-                cut += count
-                continue
-            lines.append(line)
+        lines = handle.readlines()
+    straps = {}
+    first = {}
+    for index, pin, indent, x0, y0, x1, y1 in rail_rects(lines):
+        if y1 - y0 < x1 - x0:
+            fail(f"{pin} shape at ({x0}, {y0}) is not an upright strap")
+        first.setdefault(pin, (index, indent))
+        straps.setdefault((pin, x0, x1), []).append([y0, y1])
+        lines[index] = None
+    joined = {pin: [] for pin in first}
+    for (pin, x0, x1), spans in straps.items():
+        spans.sort()
+        merged = [spans[0]]
+        for low, high in spans[1:]:
+            if low <= merged[-1][1] + 1e-6:
+                merged[-1][1] = max(merged[-1][1], high)
+            else:
+                merged.append([low, high])
+        joined[pin] += [(x0, low, x1, high) for low, high in merged]
+    cut = 0
+    for pin, (index, indent) in first.items():
+        pieces = []
+        for x0, y0, x1, y1 in joined[pin]:
+            count = max(1, round((y1 - y0) / length)) if length > 0 else 1
+            step = (y1 - y0) / count
+            for piece in range(count):
+                pieces.append(f"{indent}RECT {x0:.4f} {y0 + piece * step:.4f} {x1:.4f} "
+                              f"{y0 + (piece + 1) * step:.4f} ;\n")
+            cut += count if length > 0 else 0
+        lines[index] = "".join(pieces)
     with open(target, "w") as handle:
-        handle.writelines(lines)
+        handle.writelines(line for line in lines if line is not None)
     return cut
 
 
