@@ -711,6 +711,22 @@ tok_in_col[0], and passes res_in_data on otherwise.
 The west edge holds 432 pins on 81 um, one every 0.19 um, or about every
 fourth M4 track. West and east pins are on M4, south pins on M5.
 
+Tile views
+----------
+
+The top reads the tile as a hard macro from its abstract (LEF) and one
+Liberty timing view per corner, each written in an OpenROAD session of its
+own from the routed tile with its extracted parasitics
+(flow/tile/views.tcl), from the functional constraints without port drivers.
+The model's checks at the data pins are scalars, taken at one input slew.
+Each data input carries the kit's max_transition of 320 ps (that of every
+ASAP7 cell library), and each check is taken where it is hardest: setup and
+recovery from a model written at 320 ps on every data input, hold and
+removal from one written at an ideal edge. Any slew within the limit then
+meets the view's checks in the flat design too; at wgt_data[123] the setup
+at SS went from -50.1 ps to +9.9 ps. The abstract gives each M5 supply strap
+as abutting pieces of about 5.3 um (section Power grid).
+
 Sizes
 -----
 
@@ -762,19 +778,29 @@ narrow, and any row shorter than 14 um that holds cells gets taps from the proje
 own script.
 
 The horizontal channels hold the stall registers, the clock tree buffers and
-any repeaters. The vertical channels carry only wires. Each tile row's
-activation and weight buses run east over the row on M6 and drop to the tile
-pins in the vertical channel west of each tile. Result and token chains
-cross each vertical channel straight on M4.
+any repeaters. Each tile row's activation and weight buses run east over the
+row on M6 and drop to the tile pins in the vertical channel west of each
+tile. Result and token chains cross each vertical channel straight on M4.
+The middle of each vertical channel holds one column of repeaters for the
+tile-row buses: short rows 2.592 um wide, each with a tap, under a soft
+keep-out that the global placer leaves to repair buffers, and a hard
+keep-out over the rest of the channel. The floorplan check in CI holds every
+cell in a vertical channel to its column, and to taps and repeaters.
 
-Each bus bit has one driver in the west strip for the four tiles of its
-row, about 300 um of wire. That is not yet enough: on top route 8, 240 tile
-input pins on 141 of those nets see more than the kit's 320 ps of slew at
-SS, up to 1.27 ns, and the flat timing of both levels misses setup by
-30.9 ps at SS on one of them. Sign-off does not see it, since the tile views
-carry no slew limit on their inputs. The plan's remedy, not yet built, is a
-repeater column in each vertical channel, with taps by script, and a slew
-limit on the views' inputs so that repair sees those pins.
+The column and a slew limit on the tile's inputs came from top route 8,
+where each bus bit had one driver in the west strip for the four tiles of
+its row, about 300 um of wire: 240 tile input pins on 141 of those nets saw
+more than the kit's 320 ps of slew at SS, up to 1.27 ns, and the flat timing
+of both levels missed setup by 30.9 ps at SS on one of them, while
+sign-off, reading tile views with no limit on their inputs, passed it by
+168 ps. The tile views now give each data input the kit's max_transition of
+320 ps, and take setup from a model written at that slew (section Tile
+views). With that limit and no cells in the vertical channels, repair's
+buffers were legalised into the horizontal channels up to 80 um from their
+pins, and placement left 150 slew violations (up to 598 ps) with setup at
++18.5 ps at SS, and the global route overflowed by 586 (top route 9, first
+placement). With the columns, placement left 26 violations (up to 413 ps)
+and setup at +87.3 ps, which the later repairs take.
 
 In the tile, column 0 fills the south half and column 1 the north half, and
 data flows west to east. Input registers and multipliers are on the west
@@ -823,19 +849,20 @@ the kit's 2 um limit: with 1.6 um straps (top route 7) the mesh took about
 first column of VSS bumps lies 35 um east of the die's edge.
 
 The sign-off command draws a hardened block's whole current at one node in
-the middle of each of its supply pin shapes. The tile's pins are 0.12 um M5
-straps 79 um long, at about 3.9 ohm per um, so each strap's 1.4 mA enters
-the top up to 5 um from the nearest via stack, and that piece of strap,
-which the tile's cells do not draw their current through, gives most of the
-command's figure: 3.52% on VDD and 3.59% on VSS at the tiles (top sign-off
-5), where the top's own cells drop about 1.6%. Even a via stack and an M8
-strap at the middle of every tile strap, for both rails at once, read 2.40%
-and 2.74% on top route 7. So the top's share is judged by the project's own
-check (tests/own/ir_levels.py), which runs the same solver, bumps and powers
-with the tile's straps cut into 5.4 um segments, each taking its share of
-the current at its own middle, and adds the tile's own drop from its
-sign-off: on top route 8 the top drops 1.09% on VDD and 1.61% on VSS, and
-both levels 1.30% and 1.82%.
+the middle of each of its supply pin shapes. The tile's pins are its 0.12 um
+M5 straps, 79 um long at about 3.9 ohm per um. Given whole, each strap's
+1.4 mA entered the top up to 5 um from the nearest via stack, and that piece
+of strap, which the tile's cells do not draw their current through, gave
+most of the command's figure: 3.52% on VDD and 3.59% on VSS at the tiles
+(top sign-off 5). The tile's abstract therefore gives each strap as 15
+abutting pieces of about 5.3 um (flow/tile/split_supply_pins.py), the same
+shape, with the same 89,220 VDD and 87,983 VSS vias from pdngen, so that the
+current enters along the strap as the tile's rows draw it. On top route 8's
+layout read with that abstract, the command gave 1.09% on VDD and 1.62% on
+VSS. The project's own check (tests/own/ir_levels.py) runs the same solver
+and adds the tile's own drop from its sign-off, to judge both levels
+together against 3%: on top route 8 the top drops 1.09% on VDD and 1.61% on
+VSS, and both levels 1.30% and 1.82%.
 
 Clock tree
 ----------
