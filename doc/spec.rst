@@ -637,10 +637,13 @@ netlist after synthesis (scan_out is tied to 0 in the RTL).
 
 Chains never cross clock domains. Each tile has four clk chains. The top
 stitches the four chains of tile (x, y) and a sixteenth of its own clk flops
-into chain 4y + x, and its pclk flops into chain 16. Chain 16 starts on the
-first stages of the pclk synchronisers, since a first stage at a chain's end
-would feed the scan_out port as well as its second stage (in top sign-off 3
-the stitch's filter had missed them and chain 16 ended on one). The top ports
+into chain 4y + x, and its pclk flops into chain 16. Every chain starts on
+the synchronisers' first stages among its flops, since a first stage at the
+end of a chain's top part would feed the scan_out port or a tile's scan_in
+as well as its second stage (in top sign-off 3 the stitch's filter had
+missed them and chain 16 ended on one; in top sign-off 6 chain 9 ended on
+the clk side of the CTRL snapshot request, when only chain 16 had the rule),
+and the stitch stops if a chain still ends on one. The top ports
 are scan_in[16:0] and scan_out[16:0]. A scan shift simulation runs every
 chain.
 

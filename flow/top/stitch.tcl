@@ -93,7 +93,7 @@ proc output_net {iterm name} {
   return $net
 }
 
-# Flops by clock domain, synchroniser first stages kept away from chain ends
+# Flops by clock domain
 set domains [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -141,22 +141,28 @@ for {set chain 0} {$chain < 17} {incr chain} {
   }
   set port [[port_bit scan_in $chain] getBBox]
   set flops [order_by_distance $flops [list [$port xMin] [$port yMin]]]
-  if {$chain == 16} {
-    # A chain must not end on a synchroniser's first stage
-    # by instance name, since the list holds database handles
-    set first_stages {}
-    set others {}
-    foreach flop $flops {
-      if {[string match *first_stage* [$flop getName]]} {
-        lappend first_stages $flop
-      } else {
-        lappend others $flop
-      }
+  # A chain must not end on a synchroniser's first stage: the flop after the
+  # last one is a tile's scan input or the scan_out port, which the crossing
+  # check counts as a second load of the first stage (top sign-off 6 failed
+  # crossings on u_apb_regs.u_request_sync.first_stage[1]_reg, the last clk
+  # flop of chain 9, into u_tile_x1y2's scan_in[0]). So every chain takes its
+  # first stages first, next to its scan_in port, by instance name, since the
+  # list holds database handles. Chain 16 holds the pclk synchronisers.
+  set first_stages {}
+  set others {}
+  foreach flop $flops {
+    if {[string match *first_stage* [$flop getName]]} {
+      lappend first_stages $flop
+    } else {
+      lappend others $flop
     }
-    if {![llength $first_stages] || ![llength $others]} {
-      error "chain 16: [llength $first_stages] synchroniser first stages and [llength $others] other flops"
-    }
-    set flops [concat $first_stages $others]
+  }
+  if {![llength $others] || ($chain == 16 && ![llength $first_stages])} {
+    error "chain $chain: [llength $first_stages] synchroniser first stages and [llength $others] other flops"
+  }
+  set flops [concat $first_stages $others]
+  if {[string match *first_stage* [[lindex $flops end] getName]]} {
+    error "chain $chain ends on the synchroniser first stage [[lindex $flops end] getName]"
   }
 
   set previous $scan_in
