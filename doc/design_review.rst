@@ -93,8 +93,8 @@ exist yet.
      - The tile's res_in and tok_in inputs carry a hold budget of at least
        80 ps at the fast corner, met inside the tile, and adjacent tile clock
        pins are within 30 ps.
-     - flat timing of the top with all 16 tiles, hold at FF (own script, not
-       yet built, planned)
+     - flat timing of the top with all 16 tiles, hold at every corner
+       (tests/own/flat_timing.tcl, ``make own-flat``)
    * - R8
      - A 128-element dot product with its own weights needs 8 weight blocks
        per column, and 32 columns that use each weight block for four rows

@@ -236,22 +236,19 @@ inputs without arcs, and the netlist has no supply ports.
 Known limits
 ============
 
-- The top is not signed off. Top sign-off 5 (top route 8) meets setup
-  (+57.1 ps at SS) and hold (+0.8 ps at SS, +6.2 ps at FF) in both modes,
-  with every port buffered, but 21 clock pins reach 89.4 ps of slew at TT
-  against 60. The command's static IR drop reads 3.52% on VDD and 3.59% on
-  VSS against 2%; it draws each tile's current at the middle of each tile
-  strap, and with the current spread along the straps the top drops 1.09%
-  and 1.61% (tests/own/ir_levels.py), 1.30% and 1.82% with the tile's own.
-  The macro takes that share of the chip's IR budget, with one bump site per
-  rail every 40 um taken as a point on an M9 strap.
-- The clock skew over both levels is 126.0 ps at SS against 100 ps; TT
-  (97.7 ps) and FF (83.3 ps) meet it (tests/own/clock_tree.tcl on top
-  route 8), counted as the latest late arrival less the earliest early one.
-- 240 tile input pins on the tile-row buses see more than 320 ps of slew at
-  SS, up to 1.27 ns, and the flat timing of both levels misses setup at SS
-  by 30.9 ps on one of them (top route 8). The macro's own Liberty times
-  its ports and is not affected; the miss is inside the macro.
+- The top is not signed off. Top sign-off 6 (top route 9, commit 4b3826f)
+  fails one check, crossings: a synchroniser's first stage
+  (u_apb_regs.u_request_sync.first_stage[1]_reg) ends the top's part of scan
+  chain 9, so its output also feeds a tile's scan input. The flow's stitch
+  now keeps first stages away from every chain's end, and the next top run
+  carries it. Every other check passes, setup and hold in both modes at
+  every corner, the clock pin slew, every tile input within 320 ps, and the
+  static IR drop among them (top sign-off 6). The macro takes a share of the
+  chip's IR budget, with one bump site per rail every 40 um taken as a point
+  on an M9 strap.
+- The clock skew over both levels is above 100 ps at SS, counted as the
+  latest late arrival less the earliest early one (tests/own/clock_tree.tcl
+  on top route 9; README, table Targets and results).
 - The timing models carry no on-chip variation. ``write_timing_model``
   drops the SDC's 5% derates, and a model written with the derates removed
   is identical. Against the flat extracted run with the derates, the input

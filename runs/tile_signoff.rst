@@ -128,3 +128,13 @@ Tile sign-off 6
 The same database at commit d28cf7d, with ``--record`` and an ``--out`` of
 its own, beside top sign-off 5: SIGNOFF PASS with the same figures, and
 runs/signoff.csv unchanged.
+
+Tile sign-off 7
+===============
+
+The same database (tile route 3) at commit 4b3826f, the commit of top
+route 9's sign-off, with ``--record`` and ``-j 4`` beside the top's detailed
+route: SIGNOFF PASS in 35 minutes with the figures of tile sign-off 4, and
+runs/signoff.csv unchanged. The tile views that top route 9 read were
+written again from this database with the input slew limit and the supply
+strap pieces; the tile's own sign-off does not read its views.

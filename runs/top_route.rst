@@ -431,3 +431,59 @@ fanout miss; setup and hold stayed at +61.9 and +6.2 ps.
 .. image:: top_route8.png
 
 .. image:: top_congestion8.png
+
+
+Top route 9
+===========
+
+Top route 8 with the fixes that its flat run and top sign-off 5 asked for,
+from synthesis's scan stage on, 10 threads, at commit 914abdc:
+
+- The tile views give every data input the kit's max_transition of 320 ps,
+  with setup taken from a model written at that slew and hold from one at an
+  ideal edge (``flow/tile/views.tcl``). Top route 8's flat run missed one
+  tile-row bus bit by 30.9 ps at SS at 1.27 ns of slew, which the old views
+  did not see.
+- A 2.592 um column of tapped rows in the middle of each vertical channel,
+  under a soft keep-out, for the repair buffers of the tile-row buses.
+- The tile abstract gives its M5 supply straps as 5.4 um pieces of the same
+  shape, so that the sign-off's drop analysis spreads each tile's current
+  along its straps.
+- The leaf split counts the net's driver, from 60 um, and takes nets of the
+  tree whose loads are mostly clock gates and registers as well.
+
+A first placement with the views' limit and no column (top route 9, first
+placement) left 150 slew violations after repair, 110 of them at tile pins,
+up to 598 ps, since the buffers that repair put over the tiles were
+legalised into the horizontal channels up to 80 um from their pins; its
+global route overflowed by 586 with 763.4 mm of wire, against 3 in top
+route 8. It was not routed. With the columns::
+
+    stage                hold buffers   leaf pads   setup (SS)   hold (FF)   overflow
+    placement                                        +87.3 ps     -20.1 ps
+    clock tree + repair         3,677         97       -1.3 ps     +5.9 ps
+    first global route            165        183     +25.8 ps    -16.2 ps   (before repair)
+    second global route            27                  +4.1 ps    +5.5 ps   (before repair)
+    last global route                                  +5.2 ps    +7.9 ps          3
+
+Placement left 26 slew violations (up to 413 ps at u_tile_x3y3's
+wgt_data[118]); the repairs after the tree and the first global route took
+them, and the last global route had no slew, capacitance or fanout miss at
+its estimate, with 687.2 mm of wire. It put 1,278 repeaters in the columns
+(936 BUFx3, 101 BUFx12f, 77 BUFx2, 53 BUFx6f, 50 BUFx12 and a few others),
+beside 7,248 taps. The leaf split took 13 nets with 25 BUFx12. A timing
+session at TT on the last global route's estimate found no clock pin over
+45 ps.
+
+The detailed router converged to 0 violations in 1 hour 43 minutes on 10
+threads (2,989 after the first pass at about 52 minutes, the first 35 of
+them beside tile sign-off 7 at ``-j 4``; then 888, 635, 10, 3, 2, 2 and 0),
+peak memory 16.8 GB. Routed wire: 308.3 mm on M6, 119.0 mm on M3,
+114.3 mm on M4, 61.8 mm on M7, 40.6 mm on M5 and 9.2 mm on M2; per 2 um bin
+the busiest layer reaches 0.68 of its tracks, median 0.18. On the extracted
+routes setup was +56.6 ps at SS and hold +4.4 ps at FF, with no slew,
+capacitance or fanout miss, so the final stage's ECO swapped nothing.
+
+.. image:: top_route9.png
+
+.. image:: top_congestion9.png

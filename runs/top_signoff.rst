@@ -390,3 +390,78 @@ commit d28cf7d; the flat timing check's typical corner added after it):
 - Four-state reset (tests/own/xstate.sh): 332 clk and 30 pclk samples, none
   with X or Z, PASS. Vt shares of both final levels (tests/own/vt_share.py):
   LVT 25.1%, RVT 74.9%, SLVT 0%, PASS.
+
+Top sign-off 6
+==============
+
+A whole run with ``--record`` and ``-j 8`` on top route 9 at commit 4b3826f,
+the commit of tile sign-off 7, in 57 minutes: SIGNOFF FAIL with 27 checks
+passing. One failed on the design:
+
+- crossings: u_apb_regs.u_request_sync.first_stage[1]_reg, the clk side of
+  the CTRL snapshot request, is the last top flop of scan chain 9, so its
+  QN also feeds u_tile_x1y2's scan_in[0], and a synchroniser's first stage
+  must feed its second stage alone. The stitch by location kept first
+  stages away from the chain ends in chain 16 only, and route 9's placement
+  put this one last in chain 9. flow/top/stitch.tcl now puts every chain's
+  first stages next to its scan_in port (a placement from top route 9's
+  floorplan with it stitched all 17 chains of the same lengths and ended
+  none on a first stage); the next top run carries it.
+
+Two failed only on pending rows that nothing failed under any more
+(clocks and record); those rows are gone, and the run's rows for dpe in
+runs/signoff.csv were taken back out, since the top does not pass. The
+figures::
+
+    slack        setup +50.8 ps at SS (res_ready into the drain's output clock gate),
+                 hold +4.4 ps at FF, +20.9 ps at SS, in both modes
+    clocks       clock pin slew 40.1 ps at TT (limit 60), 0 of 4,923 pins over;
+                 port registers within 39.1 ps of their mean
+    electrical   no slew, capacitance or fanout miss at any corner, tile inputs included
+                 (worst slew 268.9 ps at SS against 320); every port buffered
+    ir           1.09% on VDD (7.6 mV), 1.60% on VSS (11.2 mV), against 2%, with the
+                 tile abstract's straps in pieces; top sign-off 5 read 3.52% and 3.59%
+    power        255.19 mW at TT, each tile with the 14.7 mW of its own run
+    mutants      93.3% of all (28 of 30) and 90.0% of control mutants (18 of 20) caught;
+                 survivors 26, 28, 97 and 108 (runs/mutants.rst)
+    drc          pass on the 304 of 1,520 windows that the run drew, 0 judged markers
+    lvs, routing, levels, goals, equiv, gatesim, bench, coverage: pass
+
+Own checks on top route 9
+=========================
+
+On the final databases of top route 9 and tile route 3:
+
+- Flat timing (tests/own/flat_timing.tcl), every mode and corner PASS::
+
+      func  SS  setup +5.5 ps, hold +20.9 ps
+      func  TT  setup +194.3 ps, hold +14.4 ps
+      func  FF  setup +278.6 ps, hold +3.4 ps
+      shift SS  setup +597.5 ps, hold +20.9 ps; shift TT and FF pass
+
+  Top route 8 missed func SS by 30.9 ps at a tile-row bus bit with 1.27 ns
+  of slew; the views' input slew limit and the repeater columns took it.
+- Clock tree over both levels (tests/own/clock_tree.tcl)::
+
+      SS  insertion 490.7 to 638.7 ps (FAIL, limit 600), skew 148.1 ps (FAIL)
+      TT  insertion 371.5 to 482.4 ps, skew 111.0 ps (FAIL)
+      FF  see below
+      adjacent tile clock pins within 13.1 ps (SS), 13.0 ps (TT)
+
+  Against top route 8 (438.9 to 564.8 ps, skew 126.0 ps at SS) every arrival
+  is about 50 to 75 ps later. The levelling after the first global route
+  aimed the top's registers at their mean, which its pads raised from 610.2
+  to 627.1 ps at SS, and the root levelling then put six BUFx4 pads ahead of
+  the tile root against three on route 8 (``clk_tile_root_*`` instances).
+  CTS itself put 43 delay buffers in, against 32. The next run has to bring
+  the top's own registers earlier instead of padding the tiles after them.
+- Static IR over both levels (tests/own/ir_levels.py): PASS, top 1.09% VDD
+  and 1.60% VSS, both levels 1.30% and 1.81%.
+- Idle power (tests/own/power.tcl, TT, every pin annotated): 2.750 mW idle
+  against 255.941 mW sustained, 1.07% (limit 15%). Idle: top 1.635 mW in
+  its clock tree, 0.173 in registers, 0.198 in logic, 39 of its 54 clock
+  gates closed; tiles 0.389, 0.190 and 0.165 mW, 480 of 576 closed.
+- Stall latency on the final gate-level netlist: 4 cycles, limit 4.
+- Four-state reset (tests/own/xstate.sh): 332 clk and 30 pclk samples, none
+  with X or Z, PASS. Vt shares of both final levels: LVT 25.1%, RVT 74.9%,
+  SLVT 0%, PASS.

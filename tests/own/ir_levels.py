@@ -1,20 +1,21 @@
 #!/usr/bin/env python3
 """Static IR drop per rail over both levels, with each tile's current spread along its straps.
 
-The sign-off command draws a hardened block's current at the middle of each of its supply pin
-shapes. The tile's pins are 0.12 um M5 straps 79 um long, so each strap's 1.4 mA enters the top
-at one point, up to 5 um from the nearest via stack, and the top's figure is mostly the drop along
-that piece of strap (top sign-off 4: 27.3 and 30.9 mV). The tile's cells draw that current all
-along its straps. This check runs the same solver on the top's final layout with the tile's
-straps cut into equal segments (--segment um), so that each segment takes its share at its own
-middle, and adds the tile's own worst drop from its sign-off, per rail:
+The sign-off command judges the top alone, and draws a hardened block's current at the middle of
+each of its supply pin shapes. The tile's pins are its 0.12 um M5 straps, 79 um long; given whole,
+each strap's 1.4 mA entered the top at one point, up to 5 um from the nearest via stack, and the
+top's figure was mostly the drop along that piece of strap (top sign-off 4: 27.3 and 30.9 mV).
+The tile's abstract now gives each strap in pieces (flow/tile/split_supply_pins.py). This check
+runs the same solver on the top's final layout with the tile's straps cut into equal segments
+(--segment um; pieces in the abstract are joined first), so that each segment takes its share at
+its own middle, and adds the tile's own worst drop from its sign-off, per rail:
 
     top (any node) <= 2 %, tile <= 1 %, top + tile <= 3 %
 
 Inputs: the top's final DEF, the tile's abstract, the power of every top instance from the top's
 sign-off run (power/instances.tsv), the tile's power and drop from the tile's sign-off report,
-and the bump points of the top's configuration. --segment 0 keeps the straps whole, which is
-the command's own model; the check then reads the command's figures and fails.
+and the bump points of the top's configuration. --segment 0 keeps the straps whole, which was
+the command's model of the whole-strap abstract; the check then fails.
 
     python3 tests/own/ir_levels.py --def build/dpe/8_final.def --tile-lef build/dpe_tile/views/dpe_tile.lef \
         --top-report build/signoff/dpe --tile-report build/signoff/dpe_tile --config signoff/dpe.toml \

@@ -14,61 +14,57 @@ and counters.
 
 The RTL is frozen, with the outline in the specification. The tile is
 signed off: a whole `signoff run` of tile route 3 gives SIGNOFF PASS (tile
-sign-offs 4 to 6, recorded in runs/signoff.csv). The top is not. Its last
-whole run (top sign-off 5, on top route 8, commit d28cf7d) passes 26 checks:
-setup and hold in both modes at every corner, electrical with every port
-buffered, crossings, lvs, drc, routing, levels and goals among them. Two are
-open, with their rows in signoff/pending:
+sign-offs 4 to 7, recorded in runs/signoff.csv). The top is not. Its last
+whole run (top sign-off 6, on top route 9, commit 4b3826f, the commit of
+tile sign-off 7) passes 27 checks: setup and hold in both modes at every
+corner, the clock pin slew, electrical with every tile input within 320 ps
+and every port buffered, the static IR drop, lvs, drc, routing, levels and
+goals among them. One fails on the design, with its row in signoff/pending:
 
-- clocks: 21 clock pins at 89.4 ps of slew at TT against 60, behind leaf
-  nets whose drivers sit 50 to 120 um from their registers; the flow's leaf
-  split now counts the driver, which the next top run carries;
-- ir: 3.52% on VDD and 3.59% on VSS against 2%. This row is a fault of the
-  command: it draws each tile's whole current at the middle of each of its
-  0.12 um M5 supply straps, so the figure is mostly a piece of tile strap
-  that the tile's cells do not draw their current through. The own check
-  `make own-ir` (tests/own/ir_levels.py) stands in: the same solver with the
-  tile's current spread along its straps reads 1.09% and 1.61% for the top
-  and 1.82% at most over both levels, and passes.
+- crossings: a synchroniser's first stage
+  (u_apb_regs.u_request_sync.first_stage[1]_reg) is the last top flop of
+  scan chain 9, so it also feeds a tile's scan input. The flow's stitch now
+  puts every chain's first stages next to its scan_in port, which the next
+  top run carries.
 
-Two more failed only on pending rows that nothing failed under any more;
-those rows are gone. Of the own checks, flat timing fails at SS in func mode
-by 30.9 ps on one tile-row bus bit whose far tile pin sees 1.27 ns of slew
-(240 tile pins exceed the kit's 320 ps; the tile views carry no limit on
-their inputs, so sign-off does not see it), and the clock skew over both
-levels is 126.0 ps at SS against 100 (TT and FF pass). The next work is the
-plan's repeaters for the tile-row buses in the vertical channels and a top
-run with the new leaf split. runs/top_route.rst, runs/top_signoff.rst and
-runs/tile_signoff.rst give the runs. The figures below come from commit
-d28cf7d (top route 8, tile route 3) unless a row names another run.
+Of the own checks, the flat timing of both levels passes in both modes at
+every corner, and the IR drop over both levels, idle power, stall latency,
+scan shift, four-state reset and Vt shares pass. The clock over both levels
+fails: on top route 9 the insertion reaches 638.7 ps at SS against 600, and
+the skew is 148.1 ps at SS and 111.0 ps at TT against 100, since the top's
+own registers came out about 50 ps later than on top route 8 and the tile
+root was padded after them (runs/top_signoff.rst). runs/top_route.rst,
+runs/top_signoff.rst and runs/tile_signoff.rst give the runs. The figures
+below come from commit 4b3826f (top route 9, tile route 3) unless a row
+names another run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +5.5 ps | tile sign-off 6 (runs/tile_signoff.rst) |
-| Tile hold, extracted, both modes | 0 ps | +7.4 ps | tile sign-off 6 |
-| Top setup at SS, extracted, tile views | 0 ps | +57.1 ps | top sign-off 5 (runs/top_signoff.rst) |
-| Top hold, extracted, both modes | 0 ps | +0.8 ps at SS, +6.2 ps at FF | top sign-off 5 |
-| Clock pin slew at TT (top) | 60 ps | 89.4 ps on 21 pins (fails) | top sign-off 5 |
-| Port registers about their mean (top) | 50 ps | 17.2 ps at SS | top sign-off 5 |
-| Port buffers (top) | every port | every port (68 buffers) | top sign-off 5 |
-| Static IR drop | 1% tile, 2% top, 3% in all | tile 0.21%; top 3.52% VDD, 3.59% VSS by the command, which draws each tile's current at its strap middles (open, tool row); with the current spread along the straps top 1.09% VDD, 1.61% VSS, both levels 1.30% and 1.82% | tile sign-off 6, top sign-off 5, `make own-ir` on top route 8 |
+| Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +5.5 ps | tile sign-off 7 (runs/tile_signoff.rst) |
+| Tile hold, extracted, both modes | 0 ps | +7.4 ps | tile sign-off 7 |
+| Top setup at SS, extracted, tile views | 0 ps | +50.8 ps | top sign-off 6 (runs/top_signoff.rst) |
+| Top hold, extracted, both modes | 0 ps | +20.9 ps at SS, +4.4 ps at FF | top sign-off 6 |
+| Clock pin slew at TT (top) | 60 ps | 40.1 ps, no pin over | top sign-off 6 |
+| Port registers about their mean (top) | 50 ps | 39.1 ps at SS | top sign-off 6 |
+| Port buffers (top) | every port | every port (68 buffers) | top sign-off 6 |
+| Static IR drop | 1% tile, 2% top, 3% in all | tile 0.21%; top 1.09% VDD, 1.60% VSS; both levels 1.30% and 1.81% | tile sign-off 7, top sign-off 6, `make own-ir` on top route 9 |
 | Sustained rate | act_rate_pct at least 99 | 100 | bench `+test=workload` |
-| Stall latency | at most 4 cycles | 4 on the RTL, 4 on the final gate-level netlist | bench `+test=stall_latency`; `make own-stall-latency` on top route 8 |
+| Stall latency | at most 4 cycles | 4 on the RTL, 4 on the final gate-level netlist | bench `+test=stall_latency`; `make own-stall-latency` on top route 9 |
 | Weight-limited rate (fresh set per 4 blocks) | 4 blocks per 32 cycles | 4 | bench `+test=weight_rate` |
-| Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,127 top, 464,583 in all (synthesis) | sign-offs 5 and 6 |
+| Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,127 top, 464,583 in all (synthesis) | tile sign-off 7, top sign-off 6 |
 | Tile utilisation | 58% at the start | 58.4% at the floorplan, 67% after the global route's repair | tile route 3 |
-| Outline | aspect 1.0 to 1.2, channels at most 12 um | 399.276 x 371.520 um (148,340 um2), aspect 1.075, channels 11.88 and 11.34 um | top sign-off 5 (goals) |
-| SLVT share | at most 35% | 0%; LVT 25.1%, RVT 74.9% of both final levels (tests/own/vt_share.py) | final databases of top route 8 and tile route 3 |
+| Outline | aspect 1.0 to 1.2, channels at most 12 um | 399.276 x 371.520 um (148,340 um2), aspect 1.075, channels 11.88 and 11.34 um | top sign-off 6 (goals) |
+| SLVT share | at most 35% | 0%; LVT 25.1%, RVT 74.9% of both final levels (tests/own/vt_share.py) | final databases of top route 9 and tile route 3 |
 | Line and branch coverage | 90% | tile 98.9% and 98.6%, top 100% and 100% | signoff `--only coverage` |
-| Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 85.0% | tile sign-off 6, top sign-off 5 |
-| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 438.9 to 564.8 ps at SS; skew 126.0 ps at SS (fails; late arrivals alone 63.1 ps), 97.7 ps at TT, 83.3 ps at FF | tests/own/clock_tree.tcl on top route 8 |
-| Adjacent tile clock pins | 30 ps | 16.2 ps at SS, 15.4 at TT, 14.4 at FF, extracted | tests/own/clock_tree.tcl on top route 8 |
-| Flat timing, dpe with 16 tiles, extracted | 0 ps | func SS setup -30.9 ps on one endpoint (fails; a tile-row bus bit with 1.27 ns of slew at its far tile); func TT +123.2 ps and hold +11.9 ps; func FF and shift at SS, TT and FF pass | tests/own/flat_timing.tcl on top route 8 |
-| Idle power ratio | at most 15% | 1.01% (2.59 mW idle, 255.1 mW sustained, TT, all nets annotated); idle: clock tree 1.86 mW, registers 0.37, logic 0.37; 519 of 630 clock gates closed | tests/own/power.tcl on top route 8 and tile route 3 |
-| Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 6 |
-| Top power, sustained workload (TT) | | 254.3 mW, each tile counted with its own run; 255.1 mW flat at gate level | top sign-off 5; tests/own/power.tcl on top route 8 |
+| Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 90.0% | tile sign-off 7, top sign-off 6 |
+| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 490.7 to 638.7 ps at SS (fails), 371.5 to 482.4 ps at TT; skew 148.1 ps at SS and 111.0 ps at TT (fail) | tests/own/clock_tree.tcl on top route 9 |
+| Adjacent tile clock pins | 30 ps | 13.1 ps at SS, 13.0 at TT, extracted | tests/own/clock_tree.tcl on top route 9 |
+| Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +194.3 at TT, +278.6 at FF; hold +3.4 ps at FF; shift passes at SS, TT and FF | tests/own/flat_timing.tcl on top route 9 |
+| Idle power ratio | at most 15% | 1.07% (2.75 mW idle, 255.9 mW sustained, TT, all nets annotated); idle: clock tree 2.02 mW, registers 0.36, logic 0.36; 519 of 630 clock gates closed | tests/own/power.tcl on top route 9 and tile route 3 |
+| Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 7 |
+| Top power, sustained workload (TT) | | 255.2 mW, each tile counted with its own run; 255.9 mW flat at gate level | top sign-off 6; tests/own/power.tcl on top route 9 |
 
 ## Tools
 
