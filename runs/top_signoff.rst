@@ -395,7 +395,7 @@ Top sign-off 6
 ==============
 
 A whole run with ``--record`` and ``-j 8`` on top route 9 at commit 4b3826f,
-the commit of tile sign-off 7, in 57 minutes: SIGNOFF FAIL with 27 checks
+the commit of tile sign-off 7, in 52 minutes: SIGNOFF FAIL with 27 checks
 passing. One failed on the design:
 
 - crossings: u_apb_regs.u_request_sync.first_stage[1]_reg, the clk side of
@@ -445,8 +445,8 @@ On the final databases of top route 9 and tile route 3:
 
       SS  insertion 490.7 to 638.7 ps (FAIL, limit 600), skew 148.1 ps (FAIL)
       TT  insertion 371.5 to 482.4 ps, skew 111.0 ps (FAIL)
-      FF  see below
-      adjacent tile clock pins within 13.1 ps (SS), 13.0 ps (TT)
+      FF  insertion 303.7 to 392.4 ps, skew 88.7 ps (PASS)
+      adjacent tile clock pins within 13.1 ps (SS), 13.0 ps (TT), 12.6 ps (FF)
 
   Against top route 8 (438.9 to 564.8 ps, skew 126.0 ps at SS) every arrival
   is about 50 to 75 ps later. The levelling after the first global route
@@ -462,6 +462,9 @@ On the final databases of top route 9 and tile route 3:
   its clock tree, 0.173 in registers, 0.198 in logic, 39 of its 54 clock
   gates closed; tiles 0.389, 0.190 and 0.165 mW, 480 of 576 closed.
 - Stall latency on the final gate-level netlist: 4 cycles, limit 4.
+- Scan shift through all 17 chains of the final netlists (make own-scan-top
+  with the final databases): chains 0 to 15 of 3,106 or 3,107 flops, chain
+  16 of 144, SCAN PASS after 6,214 edges in Verilator (compile 9 minutes).
 - Four-state reset (tests/own/xstate.sh): 332 clk and 30 pclk samples, none
   with X or Z, PASS. Vt shares of both final levels: LVT 25.1%, RVT 74.9%,
   SLVT 0%, PASS.

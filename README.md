@@ -59,8 +59,8 @@ names another run.
 | SLVT share | at most 35% | 0%; LVT 25.1%, RVT 74.9% of both final levels (tests/own/vt_share.py) | final databases of top route 9 and tile route 3 |
 | Line and branch coverage | 90% | tile 98.9% and 98.6%, top 100% and 100% | signoff `--only coverage` |
 | Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 90.0% | tile sign-off 7, top sign-off 6 |
-| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 490.7 to 638.7 ps at SS (fails), 371.5 to 482.4 ps at TT; skew 148.1 ps at SS and 111.0 ps at TT (fail) | tests/own/clock_tree.tcl on top route 9 |
-| Adjacent tile clock pins | 30 ps | 13.1 ps at SS, 13.0 at TT, extracted | tests/own/clock_tree.tcl on top route 9 |
+| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 490.7 to 638.7 ps at SS (fails), 371.5 to 482.4 ps at TT, 303.7 to 392.4 ps at FF; skew 148.1 ps at SS and 111.0 ps at TT (fail), 88.7 ps at FF | tests/own/clock_tree.tcl on top route 9 |
+| Adjacent tile clock pins | 30 ps | 13.1 ps at SS, 13.0 at TT, 12.6 at FF, extracted | tests/own/clock_tree.tcl on top route 9 |
 | Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +194.3 at TT, +278.6 at FF; hold +3.4 ps at FF; shift passes at SS, TT and FF | tests/own/flat_timing.tcl on top route 9 |
 | Idle power ratio | at most 15% | 1.07% (2.75 mW idle, 255.9 mW sustained, TT, all nets annotated); idle: clock tree 2.02 mW, registers 0.36, logic 0.36; 519 of 630 clock gates closed | tests/own/power.tcl on top route 9 and tile route 3 |
 | Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 7 |
