@@ -453,8 +453,15 @@ On the final databases of top route 9 and tile route 3:
   aimed the top's registers at their mean, which its pads raised from 610.2
   to 627.1 ps at SS, and the root levelling then put six BUFx4 pads ahead of
   the tile root against three on route 8 (``clk_tile_root_*`` instances).
-  CTS itself put 43 delay buffers in, against 32. The next run has to bring
-  the top's own registers earlier instead of padding the tiles after them.
+  CTS itself put 43 delay buffers in, against 32. The extracted clock paths
+  at SS show where the time goes: the path to u_broadcast.gen_row[0]'s data
+  gate passes wire13576 (BUFx12f) and load_slew13575 (BUFx24), 91.6 ps, and
+  the path to the drain's output gate wire13571 (BUFx10) and wire13570
+  (BUFx24), 101.9 ps, buffers that the tree builder's ``-repair_clock_nets``
+  put on long nets between its second level and the clock gates in the
+  strips (12 buffers on 7 nets in the tree stage). The next run has to bring
+  the top's own registers earlier, starting with those nets, instead of
+  padding the tiles after them.
 - Static IR over both levels (tests/own/ir_levels.py): PASS, top 1.09% VDD
   and 1.60% VSS, both levels 1.30% and 1.81%.
 - Idle power (tests/own/power.tcl, TT, every pin annotated): 2.750 mW idle
