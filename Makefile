@@ -29,13 +29,13 @@ own-final: tile-final top-final
 	python3 tests/own/vt_share.py $(BUILD)/dpe/8_final.odb --macro dpe_tile=$(BUILD)/dpe_tile/6_final.odb
 
 # Hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF (the top's in func and shift mode),
-# netlist, SPEF and SDC
+# netlist, SPEF, SDC and the top's scan chains
 HANDOFF := $(BUILD)/handoff
 handoff_tile := $(BUILD)/dpe_tile/6_final.gds $(BUILD)/dpe_tile/views/dpe_tile.lef $(BUILD)/dpe_tile/views/dpe_tile_slow.lib \
 	$(BUILD)/dpe_tile/views/dpe_tile_typical.lib $(BUILD)/dpe_tile/views/dpe_tile_fast.lib $(BUILD)/dpe_tile/6_final.v \
 	$(BUILD)/dpe_tile/6_final.spef constraints/dpe_tile.sdc
 handoff_top := $(BUILD)/dpe/8_final.gds $(BUILD)/dpe/views/dpe.lef $(TOP_VIEW_LIBS) $(BUILD)/dpe/8_final.v \
-	$(BUILD)/dpe/8_final.spef constraints/dpe.func.sdc constraints/dpe.shift.sdc
+	$(BUILD)/dpe/8_final.spef constraints/dpe.func.sdc constraints/dpe.shift.sdc $(BUILD)/dpe/views/dpe_scan_chains.txt
 
 .PHONY: handoff
 handoff: $(handoff_tile) $(handoff_top)

@@ -166,8 +166,18 @@ Chain 16 holds the pclk flops. To shift, both clocks run at 10 ns with
 scan_en at 1, which also opens every clock gate. scan_en falls between the
 last shift edge and the capture edge, and that transition is timed in shift
 mode. In functional operation the test protocol holds scan_en at 0, and the
-functional views assume it. The chain lengths are to be measured on the
-final databases.
+functional views assume it.
+
+``dpe_scan_chains.txt`` in the hand-off gives each chain as traced on the
+final databases of both levels (flow/top/scan_description.py): its ports,
+clock, length, the tile chains in it and whether it inverts. On top route
+10, chains 0 to 15 hold 298 or 299 of the top's flops followed by the four
+chains of their tile, 702 flops each, 3,106 or 3,107 flops in all, and chain
+16 holds the 144 pclk flops. The top's flops have only an inverting output,
+so a chain with an odd number of them (chains 1, 3, 5 to 7, 9 to 11 and 13
+to 15) returns the complement of what was shifted in; the tile chains do
+not invert. Shifting a chain through takes as many shift edges as it has
+flops, 3,107 at most.
 
 
 Power
@@ -219,6 +229,8 @@ netlist       ``8_final.v``                        after scan stitching and the
                                                    timing ECO
 parasitics    ``8_final.spef``                     one RC set for ASAP7
 constraints   ``dpe.func.sdc``, ``dpe.shift.sdc``  the block's own budgets
+scan chains   ``dpe_scan_chains.txt``              per chain: ports, clock, length,
+                                                   tile chains, inversion
 ============  ===================================  ==================================
 
 The netlist instantiates the 16 tiles, so timing it with its SPEF needs the

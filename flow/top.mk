@@ -220,8 +220,15 @@ $(TOP_DIR)/views/dpe_%.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef $(top
 
 $(TOP_DIR)/views/dpe.lef: $(TOP_DIR)/views/dpe_func_slow.lib ;
 
+# The scan chains as the chip's test needs them, traced on both final databases
+$(TOP_DIR)/views/dpe_scan_chains.txt: $(TOP_DIR)/8_final.odb $(BUILD)/dpe_tile/6_final.odb \
+	$(call top_sources,flow/top/scan_description.py)
+	@mkdir -p $(@D)
+	$(call run_stage,$(TOP_DIR),scan_description,$(openroad_python) flow/top/scan_description.py $< \
+		$(BUILD)/dpe_tile/6_final.odb $@)
+
 .PHONY: top-views
-top-views: $(TOP_DIR)/views/dpe.lef $(TOP_VIEW_LIBS)
+top-views: $(TOP_DIR)/views/dpe.lef $(TOP_VIEW_LIBS) $(TOP_DIR)/views/dpe_scan_chains.txt
 
 .PHONY: top-cts top-route top-final
 top-cts: $(TOP_DIR)/5_cts.odb
