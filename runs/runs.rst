@@ -55,6 +55,11 @@ top route 9           global rt.   +5.2      0         +7.9       3         n/a 
 top route 9           final        +56.6     0         +4.4       n/a       0      n/a          top_route.rst
 tile sign-off 7       sign-off     +5.5      0         +7.4       0         0      4,171        tile_signoff.rst
 top sign-off 6        sign-off     +50.8     0         +4.4       n/a       0      3,415        top_signoff.rst
+tile sign-off 8       sign-off     +5.5      0         +7.4       0         0      4,171        tile_signoff.rst
+top route 10          placement    +87.3     0         -20.1      n/a       n/a    n/a          top_route.rst
+top route 10          clock tree   -1.3      -0.00     +5.9       n/a       n/a    n/a          top_route.rst
+top route 10          global rt.   +35.8     0         +8.3       2         n/a    n/a          top_route.rst
+top route 10          final        +56.6     0         +3.1       n/a       0      n/a          top_route.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).

@@ -138,3 +138,12 @@ route: SIGNOFF PASS in 35 minutes with the figures of tile sign-off 4, and
 runs/signoff.csv unchanged. The tile views that top route 9 read were
 written again from this database with the input slew limit and the supply
 strap pieces; the tile's own sign-off does not read its views.
+
+
+Tile sign-off 8
+===============
+
+The same database (tile route 3) at commit 0bfe057, the commit of top route
+10, with ``--record`` and ``-j 4`` beside the top's detailed routes: SIGNOFF
+PASS with 27 checks in 23 minutes, with the figures of tile sign-off 4, and
+runs/signoff.csv unchanged.

@@ -487,3 +487,39 @@ capacitance or fanout miss, so the final stage's ECO swapped nothing.
 .. image:: top_route9.png
 
 .. image:: top_congestion9.png
+
+
+Top route 10
+============
+
+Top route 9 with the scan stitch that top sign-off 6 asked for (every chain
+takes its synchronisers' first stages first, flow/top/stitch.tcl), from
+global placement on, 8 threads, at commit 0bfe057. The placement and the
+clock tree came out as on top route 9 (placement +87.3 ps at SS and -20.1 ps
+at FF, clock tree +repair -1.3 and +5.9 ps, the same arrivals); the global
+routes differ from there::
+
+    stage                hold buffers   leaf pads   setup (SS)   hold (FF)   overflow
+    placement                                        +87.3 ps     -20.1 ps
+    clock tree + repair         3,673         97       -1.3 ps     +5.9 ps
+    first global route            190        179     +26.2 ps    -17.4 ps   (before repair)
+    second global route            28                 +34.2 ps     +6.4 ps   (before repair)
+    last global route                                 +35.8 ps     +8.3 ps          2
+
+The scan chains have the lengths of top route 9 (298 or 299 top flops and
+four tile chains each, 144 pclk flops in chain 16), and no chain ends on a
+synchroniser's first stage. The last global route had no slew, capacitance
+or fanout miss at its estimate, with 687.7 mm of wire.
+
+The detailed router converged to 0 violations in 2 hours 6 minutes on 8
+threads (5,608 after the first pass, then 934, 669, 5 and 0), peak memory
+16.6 GB; from its second pass on it shared the machine with top route 11's
+router on 7 threads. Routed wire: 308.5 mm on M6, 118.7 mm on M3, 114.5 mm
+on M4, 63.0 mm on M7, 39.8 mm on M5 and 9.2 mm on M2; per 2 um bin the
+busiest layer reaches 0.62 of its tracks, median 0.18. On the extracted
+routes setup was +56.6 ps at SS and hold +3.1 ps at FF, with no slew,
+capacitance or fanout miss, so the final stage's ECO swapped nothing.
+
+.. image:: top_route10.png
+
+.. image:: top_congestion10.png
