@@ -921,6 +921,40 @@ vertical channels hold no cells. The signoff on the top counts only its own
 registers, so the limits across both levels are checked by a flat timing run
 of the top with all 16 tiles.
 
+What limits the skew over both levels
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flat check counts the skew as the latest late arrival less the earliest
+early one, each with its 5% derate, so two flops with the same nominal
+arrival A already differ by 0.1 A. A tile's flops sit 169.3 to 222.4 ps
+behind its clock pin at SS (the tile view's minimum and maximum clock tree
+paths), so with the tile pins at P the tiles alone give at least
+1.05 (P + 222.4) - 0.95 (P + 169.3) = 0.1 P + 72.7 ps, and the spread of the
+16 pins comes on top. At SS that leaves 100 ps only with P below about
+200 ps and the pins within a few ps, and the top's own registers then have to
+sit inside the same window, about 350 to 400 ps nominal. The plan above puts
+them far later. On top route 10 at the clock tree stage, the path to a
+clock gate in the strips took about 108 ps from the clk port, through the
+top's root buffer, to the output of the tree builder's root at the middle of
+the die, 120 to 210 ps through its two levels of two buffers with its delay
+buffers and the leaf levelling's pads among them, and 100 to 150 ps on the
+nets from its last level to the gates,
+which it builds with up to 15 gates on one net over a 144 by 101 um region
+and then buffers in series; the gated trees below the gates add 120 to 140
+ps. The top's registers therefore arrive at 554 to 594 ps at SS, and the
+tile root is padded after them. Options of the tree builder did not move
+this: sink clustering of 8 instead of 30, macro clustering, or leaving its
+net repair to a split of the long nets by location (which made the top's
+registers 110 ps later). A root levelling that predicts the skew over both
+levels from these terms and takes the pad count that minimises it chose the
+same two tile-root pads after the first global route as matching the means
+(142.3 against 142.1 ps predicted at SS). Meeting 100 ps at SS needs the
+three together: a scripted tree to the top's clock gates like the tiles'
+tree (most gates lie in three groups: the west strip, the east strip and
+the middle of the south strip), a tile tree that reaches all four rows at about
+the time it now reaches row 0 (167 ps unpadded, against 283 ps for row 3),
+and the top's registers levelled inside the tiles' window at both corners.
+
 
 Timing budgets
 ==============

@@ -40,6 +40,9 @@ TOP_PLACE_DENSITY := 0.55
 # tile boundary than the tile views do.
 TOP_HOLD_MARGIN := 10
 TOP_LAYER_ADJUSTMENT := 0.25
+# 1: the top's clock gates and ungated registers on a tree of our own instead of
+# the tree builder's (flow/top/gate_tree.tcl); tried to the first global route only
+TOP_GATE_TREE ?= 0
 # The timing ECO swaps cells to LVT on paths with less setup slack than this, in ps
 TOP_ECO_SETUP_MARGIN := 5
 
@@ -59,7 +62,7 @@ top_env = DESIGN_NAME=$(TOP) BUILD_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_DIR) \
 	TOP_CHANNEL=$(TOP_CHANNEL) TOP_ROW_HALO=$(TOP_ROW_HALO) TOP_REPEATER_COLUMN=$(TOP_REPEATER_COLUMN) TOP_MIN_ROW=$(TOP_MIN_ROW) \
 	TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_MIN_LAYER=$(TOP_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
 	TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_SDC_FUNC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT)
+	TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_GATE_TREE=$(TOP_GATE_TREE) TOP_SDC_FUNC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT)
 top_sources = $(call content,$(COMMON_SOURCES) flow/top/libraries.tcl $(1))
 top_lef = $(call content,$(TOP_TILE_LEF))
 top_libs = $(call content,$(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_FAST))
@@ -73,6 +76,7 @@ top_settings.floorplan = $(TOP_WEST_STRIP) $(TOP_EAST_STRIP) $(TOP_SOUTH_STRIP) 
 	$(TOP_ROW_HALO) $(TOP_REPEATER_COLUMN) $(TOP_MIN_ROW) $(TOP_TAP_DISTANCE)
 top_settings.place = $(TOP_PLACE_DENSITY) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER)
 top_settings.repair = $(TOP_HOLD_MARGIN)
+top_settings.clock = $(TOP_GATE_TREE)
 top_settings.global_route = $(TOP_LAYER_ADJUSTMENT) $(TOP_HOLD_MARGIN)
 top_settings.eco = $(TOP_ECO_SETUP_MARGIN)
 
@@ -137,7 +141,8 @@ $(TOP_DIR)/reports/4_place.png: $(TOP_DIR)/4_place.def $(call top_sources,flow/t
 	$(call run_stage,$(TOP_DIR),4_image,TOP_LEFS="$(TOP_IMAGE_LEFS)" $(PYTHON) flow/top/image.py $< $@)
 
 # 5 Clock trees, then setup and hold repair
-$(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(top_libs) $(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/cts.tcl)
+$(TOP_DIR)/5_1_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_DIR)/settings/clock $(top_libs) $(top_flow_sdc) \
+	$(call top_sources,flow/top/session.tcl flow/top/cts.tcl flow/top/gate_tree.tcl)
 	$(call run_stage,$(TOP_DIR),5_1_cts,$(top_env) $(openroad_tcl) flow/top/cts.tcl)
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_1_cts.odb $(TOP_DIR)/settings/repair $(top_flow_sdc) \

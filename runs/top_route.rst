@@ -523,3 +523,34 @@ capacitance or fanout miss, so the final stage's ECO swapped nothing.
 .. image:: top_route10.png
 
 .. image:: top_congestion10.png
+
+
+Clock tree trials on top route 10's placement
+=============================================
+
+Top sign-off 6's clock figures (insertion 638.7 ps, skew 148.1 ps at SS)
+asked for the top's own registers to come earlier. Each trial ran the clock
+tree stage, its repair and the first global route from top route 10's
+placement in a scratch folder, 2 to 4 threads, and was judged by the
+arrivals that the flow reports (the top's registers and the tile pins at
+SS):
+
+    trial                                              top registers (SS)     tile pins (SS)
+    top route 10 (tree builder, as committed)          553.7 to 593.8 ps      370.8 to 384.5 ps
+    macro clustering 4 gates, 40 um                     the same
+    sink clustering 8 registers instead of 30           the same
+    -no_insertion_delay                                 590.1 to 628.2 ps      396.3 to 410.1 ps
+    no net repair, long nets split by location          669.6 to 727.1 ps      472.9 to 486.7 ps
+    root levelling by predicted skew                    553.7 to 593.8 ps      345.3 to 359.0 ps
+    our own tree to the gates and ungated registers     459.9 to 491.8 ps      266.9 to 280.7 ps
+
+The tree builder's options did not move the top's tree. A root levelling
+that predicts the skew over both levels and takes the pad count that
+minimises it put three pads ahead of the tile root at the clock tree stage
+instead of four, and after the first global route predicted 142.3 ps at SS
+with two more pads against 142.1 ps with none, so it took two, as matching
+the means does; it was left out. The tree of our own to the first-level
+sinks (``TOP_GATE_TREE=1``, flow/top/gate_tree.tcl) brought the top's registers 100 ps earlier and
+left the tile root unpadded at the clock tree stage; after the first global
+route the top's registers averaged 516.7 ps and the tiles' 501.4 ps at SS
+with one tile-root pad, against 627.1 and 633.1 ps with two on top route 10.

@@ -42,6 +42,25 @@ set clock_buffer BUFx12_ASAP7_75t_$primary_vt
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_size 30 -sink_clustering_max_diameter 50 -repair_clock_nets -dont_use_dummy_load
 
+# Geometry of the array
+proc tile_box {x y} {
+  set box [[[ord::get_db_block] findInst u_tile_x${x}y${y}] getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / 1000.0}}]
+}
+proc channel_x {west} {
+  set east [expr {$west + 1}]
+  return [expr {([lindex [tile_box $west 0] 2] + [lindex [tile_box $east 0] 0]) / 2}]
+}
+
+# With TOP_GATE_TREE=1 the top's first-level clock sinks get a tree of our own
+# (flow/top/gate_tree.tcl) in place of the tree builder's
+if {$::env(TOP_GATE_TREE)} {
+  source [file join [file dirname [info script]] gate_tree.tcl]
+  build_gate_tree [channel_x 0] [channel_x 2]
+  estimate_parasitics -placement
+  repair_clock_nets
+}
+
 # The top's tree hangs on one root buffer, so that it can be padded as a whole
 set core_loads {}
 foreach iterm [$port_net getITerms] {
@@ -59,16 +78,6 @@ foreach iterm [$port_net getITerms] {
 }
 foreach iterm $tile_clock_pins {
   $iterm connect $port_net
-}
-
-# Geometry of the array
-proc tile_box {x y} {
-  set box [[[ord::get_db_block] findInst u_tile_x${x}y${y}] getBBox]
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / 1000.0}}]
-}
-proc channel_x {west} {
-  set east [expr {$west + 1}]
-  return [expr {([lindex [tile_box $west 0] 2] + [lindex [tile_box $east 0] 0]) / 2}]
 }
 
 # The trunk runs up the middle vertical channel, each row's driver sits in the
