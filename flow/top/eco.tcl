@@ -1,9 +1,17 @@
 # Timing ECO on the routed and extracted top, then fill and the final database
 # RVT cells on paths that miss setup at SS become LVT. The two flavours of a
 # cell share one layout, so the swap moves no pin and no wire, and the
-# extracted parasitics stay valid. Hold at FF is read after each round, since
+# extracted parasitics stay valid. Hold is read after each round, since
 # faster cells shorten the early paths too, and a round that makes hold worse
 # than before the ECO is undone. Hold misses then get the opposite swap.
+# Hold counts at SS as well as FF: on top route 10 the scan inputs that the
+# stitch now takes straight to a synchroniser's first stage (scan_in[10] to
+# u_stall_ctrl.u_reset_sync.first_stage_reg/SI, scan_in[9] to
+# u_apb_regs.u_request_sync.first_stage[0]_reg/SI) met hold at FF but missed
+# it by 13.6 and 5.1 ps at SS in top sign-off 7, since those registers' clock
+# arrives about 100 ps after the port registers' mean that the input budgets
+# count from, and the slow corner stretches that gap. An LVT port buffer
+# swapped to RVT on each of them gave 13.8 ps on the extracted routes.
 source [file join [file dirname [info script]] session.tcl]
 open_top_stage $::env(TOP_ROUTED)
 read_spef -corner slow $::env(TOP_BUILD)/8_1_extract.spef
@@ -19,8 +27,18 @@ proc swap_masters {cells index} {
 }
 set summary [open $reports_dir/8_eco_summary.txt w]
 
+# The worst hold slack at SS and FF, after a summary line that gives both
+proc hold_both {summary} {
+  set slow [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]
+  set fast [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+  puts $summary [format "  hold %.1f ps at SS, %.1f ps at FF" $slow $fast]
+  flush $summary
+  return [expr {min($slow, $fast)}]
+}
+
 set swapped 0
-lassign [record $summary "routed, extracted"] setup hold_before
+lassign [record $summary "routed, extracted"] setup
+set hold_before [hold_both $summary]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/8_eco_electrical.txt
 for {set round 0} {$round < 10 && $setup < $margin} {incr round} {
   set cells {}
@@ -38,7 +56,8 @@ for {set round 0} {$round < 10 && $setup < $margin} {incr round} {
   }
   if {![dict size $cells]} break
   swap_masters $cells 1
-  lassign [record $summary "round $round, [dict size $cells] cells to LVT"] setup hold
+  lassign [record $summary "round $round, [dict size $cells] cells to LVT"] setup
+  set hold [hold_both $summary]
   if {$hold < min(0.0, $hold_before)} {
     swap_masters $cells 0
     record $summary "round $round undone, hold below its level before the ECO"
@@ -48,16 +67,21 @@ for {set round 0} {$round < 10 && $setup < $margin} {incr round} {
 }
 puts $summary "cells swapped to LVT: $swapped"
 
-# Hold misses at FF: LVT data cells on the failing paths become RVT, which
-# slows them without a new layout. A cell on a path with less than 50 ps of
-# setup slack at SS stays, and a round that takes setup below its level
+# Hold misses at SS or FF: LVT data cells on the failing paths become RVT,
+# which slows them without a new layout. A cell on a path with less than 50
+# ps of setup slack at SS stays, and a round that takes setup below its level
 # before the round is undone.
 set slowed 0
-lassign [record $summary "before hold swaps"] setup hold
+lassign [record $summary "before hold swaps"] setup
+set hold [hold_both $summary]
 for {set round 0} {$round < 6 && $hold < 0} {incr round} {
   set cells {}
-  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
-    -endpoint_path_count 1 -slack_max 0] {
+  set path_ends {}
+  foreach scene {slow fast} {
+    lappend path_ends {*}[find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max 0]
+  }
+  foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
       if {![string match */* [get_full_name $pin]]} continue
       if {[llength [get_property $pin clocks]]} continue
@@ -73,10 +97,12 @@ for {set round 0} {$round < 6 && $hold < 0} {incr round} {
   if {![dict size $cells]} break
   swap_masters $cells 1
   set setup_before $setup
-  lassign [record $summary "hold round $round, [dict size $cells] cells to RVT"] setup hold
+  lassign [record $summary "hold round $round, [dict size $cells] cells to RVT"] setup
+  set hold [hold_both $summary]
   if {$setup < min($margin, $setup_before)} {
     swap_masters $cells 0
-    lassign [record $summary "hold round $round undone, setup below its level before the round"] setup hold
+    lassign [record $summary "hold round $round undone, setup below its level before the round"] setup
+    set hold [hold_both $summary]
     break
   }
   incr slowed [dict size $cells]
@@ -116,10 +142,12 @@ for {set round 0} {$round < 3} {incr round} {
   if {![dict size $cells]} break
   swap_masters $cells 1
   set hold_before_round $hold
-  lassign [record $summary "slew round $round, [dict size $cells] drivers to LVT"] setup hold
+  lassign [record $summary "slew round $round, [dict size $cells] drivers to LVT"] setup
+  set hold [hold_both $summary]
   if {$hold < min(0.0, $hold_before_round)} {
     swap_masters $cells 0
-    lassign [record $summary "slew round $round undone, hold below its level before the round"] setup hold
+    lassign [record $summary "slew round $round undone, hold below its level before the round"] setup
+    set hold [hold_both $summary]
     break
   }
   incr fastened [dict size $cells]
