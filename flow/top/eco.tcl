@@ -67,32 +67,40 @@ for {set round 0} {$round < 10 && $setup < $margin} {incr round} {
 }
 puts $summary "cells swapped to LVT: $swapped"
 
-# Hold misses at SS or FF: LVT data cells on the failing paths become RVT,
-# which slows them without a new layout. A cell on a path with less than 50
-# ps of setup slack at SS stays, and a round that takes setup below its level
-# before the round is undone.
+# Hold misses at SS or FF: LVT cells on the failing paths become RVT, which
+# slows them without a new layout. That takes the flops on the path too: with
+# its port buffer swapped, scan_in[10] still missed by 3.3 ps at SS, and its
+# synchroniser flop as RVT gave 4.7 ps more, since the RVT flop needs less
+# hold at its SI pin. A cell whose output has less than 50 ps of setup slack
+# at SS stays, and a round that takes setup below its level before the round
+# is undone.
 set slowed 0
 lassign [record $summary "before hold swaps"] setup
 set hold [hold_both $summary]
 for {set round 0} {$round < 6 && $hold < 0} {incr round} {
-  set cells {}
-  set path_ends {}
+  # The data pins of the failing paths at each corner, by name: a path that
+  # one search returns does not outlive the next timing query, and holding
+  # the paths of both corners across the other's search crashed the session
+  set names {}
   foreach scene {slow fast} {
-    lappend path_ends {*}[find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
-      -endpoint_path_count 1 -slack_max 0]
-  }
-  foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
-      if {![string match */* [get_full_name $pin]]} continue
-      if {[llength [get_property $pin clocks]]} continue
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {![string match *_ASAP7_75t_L $master] || [string match ICG* $master] || [string match *DFF* $master]
-          || [string match SDF* $master]} continue
-      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
-      if {$output eq "" || [get_property $output slack_max] < 50} continue
-      dict set cells [get_full_name $cell] [list $master [string range $master 0 end-1]R]
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name $pin]
+        if {[string match */* $name] && ![llength [get_property $pin clocks]]} {
+          lappend names $name
+        }
+      }
     }
+  }
+  set cells {}
+  foreach name [lsort -unique $names] {
+    set cell [get_cells -of_objects [get_pins $name]]
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_L $master] || [string match ICG* $master]} continue
+    set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    if {$output eq "" || [get_property $output slack_max] < 50} continue
+    dict set cells [get_full_name $cell] [list $master [string range $master 0 end-1]R]
   }
   if {![dict size $cells]} break
   swap_masters $cells 1
