@@ -9,16 +9,18 @@ its APB port, clocks, resets and scan ports on the south edge. The macro is
 399.276 by 371.520 um (the specification's section Sizes). The ports are
 listed in the Southerly-DPE interface description, section Ports.
 
-The block is not signed off yet (see Known limits). The views and figures
-below come from top route 3 and tile route 2, and the final databases are
-being rebuilt.
+The block is signed off: top sign-off 9 and tile sign-off 9 (top route 10
+and tile route 3, commit e340b61) give SIGNOFF PASS. The views and figures
+below come from those final databases unless a line names another run; what
+the block does not meet is under Known limits.
 
 
 Pins
 ====
 
-Signal pins sit on the die edge, 0.084 um deep. The counts and spans are
-from the abstract LEF of top route 3.
+Signal pins sit on the die edge, 0.084 um deep. The counts are from the
+abstract LEF of top route 10 (the views check), the spans from that of top
+route 3, whose pins were placed by the same floorplan.
 
 =====  =====  =====  ===================================================  ================
 Side   Layer  Pins   Ports                                                Span (um)
@@ -201,10 +203,11 @@ and 1% in the tiles, and the chip's drop up to the bumps comes on top.
 At idle the top drops the tile enables 16 cycles after the last work, and
 the tiles stop their own clocks. The chip needs to do nothing for this, and
 clk and pclk may keep running. With no valid input, no weight load and pclk
-running, the block takes 2.59 mW against 255.1 mW on the sustained workload,
-1.01% (TT, tests/own/power.tcl on top route 8 and tile route 3). Most of
-the idle power is the top's clock tree up to the tiles' root gates
-(1.47 mW); 519 of the 630 clock gates stay closed.
+running, the block takes 2.75 mW against 255.9 mW on the sustained workload,
+1.08% (TT, every pin annotated, tests/own/power.tcl on top route 10 and tile
+route 3). Most of the idle power is the top's clock tree up to the tiles'
+root gates (1.64 mW of the top's 2.01 mW); 519 of the 630 clock gates stay
+closed.
 
 
 Hand-off views
@@ -248,30 +251,25 @@ inputs without arcs, and the netlist has no supply ports.
 Known limits
 ============
 
-- The top is not signed off. Top sign-off 6 (top route 9, commit 4b3826f)
-  fails one check, crossings: a synchroniser's first stage
-  (u_apb_regs.u_request_sync.first_stage[1]_reg) ends the top's part of scan
-  chain 9, so its output also feeds a tile's scan input. The flow's stitch
-  now keeps first stages away from every chain's end, and the next top run
-  carries it. Every other check passes, setup and hold in both modes at
-  every corner, the clock pin slew, every tile input within 320 ps, and the
-  static IR drop among them (top sign-off 6). The macro takes a share of the
-  chip's IR budget, with one bump site per rail every 40 um taken as a point
-  on an M9 strap.
-- The clock skew over both levels is above 100 ps at SS, counted as the
-  latest late arrival less the earliest early one (tests/own/clock_tree.tcl
-  on top route 9; README, table Targets and results).
+- The clock over both levels misses the specification's limits at SS and
+  TT, counted as the latest late arrival less the earliest early one with
+  the 5% derates (tests/own/clock_tree.tcl on top route 10): insertion
+  493.0 to 642.0 ps at SS against 600, skew 149.0 ps at SS and 112.2 ps at
+  TT against 100. FF passes (304.5 to 395.2 ps, 90.7 ps), and adjacent tile
+  clock pins are within 13.1 ps. The port budgets count from the top's
+  registers' mean arrival, so the synchronous interfaces are not affected
+  beyond the figures in Clocks and port budgets.
 - The timing models carry no on-chip variation. ``write_timing_model``
-  drops the SDC's 5% derates, and a model written with the derates removed
-  is identical. Against the flat extracted run with the derates, the input
-  setup and hold constraints read up to 40 ps optimistic at SS (50.5 ps on
-  scan_en in shift mode) and 27 ps at FF, and the output arcs 37 ps at SS
-  and 25 ps at FF. The chip's own 5% late derate on the output arcs gives
-  back the flat figure within about 2 ps, but no derate on the chip side
-  restores the inputs (views check on top route 3).
-- scan_out[15] and scan_out[0] leave the block through long wires, which the
-  models fold into the pin capacitance. Without derates scan_out[15] reads
-  36.3 ps early at SS and 38.1 ps at FF, and scan_out[0] 3.5 ps and 5.1 ps
-  (views check on top route 3). Their setup is timed in shift mode only.
-- The timing-model figures above come from top route 3 and are to be
-  measured again on the final databases.
+  drops the SDC's 5% derates. Without them the models of top route 10 time
+  all 112 port arcs within 2.5 ps of the flat extracted run at SS and 2.3 ps
+  at FF. With the derates the input setup and hold constraints read up to
+  42.8 ps optimistic at SS (act_valid) and 25.0 ps at FF (scan_in[15]), and
+  the output arcs up to 40.4 ps at SS (wgt_ready) and 23.3 ps at FF, 51.0
+  and 30.7 ps on scan_out[15] (views check on top route 10, func mode). The
+  chip's own 5% late derate on the output arcs gives back most of that, but
+  no derate on the chip side restores the inputs. ``make check-views``
+  therefore fails its 3 ps comparison with the derates at both corners.
+- The top's drc has run on 304 of its 1,520 windows, the draw of one whole
+  run; the tile's has run on all 81 (runs/drc_coverage.rst).
+- The macro takes a share of the chip's IR budget, with one bump site per
+  rail every 40 um taken as a point on an M9 strap.

@@ -645,7 +645,15 @@ missed them and chain 16 ended on one; in top sign-off 6 chain 9 ended on
 the clk side of the CTRL snapshot request, when only chain 16 had the rule),
 and the stitch stops if a chain still ends on one. The top ports
 are scan_in[16:0] and scan_out[16:0]. A scan shift simulation runs every
-chain.
+chain. Starting a chain on a first stage puts its scan input, behind the
+port buffer, straight onto that flop's SI pin: on top route 10 scan_in[10]
+and scan_in[9] then missed hold at SS by 13.6 and 5.1 ps (top sign-off 7)
+into the reset synchroniser of the stall control and the clk side of the
+CTRL request, whose clocks arrive about 100 ps after the port registers'
+mean that the input budgets count from, while FF passed. The timing ECO on
+the routed top reads hold at SS as well as FF, and on such a path swaps the
+port buffer and the flop to RVT, which gave +1.4 ps at SS in the flow's own
+timing of top route 10.
 
 Each top port that switches has a BUFx4 of its own next to it, inserted
 after global placement, unless all its neighbours are buffers or inverters:

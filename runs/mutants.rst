@@ -86,6 +86,7 @@ Run                                        All mutants           Control logic
 first top run                              26 of 30              19 of 20
 ``signoff run --only mutants`` on the top  28 of 30              17 of 20
 top sign-off 6 (top route 9)               28 of 30              18 of 20
+top sign-off 9 (top route 10)              28 of 30              17 of 20
 =========================================  ====================  ====================
 
 The second row is a later run on the same RTL and bench as the copies above.
@@ -95,3 +96,7 @@ items in 161 s.
 
 Top sign-off 6 set aside and redrew 7 and 10 (all) and 103 (control) by rule,
 and left 26, 28, 97 and 108, the cases argued above.
+
+Top sign-off 9 set aside and redrew 7 and 10 (all) by rule, and left 26,
+28, 97, 103 and 108, the cases argued above; top sign-off 8 on the same
+databases left the same five.

@@ -60,6 +60,10 @@ top route 10          placement    +87.3     0         -20.1      n/a       n/a 
 top route 10          clock tree   -1.3      -0.00     +5.9       n/a       n/a    n/a          top_route.rst
 top route 10          global rt.   +35.8     0         +8.3       2         n/a    n/a          top_route.rst
 top route 10          final        +56.6     0         +3.1       n/a       0      n/a          top_route.rst
+top route 10          ECO          +56.6     0         +5.8       n/a       0      n/a          top_route.rst
+tile sign-off 9       sign-off     +5.5      0         +7.4       0         0      4,171        tile_signoff.rst
+top sign-off 8        sign-off     +49.9     0         +5.8       n/a       0      3,418        top_signoff.rst
+top sign-off 9        sign-off     +49.9     0         +5.8       n/a       0      3,418        top_signoff.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).

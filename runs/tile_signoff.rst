@@ -147,3 +147,15 @@ The same database (tile route 3) at commit 0bfe057, the commit of top route
 10, with ``--record`` and ``-j 4`` beside the top's detailed routes: SIGNOFF
 PASS with 27 checks in 23 minutes, with the figures of tile sign-off 4, and
 runs/signoff.csv unchanged.
+
+A run at 7656848 was stopped when the top's timing ECO changed, and the
+tile was signed off again at the commit of that change.
+
+
+Tile sign-off 9
+===============
+
+The same database at commit e340b61, the commit of top sign-off 8, with
+``--record`` and ``-j 4`` beside the top's final stage and sign-off: SIGNOFF
+PASS with 27 checks in 20 minutes, with the figures of tile sign-off 4, and
+runs/signoff.csv unchanged.

@@ -518,7 +518,13 @@ router on 7 threads. Routed wire: 308.5 mm on M6, 118.7 mm on M3, 114.5 mm
 on M4, 63.0 mm on M7, 39.8 mm on M5 and 9.2 mm on M2; per 2 um bin the
 busiest layer reaches 0.62 of its tracks, median 0.18. On the extracted
 routes setup was +56.6 ps at SS and hold +3.1 ps at FF, with no slew,
-capacitance or fanout miss, so the final stage's ECO swapped nothing.
+capacitance or fanout miss, so the final stage's ECO, which read hold at FF
+only, swapped nothing. Top sign-off 7 then found hold missing at SS on two
+scan inputs that the stitch now takes straight to a synchroniser's first
+stage (see there). With the ECO reading hold at SS as well (commit e340b61)
+the final stage ran again on the same routed database: it swapped the two
+port buffers and the two first stages to RVT, for setup +56.6 ps at SS and
+hold +1.4 ps at SS and +5.8 ps at FF in the flow's own timing.
 
 .. image:: top_route10.png
 
@@ -531,26 +537,58 @@ Clock tree trials on top route 10's placement
 Top sign-off 6's clock figures (insertion 638.7 ps, skew 148.1 ps at SS)
 asked for the top's own registers to come earlier. Each trial ran the clock
 tree stage, its repair and the first global route from top route 10's
-placement in a scratch folder, 2 to 4 threads, and was judged by the
-arrivals that the flow reports (the top's registers and the tile pins at
-SS):
+placement in a scratch folder, on 2 to 4 threads, and was judged by the
+arrivals that the flow reports at the clock tree stage (the top's registers
+and the tile pins, at SS)::
 
     trial                                              top registers (SS)     tile pins (SS)
     top route 10 (tree builder, as committed)          553.7 to 593.8 ps      370.8 to 384.5 ps
-    macro clustering 4 gates, 40 um                     the same
-    sink clustering 8 registers instead of 30           the same
-    -no_insertion_delay                                 590.1 to 628.2 ps      396.3 to 410.1 ps
-    no net repair, long nets split by location          669.6 to 727.1 ps      472.9 to 486.7 ps
-    root levelling by predicted skew                    553.7 to 593.8 ps      345.3 to 359.0 ps
-    our own tree to the gates and ungated registers     459.9 to 491.8 ps      266.9 to 280.7 ps
+    macro clustering of 4 gates within 40 um           the same               the same
+    sink clustering of 8 registers instead of 30       the same               the same
+    -no_insertion_delay                                590.1 to 628.2 ps      396.3 to 410.1 ps
+    no net repair, long nets split by location         669.6 to 727.1 ps      472.9 to 486.7 ps
+    root levelling by predicted skew                   553.7 to 593.8 ps      345.3 to 359.0 ps
+    a tree of our own to the first-level sinks         459.9 to 491.8 ps      266.9 to 280.7 ps
 
-The tree builder's options did not move the top's tree. A root levelling
-that predicts the skew over both levels and takes the pad count that
-minimises it put three pads ahead of the tile root at the clock tree stage
-instead of four, and after the first global route predicted 142.3 ps at SS
-with two more pads against 142.1 ps with none, so it took two, as matching
-the means does; it was left out. The tree of our own to the first-level
-sinks (``TOP_GATE_TREE=1``, flow/top/gate_tree.tcl) brought the top's registers 100 ps earlier and
-left the tile root unpadded at the clock tree stage; after the first global
-route the top's registers averaged 516.7 ps and the tiles' 501.4 ps at SS
-with one tile-root pad, against 627.1 and 633.1 ps with two on top route 10.
+The tree builder's options did not move the top's tree, or made it later.
+A root levelling that predicts the skew over both levels from the top's
+registers, the tile pins and the tile view's clock tree paths, and takes the
+pad count that minimises it, put three pads ahead of the tile root at the
+clock tree stage instead of four; after the first global route it took two
+more, as matching the means does, for a predicted 142.1 ps at SS. It was
+left out. The last trial is the gate tree below.
+
+Gate tree trial
+===============
+
+At the clock tree stage of top route 10 the tree builder's H-tree for the
+top's 53 first-level clock gates stopped at 15 sinks per leaf net, so each
+of its four leaf nets reached about 14 gates over a 144 by 101 um region,
+and its net repair buffered those nets in series: the clock pins of the
+gates in front of the large register groups read 422 to 462 ps at SS (u_drain.u_output_gate 452.3 ps behind wire13577
+and wire13576, u_broadcast.gen_row[3]'s data gate 422.3 ps behind wire13582
+and wire13581). With ``TOP_GATE_TREE=1`` (flow/top/gate_tree.tcl) the 110
+first-level sinks (the gates and the registers whose clock comes through
+buffers alone) leave that tree after it is built, its 84 buffers that then
+drive nothing are removed, and the sinks get 26 BUFx12 group buffers (at
+most 8 sinks within 40 um each) under three BUFx24 region buffers (west of
+the west vertical channel, between the outer channels, east of the east
+one), whose long nets the net repair buffers. From top route 10's placement::
+
+                                          top route 10          gate tree
+    top registers, clock tree stage       553.7 to 593.8 ps     459.9 to 491.8 ps
+    tile pins, clock tree stage           370.8 to 384.5 ps     266.9 to 280.7 ps
+    pads ahead of the tile root           4, then 2             0, then 1
+    pads ahead of the top's root          0                     1, then 0
+    leaf pads                             97, then 179          291, then 112
+    hold buffers                          3,673, 190, 28        3,194, 591, 58
+    mean arrival after the first          627.1 ps top,         515.1 ps top,
+    global route (SS)                     633.1 ps tiles        501.4 ps tiles
+
+("then" is after the first global route.) At the last global route the
+gate tree's run read -5.6 ps setup at SS on 2 endpoints and -8.1 ps hold at
+FF on 16, with an overflow of 7, against +35.8 ps, +8.3 ps and 2 for top
+route 10, and no top clock pin over 45 ps at TT on its estimate. Its
+detailed route (top route 11, ``TOP_GATE_TREE=1`` on 7 threads from top
+route 10's placement) read 6,031 violations after its first pass and was
+stopped in its second, to leave the machine to top sign-offs 8 and 9.

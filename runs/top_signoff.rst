@@ -475,3 +475,116 @@ On the final databases of top route 9 and tile route 3:
 - Four-state reset (tests/own/xstate.sh): 332 clk and 30 pclk samples, none
   with X or Z, PASS. Vt shares of both final levels: LVT 25.1%, RVT 74.9%,
   SLVT 0%, PASS.
+
+
+Top sign-off 7
+==============
+
+A whole run with ``--record`` and ``-j 8`` on top route 10 at commit 7656848
+(the pending rows of crossings and record taken out, since a first start at
+0bfe057 had passed every crossings item on the design and failed only on
+the stale row). It was stopped after 25 minutes, with 23 checks passed and
+one failed:
+
+- slack: hold at SS, in both modes, -13.6 ps on scan_in[10] to
+  u_stall_ctrl.u_reset_sync.first_stage_reg/SI and -5.1 ps on scan_in[9]
+  to u_apb_regs.u_request_sync.first_stage[0]_reg/SI (2 of 16,403 endpoints
+  in func); FF passed. The new stitch starts each chain on its synchronisers'
+  first stages, so these two scan inputs reach a first stage's SI pin through
+  only the port buffer and a wire buffer, and those registers' clocks arrive
+  about 100 ps after the port registers' mean (0.607 against 0.505 ns at SS
+  on this path) that the input budgets count from. The final stage's ECO
+  read hold at FF only. It now reads SS as well (commits c124fb6 and
+  e340b61; the first version crashed, see the commit), and the final stage
+  ran again on the same routed database.
+
+crossings passed 8 of 8 items, so the stitch closed the chain end that top
+sign-off 6 failed on.
+
+
+Top sign-off 8
+==============
+
+A whole run with ``--record`` and ``-j 8`` on top route 10 after the final
+stage ran again, at commit e340b61, in 56 minutes: SIGNOFF FAIL with 28
+checks passing, slack among them (setup +49.9 ps at SS, hold +4.9 ps), and
+levels failing: "dpe_tile: no run of its own has judged this GDS". Tile
+sign-off 9 at the same commit had started four minutes before it and
+emptied its folder, so the top's run met no finished tile run, and its power
+counted the tiles at nothing (19.9 mW for the top). The tile's own run has
+to end before the top's starts; the whole run was made again.
+
+
+Top sign-off 9
+==============
+
+The whole run again with ``--record`` and ``-j 8`` on the same databases at
+commit e340b61, after tile sign-off 9 at that commit had ended, in 53
+minutes: SIGNOFF PASS with 29 checks passing (not applicable: frozen,
+antenna, rebuilt, faults, record). The figures::
+
+    slack        setup +49.9 ps at SS in func; hold +4.9 ps at SS, +11.9 ps at TT and
+                 +5.8 ps at FF, in both modes (the two SS misses of top sign-off 7 closed)
+    clocks       pass; from its timing tables, clock pin slew at most 34.6 ps at TT (limit
+                 60) over the 4,923 register clock pins, and the port registers within
+                 29.0 ps of their mean at SS, 17.6 ps at TT and 16.1 ps at FF
+    electrical   no slew, capacitance or fanout miss at any corner, tile inputs included
+    ir           1.08% on VDD (7.6 mV), 1.60% on VSS (11.2 mV), against 2%
+    power        255.19 mW at TT, each tile with the 14.7 mW of its own run
+    mutants      93.3% of all (28 of 30) and 85.0% of control mutants (17 of 20) caught;
+                 survivors 26, 28, 97, 103 and 108 (runs/mutants.rst)
+    drc          pass on the 304 of 1,520 windows that the run drew, 0 judged markers
+    crossings    8 of 8 items
+    levels       pass, with tile sign-off 9's run on the same GDS and RTL
+    lvs, routing, goals, equiv, gatesim, bench, coverage: pass
+
+runs/signoff.csv now has the dpe rows of this run beside the tile's.
+
+Own checks on top route 10
+==========================
+
+On the final databases of top route 10 (after the final stage's second run)
+and tile route 3:
+
+- Flat timing (tests/own/flat_timing.tcl), every mode and corner PASS::
+
+      func  SS  setup +5.5 ps, hold +13.7 ps
+      func  TT  setup +193.8 ps, hold +10.4 ps
+      func  FF  setup +278.2 ps, hold +2.5 ps
+      shift SS  setup +591.4 ps, hold +13.7 ps; shift TT and FF pass
+
+- Clock tree over both levels (tests/own/clock_tree.tcl)::
+
+      SS  insertion 493.0 to 642.0 ps (FAIL, limit 600), skew 149.0 ps (FAIL)
+      TT  insertion 373.4 to 485.6 ps, skew 112.2 ps (FAIL)
+      FF  insertion 304.5 to 395.2 ps, skew 90.7 ps (PASS)
+      adjacent tile clock pins within 13.1 ps (SS), 13.1 ps (TT), 12.6 ps (FF)
+
+  As on top route 9, whose clock tree this run repeated. The trials on this
+  placement and what limits the figure are in runs/top_route.rst (Clock tree
+  trials, Gate tree trial) and the specification (What limits the skew over
+  both levels).
+- Static IR over both levels (tests/own/ir_levels.py): PASS, top 1.08% on VDD and 1.60% on
+  VSS, tile 0.21%, both levels 1.30% and 1.81% (limit 3%); the top's worst
+  drops sit at clock buffers of the drain's west gate in the west strip, at
+  (18.3, 161.2) um on VDD and (18.3, 173.9) um on VSS.
+- Idle power (tests/own/power.tcl, TT, every pin annotated): 2.751 mW idle
+  against 255.941 mW sustained, 1.08% (limit 15%). Idle: top 1.637 mW in
+  its clock tree, 0.173 in registers, 0.197 in logic, 39 of its 54 clock
+  gates closed; tiles 0.389, 0.190 and 0.165 mW, 480 of 576 closed.
+- Stall latency on the final gate-level netlist: 4 cycles, limit 4.
+- Scan shift through all 17 chains of the final netlists (make own-scan-top
+  with the final databases): chains 0 to 15 of 3,106 or 3,107 flops, chain
+  16 of 144, SCAN PASS. The scan chain description of the hand-off
+  (flow/top/scan_description.py) gives the same lengths.
+- Four-state reset (tests/own/xstate.sh): 332 clk and 30 pclk samples, none
+  with X or Z, PASS. Vt shares of both final levels: LVT 25.1%, RVT 74.9%,
+  SLVT 0%, PASS.
+- Hand-off views (make handoff check-views): the LEF, the GDS labels and the
+  netlist name the same 557 signal ports on the planned sides (302 west and
+  135 east on M4, 120 south on M5), and the GDS has every used layer under
+  an obstruction. The Liberty models time all 112 func port arcs within
+  2.5 ps of the flat extracted run at SS and 2.3 ps at FF without the SDC's
+  derates; with them the check fails, as the models carry no derates (worst
+  51.0 ps at SS and 30.7 ps at FF on scan_out[15]; doc/integration.rst,
+  Known limits).

@@ -12,59 +12,67 @@ and counters.
 
 ![Final tile of tile route 3, signed off](runs/tile_route.png)
 
-The RTL is frozen, with the outline in the specification. The tile is
-signed off: a whole `signoff run` of tile route 3 gives SIGNOFF PASS (tile
-sign-offs 4 to 7, recorded in runs/signoff.csv). The top is not. Its last
-whole run (top sign-off 6, on top route 9, commit 4b3826f, the commit of
-tile sign-off 7) passes 27 checks: setup and hold in both modes at every
-corner, the clock pin slew, electrical with every tile input within 320 ps
-and every port buffered, the static IR drop, lvs, drc, routing, levels and
-goals among them. One fails on the design, with its row in signoff/pending:
-
-- crossings: a synchroniser's first stage
-  (u_apb_regs.u_request_sync.first_stage[1]_reg) is the last top flop of
-  scan chain 9, so it also feeds a tile's scan input. The flow's stitch now
-  puts every chain's first stages next to its scan_in port, which the next
-  top run carries.
+The RTL is frozen, with the outline in the specification. Both levels are
+signed off from one commit: at commit e340b61 a whole `signoff run` gives
+SIGNOFF PASS for the tile (tile sign-off 9, on tile route 3) and for the top
+(top sign-off 9, on top route 10), each with `--record` in runs/signoff.csv.
+The tile's run ended before the top's started, as the top's levels check
+needs. The top passes 29 checks, setup and hold in both modes at
+every corner, the clock pin slew, electrical with every tile input within
+320 ps, the static IR drop, lvs, drc on the windows that it drew, routing,
+levels and goals among them.
 
 Of the own checks, the flat timing of both levels passes in both modes at
 every corner, and the IR drop over both levels, idle power, stall latency,
-scan shift, four-state reset and Vt shares pass. The clock over both levels
-fails: on top route 9 the insertion reaches 638.7 ps at SS against 600, and
-the skew is 148.1 ps at SS and 111.0 ps at TT against 100, since the top's
-own registers came out about 50 ps later than on top route 8 and the tile
-root was padded after them (runs/top_signoff.rst). runs/top_route.rst,
-runs/top_signoff.rst and runs/tile_signoff.rst give the runs. The figures
-below come from commit 4b3826f (top route 9, tile route 3) unless a row
-names another run.
+scan shift through all 17 chains, four-state reset and Vt shares pass on the
+final databases. The clock over both levels does not, and stays in
+signoff/pending after four attempts: on top route 10 the insertion reaches
+642.0 ps at SS against 600, and the skew is 149.0 ps at SS and 112.2 ps at
+TT against 100 (FF passes). With the 5% derates the tiles alone give at
+least 0.1 P + 72.7 ps of skew at SS for tile pins at P, and the tree
+builder's tree reaches the top's registers at 554 to 594 ps at SS, after
+which the tile root is padded (specification, What limits the skew over both
+levels). Its best figures are top route 8's (564.8 ps, 126.0 ps at SS,
+97.7 ps at TT). A tree of our own to the top's clock gates and ungated
+registers (`TOP_GATE_TREE=1`, off by default) put the top's registers 100 ps
+earlier at the clock tree stage with the tile root unpadded
+(runs/top_route.rst, Gate tree trial); it has not been routed to the end.
+
+signoff/pending holds that row alone; there is no bench pending list. Open
+for the release: the top's drc has run on 304 of its 1,520 windows (one
+draw), the timing models carry no on-chip variation (doc/integration.rst,
+Known limits), and `make signoff` has not been run from a clean checkout.
+runs/top_route.rst, runs/top_signoff.rst and runs/tile_signoff.rst give the
+runs. The figures below come from commit e340b61 (top route 10, tile route
+3) unless a row names another run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +5.5 ps | tile sign-off 7 (runs/tile_signoff.rst) |
-| Tile hold, extracted, both modes | 0 ps | +7.4 ps | tile sign-off 7 |
-| Top setup at SS, extracted, tile views | 0 ps | +50.8 ps | top sign-off 6 (runs/top_signoff.rst) |
-| Top hold, extracted, both modes | 0 ps | +20.9 ps at SS, +4.4 ps at FF | top sign-off 6 |
-| Clock pin slew at TT (top) | 60 ps | 40.1 ps, no pin over | top sign-off 6 |
-| Port registers about their mean (top) | 50 ps | 39.1 ps at SS | top sign-off 6 |
-| Port buffers (top) | every port | every port (68 buffers) | top sign-off 6 |
-| Static IR drop | 1% tile, 2% top, 3% in all | tile 0.21%; top 1.09% VDD, 1.60% VSS; both levels 1.30% and 1.81% | tile sign-off 7, top sign-off 6, `make own-ir` on top route 9 |
+| Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +5.5 ps | tile sign-off 9 (runs/tile_signoff.rst) |
+| Tile hold, extracted, both modes | 0 ps | +7.4 ps | tile sign-off 9 |
+| Top setup at SS, extracted, tile views | 0 ps | +49.9 ps | top sign-off 9 (runs/top_signoff.rst) |
+| Top hold, extracted, both modes | 0 ps | +4.9 ps at SS, +11.9 ps at TT, +5.8 ps at FF | top sign-off 9 |
+| Clock pin slew at TT (top) | 60 ps | 34.6 ps, no pin over | top sign-off 9 (its timing tables) |
+| Port registers about their mean (top) | 50 ps | 29.0 ps at SS, 17.6 at TT, 16.1 at FF | top sign-off 9 (its timing tables) |
+| Port buffers (top) | every port | every port | top sign-off 9 |
+| Static IR drop | 1% tile, 2% top, 3% in all | tile 0.21%; top 1.08% VDD, 1.60% VSS; both levels 1.30% VDD and 1.81% VSS | tile sign-off 9, top sign-off 9, `make own-ir` on top route 10 |
 | Sustained rate | act_rate_pct at least 99 | 100 | bench `+test=workload` |
-| Stall latency | at most 4 cycles | 4 on the RTL, 4 on the final gate-level netlist | bench `+test=stall_latency`; `make own-stall-latency` on top route 9 |
+| Stall latency | at most 4 cycles | 4 on the RTL, 4 on the final gate-level netlist | bench `+test=stall_latency`; `make own-stall-latency` on top route 10 |
 | Weight-limited rate (fresh set per 4 blocks) | 4 blocks per 32 cycles | 4 | bench `+test=weight_rate` |
-| Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,127 top, 464,583 in all (synthesis) | tile sign-off 7, top sign-off 6 |
+| Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,127 top, 464,583 in all (synthesis) | tile sign-off 9, top sign-off 9 |
 | Tile utilisation | 58% at the start | 58.4% at the floorplan, 67% after the global route's repair | tile route 3 |
-| Outline | aspect 1.0 to 1.2, channels at most 12 um | 399.276 x 371.520 um (148,340 um2), aspect 1.075, channels 11.88 and 11.34 um | top sign-off 6 (goals) |
-| SLVT share | at most 35% | 0%; LVT 25.1%, RVT 74.9% of both final levels (tests/own/vt_share.py) | final databases of top route 9 and tile route 3 |
+| Outline | aspect 1.0 to 1.2, channels at most 12 um | 399.276 x 371.520 um (148,340 um2), aspect 1.075, channels 11.88 and 11.34 um | top sign-off 9 (goals) |
+| SLVT share | at most 35% | 0%; LVT 25.1%, RVT 74.9% of both final levels (tests/own/vt_share.py) | final databases of top route 10 and tile route 3 |
 | Line and branch coverage | 90% | tile 98.9% and 98.6%, top 100% and 100% | signoff `--only coverage` |
-| Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 90.0% | tile sign-off 7, top sign-off 6 |
-| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 490.7 to 638.7 ps at SS (fails), 371.5 to 482.4 ps at TT, 303.7 to 392.4 ps at FF; skew 148.1 ps at SS and 111.0 ps at TT (fail), 88.7 ps at FF | tests/own/clock_tree.tcl on top route 9 |
-| Adjacent tile clock pins | 30 ps | 13.1 ps at SS, 13.0 at TT, 12.6 at FF, extracted | tests/own/clock_tree.tcl on top route 9 |
-| Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +194.3 at TT, +278.6 at FF; hold +3.4 ps at FF; shift passes at SS, TT and FF | tests/own/flat_timing.tcl on top route 9 |
-| Idle power ratio | at most 15% | 1.07% (2.75 mW idle, 255.9 mW sustained, TT, all nets annotated); idle: clock tree 2.02 mW, registers 0.36, logic 0.36; 519 of 630 clock gates closed | tests/own/power.tcl on top route 9 and tile route 3 |
-| Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 7 |
-| Top power, sustained workload (TT) | | 255.2 mW, each tile counted with its own run; 255.9 mW flat at gate level | top sign-off 6; tests/own/power.tcl on top route 9 |
+| Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 85.0% | tile sign-off 9, top sign-off 9 |
+| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 493.0 to 642.0 ps at SS (fails), 373.4 to 485.6 ps at TT, 304.5 to 395.2 ps at FF; skew 149.0 ps at SS and 112.2 ps at TT (fail), 90.7 ps at FF | tests/own/clock_tree.tcl on top route 10 |
+| Adjacent tile clock pins | 30 ps | 13.1 ps at SS, 13.1 at TT, 12.6 at FF, extracted | tests/own/clock_tree.tcl on top route 10 |
+| Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +193.8 at TT, +278.2 at FF; hold +13.7 ps at SS, +2.5 ps at FF; shift passes at SS, TT and FF | tests/own/flat_timing.tcl on top route 10 |
+| Idle power ratio | at most 15% | 1.08% (2.75 mW idle, 255.9 mW sustained, TT, all nets annotated); idle: clock tree 2.03 mW, registers 0.36, logic 0.36; 519 of 630 clock gates closed | tests/own/power.tcl on top route 10 and tile route 3 |
+| Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 9 |
+| Top power, sustained workload (TT) | | 255.2 mW, each tile counted with its own run; 255.9 mW flat at gate level | top sign-off 9; tests/own/power.tcl on top route 10 |
 
 ## Tools
 
@@ -92,7 +100,9 @@ Vt shares. It prints `N passed, N failed` at the end.
     make tile-views    # tile: LEF and Liberty at SS, TT and FF from the final tile
     make top-final     # top: the same, with the 16 tiles as macros from those views
                        # (TOP_ECO_ROUTE=1 adds repair on the routed top and routes of the changed nets;
-                       # its detailed route has not run to the end on a top yet)
+                       # its detailed route has not run to the end on a top yet;
+                       # TOP_GATE_TREE=1 puts the top's clock gates and ungated registers on a tree of
+                       # our own, tried to the first global route only)
     make top-views     # top: LEF, and Liberty in func and shift at SS, TT and FF
     make own-flat      # flat timing of dpe with its 16 tiles, func and shift at SS and FF
     make own-clock     # insertion and skew over both levels at SS, TT and FF, adjacent tile pins
@@ -101,7 +111,7 @@ Vt shares. It prints `N passed, N failed` at the end.
                        # (after both sign-offs, whose power and drop figures it reads)
     make own-stall-latency  # the bench's stall latency on the final gate-level netlist
     make check-views   # hand-off views: ports, sides and layers agree, Liberty against flat timing
-    make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and the top's scan chains
     make signoff       # all of the above, the whole sign-off of each level and the own checks (hours)
 
 Everything goes under `build/`. Each stage saves a database and reruns only
