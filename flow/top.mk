@@ -41,8 +41,9 @@ TOP_PLACE_DENSITY := 0.55
 TOP_HOLD_MARGIN := 10
 TOP_LAYER_ADJUSTMENT := 0.25
 # 1: the top's clock gates and ungated registers on a tree of our own instead of
-# the tree builder's (flow/top/gate_tree.tcl); tried to the first global route only
-TOP_GATE_TREE ?= 0
+# the tree builder's (flow/top/gate_tree.tcl), from top route 12 on; 0: the tree
+# builder's tree above them, as in top routes 1 to 10
+TOP_GATE_TREE ?= 1
 # The timing ECO swaps cells to LVT on paths with less setup slack than this, in ps
 TOP_ECO_SETUP_MARGIN := 5
 

@@ -34,7 +34,7 @@ builder's tree reaches the top's registers at 554 to 594 ps at SS, after
 which the tile root is padded (specification, What limits the skew over both
 levels). Its best figures are top route 8's (564.8 ps, 126.0 ps at SS,
 97.7 ps at TT). A tree of our own to the top's clock gates and ungated
-registers (`TOP_GATE_TREE=1`, off by default) put the top's registers 100 ps
+registers (`TOP_GATE_TREE=1`, the default from top route 12 on) put the top's registers 100 ps
 earlier at the clock tree stage with the tile root unpadded
 (runs/top_route.rst, Gate tree trial); it has not been routed to the end.
 
@@ -101,8 +101,8 @@ Vt shares. It prints `N passed, N failed` at the end.
     make top-final     # top: the same, with the 16 tiles as macros from those views
                        # (TOP_ECO_ROUTE=1 adds repair on the routed top and routes of the changed nets;
                        # its detailed route has not run to the end on a top yet;
-                       # TOP_GATE_TREE=1 puts the top's clock gates and ungated registers on a tree of
-                       # our own, tried to the first global route only)
+                       # TOP_GATE_TREE=0 leaves the top's clock gates and ungated registers on the
+                       # tree builder's tree, as in top routes 1 to 10)
     make top-views     # top: LEF, and Liberty in func and shift at SS, TT and FF
     make own-flat      # flat timing of dpe with its 16 tiles, func and shift at SS and FF
     make own-clock     # insertion and skew over both levels at SS, TT and FF, adjacent tile pins
