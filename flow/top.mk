@@ -41,9 +41,12 @@ TOP_PLACE_DENSITY := 0.55
 TOP_HOLD_MARGIN := 10
 TOP_LAYER_ADJUSTMENT := 0.25
 # 1: the top's clock gates and ungated registers on a tree of our own instead of
-# the tree builder's (flow/top/gate_tree.tcl), from top route 12 on; 0: the tree
-# builder's tree above them, as in top routes 1 to 10
-TOP_GATE_TREE ?= 1
+# the tree builder's (flow/top/gate_tree.tcl). Routed in top route 12, where it
+# met the insertion limit and cut the skew at SS by 25 ps, but the routed
+# database missed hold by 29.6 ps at FF on scan_in[0], more than the timing
+# ECO's Vt swaps can take, so the default stays on the tree builder's tree
+# above them, as in the signed-off top route 10
+TOP_GATE_TREE ?= 0
 # The timing ECO swaps cells to LVT on paths with less setup slack than this, in ps
 TOP_ECO_SETUP_MARGIN := 5
 
@@ -173,7 +176,10 @@ $(TOP_DIR)/7_detail_route.odb: $(TOP_DIR)/6_global_route.odb $(call top_sources,
 	$(call run_stage,$(TOP_DIR),7_detail_route,$(top_env) $(openroad_tcl) flow/top/detail_route.tcl)
 
 # Port buffers, wide clock leaves and repair on the routed database, and
-# routes of the nets they change (see flow/top/eco_route.tcl); off by default
+# routes of the nets they change (see flow/top/eco_route.tcl); off by default.
+# On top route 12 it took the hold misses with 4 buffers, but its detailed
+# route then held 1,737 M1 and M2 spacing violations through two passes
+# unchanged, and was stopped.
 TOP_ECO_ROUTE ?= 0
 TOP_ROUTED := $(if $(filter 1,$(TOP_ECO_ROUTE)),7_2_eco_route,7_detail_route)
 top_settings.final = $(TOP_ROUTED)
