@@ -51,20 +51,21 @@ Every port budget counts from the mean clock arrival at the top's own
 registers (the tiles' are left out), not from the clk pin. The SDC takes it with ``at_mean_arrival``
 once the tree is built, and the port registers must arrive within 30 ps of
 it. The operand buffer and the vector unit must therefore be clocked to
-match that arrival. On top route 8 (top sign-off 5) the means are:
+match that arrival. On top route 10 (top sign-off 9, commit e340b61) the means are:
 
 ======  ==========  ===========  ========================  ===========================
 Corner  clk mean    pclk mean    clk port registers off    clk insertion, both levels
 ======  ==========  ===========  ========================  ===========================
-SS      501.1 ps    139.1 ps     17.2 ps at most           438.9 to 564.8 ps
-TT      379.2 ps    101.7 ps     12.4 ps at most           330.4 to 428.1 ps
-FF      309.4 ps    81.0 ps      14.5 ps at most           266.4 to 349.7 ps
+SS      541.5 ps    134.3 ps     29.0 ps at most           493.0 to 642.0 ps
+TT      413.6 ps    98.6 ps      17.6 ps at most           373.4 to 485.6 ps
+FF      339.6 ps    78.8 ps      16.1 ps at most           304.5 to 395.2 ps
 ======  ==========  ===========  ========================  ===========================
 
 Each mean is over the top's own registers of that clock, each register's
 arrival taken midway between early and late; the third column is the
-farthest that a clk port register lies from it (the sign-off clocks check).
-The insertion comes from tests/own/clock_tree.tcl on top route 8.
+farthest that a clk port register lies from it (the sign-off clocks check,
+func mode). The insertion comes from tests/own/clock_tree.tcl on top route
+10, with the 5% derates: the earliest early and the latest late arrival.
 
 ==============================  ======  ==========  ==========  =======
 Ports                           Clock   Max delay   Driver      Load

@@ -956,13 +956,37 @@ net repair to a split of the long nets by location (which made the top's
 registers 110 ps later). A root levelling that predicts the skew over both
 levels from these terms and takes the pad count that minimises it chose the
 same two tile-root pads after the first global route as matching the means
-(142.3 against 142.1 ps predicted at SS). Meeting 100 ps at SS needs the
-three together: a scripted tree to the top's clock gates like the tiles'
-tree (most gates lie in three groups: the west strip, the east strip and
-the middle of the south strip), a tile tree that reaches all four rows at about
-the time it now reaches row 0 (167 ps unpadded, against 283 ps for row 3),
-and the top's registers levelled inside the tiles' window at both corners.
+(142.3 against 142.1 ps predicted at SS).
 
+On top route 12 the top's clock gates and ungated registers hung on a tree
+of our own (flow/top/gate_tree.tcl, ``TOP_GATE_TREE=1``): at the clock tree
+stage the top's registers read 459.9 to 491.8 ps at SS and the tile pins
+266.9 to 280.7 ps, with no pad ahead of the tile root, and on the routed
+database the flat check read an insertion of 390.8 to 514.5 ps and a skew
+of 123.8 ps at SS (119.4 ps over the tiles alone), 107.5 ps at TT and 95.5
+ps at FF. The option stays off by default, since that routed database
+missed hold on scan_in[0] by more than the timing ECO's Vt swaps take
+(runs/top_route.rst, Top route 12). Two terms remain.
+The tile tree cannot reach all four rows at the time it reaches row 0
+(167 ps unpadded): the clk pin sits in the middle of the south edge, and row
+3's branch buffers lie about 280 um from it, which the trunk covers in
+about 160 ps at SS, so a balanced trunk levels the rows to row 3's time and
+not to row 0's. With the pins at about 275 ps the tiles alone give at least
+0.1 P + 72.7 = 100 ps, and the pins' 14 ps of spread comes on top. The
+tile's own spread is the other term: on the final tile its registers see
+207.7 to 253.8 ps at SS from the clock port, the port's driving cell
+included and no derate applied, in three families of gated
+branches (the root gate, two to four BUFx12, a second gate, two or three
+BUFx12) whose ranges overlap by about 30 ps. A trial that padded each of the
+tile's 315 leaf nets up to the 98th percentile of their means, with 311
+BUFx2 at the clock tree stage (scratch run, not in the flow), narrowed the
+registers from 223.2 to 266.2 ps to 254.2 to 277.6 ps there, but after
+setup and hold repair and global route they read 261.6 to 298.5 ps against
+231.9 to 276.1 ps without it (36.9 against 44.2 ps), 22 ps later at the late
+end, so most of the gain did not survive the repairs. Meeting 100 ps at SS
+therefore needs the tile's own tree levelled after its repairs, not only at
+the clock tree stage, as well as the top's registers inside the tiles'
+window at both corners.
 
 Timing budgets
 ==============

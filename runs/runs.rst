@@ -64,6 +64,13 @@ top route 10          ECO          +56.6     0         +5.8       n/a       0   
 tile sign-off 9       sign-off     +5.5      0         +7.4       0         0      4,171        tile_signoff.rst
 top sign-off 8        sign-off     +49.9     0         +5.8       n/a       0      3,418        top_signoff.rst
 top sign-off 9        sign-off     +49.9     0         +5.8       n/a       0      3,418        top_signoff.rst
+top route 11          global rt.   -5.6      -0.01     -8.1       7         n/a    n/a          top_route.rst
+tile sign-off 10      sign-off     +5.5      0         +7.4       0         0      4,171        tile_signoff.rst
+top route 12          clock tree   -17.3     -0.07     -3.5       n/a       n/a    n/a          top_route.rst
+top route 12          global rt.   -5.6      -0.01     -8.1       7         n/a    n/a          top_route.rst
+top route 12          final        +72.5     0         -29.6      n/a       0      n/a          top_route.rst
+top route 12          ECO          +72.5     0         -23.0      n/a       0      n/a          top_route.rst
+top route 12          ECO route    +72.5     0         +0.3       n/a       1,737  n/a          top_route.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).

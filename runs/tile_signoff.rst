@@ -159,3 +159,12 @@ The same database at commit e340b61, the commit of top sign-off 8, with
 ``--record`` and ``-j 4`` beside the top's final stage and sign-off: SIGNOFF
 PASS with 27 checks in 20 minutes, with the figures of tile sign-off 4, and
 runs/signoff.csv unchanged.
+
+
+Tile sign-off 10
+================
+
+The same database at commit ada8590, the commit of top route 12, with
+``--record`` and ``-j 4`` beside the top's detailed route: SIGNOFF PASS with
+27 checks in about 16 minutes, with the figures of tile sign-off 4 (setup
++5.5 ps, hold +7.4 ps, power 14.70 mW), and runs/signoff.csv unchanged.

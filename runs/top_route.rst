@@ -592,3 +592,78 @@ route 10, and no top clock pin over 45 ps at TT on its estimate. Its
 detailed route (top route 11, ``TOP_GATE_TREE=1`` on 7 threads from top
 route 10's placement) read 6,031 violations after its first pass and was
 stopped in its second, to leave the machine to top sign-offs 8 and 9.
+
+
+Top route 12
+============
+
+Top route 10 with the gate tree (``TOP_GATE_TREE=1``, the default at that
+commit) from the clock tree stage on, at commit ada8590, 8 threads, on top
+route 10's placement. Up to the last global route it came out exactly as
+the gate tree trial (top route 11, which ran on 7 threads)::
+
+    stage                hold buffers   leaf pads   setup (SS)   hold (FF)   overflow
+    clock tree + repair         3,194        291      -17.3 ps     -3.5 ps
+    first global route            591        112       -0.4 ps    -22.7 ps   (before repair)
+    second global route            58                 +16.6 ps     -3.5 ps   (before repair)
+    last global route                                  -5.6 ps     -8.1 ps          7
+
+At the clock tree stage the top's registers read 459.9 to 491.8 ps at SS
+and the tile pins 266.9 to 280.7 ps; the rows were levelled with 6 pads
+ahead of the row drivers (row pins unpadded at 166.7, 218.7, 270.5 and
+283.5 ps), and no pad went ahead of the tile root. After the first global
+route the mean arrivals at SS were 515.1 ps at the top's registers and
+501.4 ps at the tiles'.
+
+The detailed router converged to 0 violations in 2 hours 15 minutes on 8
+threads (6,031 after the first pass, then 1,016, 654, 8, 2, 2 and 0 in the
+later passes), peak memory 16.8 GB, beside tile sign-off 10 on 4 threads.
+Routed wire: 306.3 mm on M6, 118.7 mm on M3, 115.4 mm on M4, 62.4 mm on
+M7, 39.8 mm on M5 and 9.2 mm on M2; per 2 um bin the busiest layer reaches 0.67 of its tracks,
+median 0.17. On the extracted routes setup was +72.5 ps at SS, and hold
+missed by 29.6 ps at FF and 30.9 ps at SS on 4 endpoints, the worst on
+scan_in[0] into the scan input of u_wgt_skid.gen_entry[3].data[26]_reg,
+whose clock arrives 54 ps after the top's registers' mean at FF (304.5
+against 250.5 ps), through one BUFx4 port buffer. The final stage's Vt
+swaps (8 cells to RVT) left -23.0 ps at FF and -13.4 ps at SS, since RVT is
+the slowest flavour in use and the path has two cells.
+
+The flat clock check (tests/own/clock_tree.tcl) on the final database of
+this route, after the Vt swaps::
+
+    corner   insertion, both levels   skew      top alone   tiles alone   adjacent pins
+    SS       390.8 to 514.5 ps        123.8 ps  123.8 ps    119.4 ps      14.4 ps
+    TT       295.5 to 402.9 ps        107.5 ps  101.8 ps    93.1 ps       13.9 ps
+    FF       241.0 to 336.5 ps        95.5 ps   88.9 ps     77.7 ps       13.2 ps
+
+Against top route 10 (493.0 to 642.0 ps, 149.0 ps at SS; 112.2 ps at TT;
+90.7 ps at FF) the insertion now meets 600 ps at every corner and the skew
+at SS fell by 25 ps, but SS and TT still miss 100 ps. The tiles alone give
+119.4 ps at SS, as the bound in the specification predicts for pins at
+about 280 ps (What limits the skew over both levels), so no placement of
+the top's registers can close SS; at TT the top's own registers (late
+arrivals alone 343.8 to 402.9 ps) set the figure.
+
+The repair on the routed database (``TOP_ECO_ROUTE=1``, flow/top/eco_route.tcl)
+then ran on it: it split no clock leaf, added no port buffer and found no
+setup miss, and four hold buffers took hold to +0.3 ps at FF in its own
+timing. Its detailed route, which visits the whole die, read 1,737
+violations after its first pass (1,180 metal spacing on M1 and 557 on M2),
+and the same 1,737 after the second; it was stopped halfway through the
+third, after 1 hour 44 minutes, as not converging. The markers were not
+read one by one.
+
+Top route 12 therefore has no database that meets hold, and was not signed
+off. ``TOP_GATE_TREE`` stays 0 by default, so that the flow builds the
+signed-off top route 10. Next for the gate tree: hold margin on the scan
+inputs' paths before the detailed route (the last global route left
+-8.1 ps at FF with no repair after it, and the routed wires made it
+-29.6 ps), and a look at the eco route's M1 and M2 markers. The skew at SS
+stays above 100 ps with it in any case (tiles alone 119.4 ps), which the
+specification traces to the tile's own tree (What limits the skew over both
+levels).
+
+.. image:: top_route12.png
+
+.. image:: top_congestion12.png
+

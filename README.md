@@ -26,17 +26,21 @@ Of the own checks, the flat timing of both levels passes in both modes at
 every corner, and the IR drop over both levels, idle power, stall latency,
 scan shift through all 17 chains, four-state reset and Vt shares pass on the
 final databases. The clock over both levels does not, and stays in
-signoff/pending after four attempts: on top route 10 the insertion reaches
+signoff/pending after five attempts: on top route 10 the insertion reaches
 642.0 ps at SS against 600, and the skew is 149.0 ps at SS and 112.2 ps at
 TT against 100 (FF passes). With the 5% derates the tiles alone give at
 least 0.1 P + 72.7 ps of skew at SS for tile pins at P, and the tree
 builder's tree reaches the top's registers at 554 to 594 ps at SS, after
 which the tile root is padded (specification, What limits the skew over both
-levels). Its best figures are top route 8's (564.8 ps, 126.0 ps at SS,
-97.7 ps at TT). A tree of our own to the top's clock gates and ungated
-registers (`TOP_GATE_TREE=1`, the default from top route 12 on) put the top's registers 100 ps
-earlier at the clock tree stage with the tile root unpadded
-(runs/top_route.rst, Gate tree trial); it has not been routed to the end.
+levels). A tree of our own to the top's clock gates and ungated registers
+(`TOP_GATE_TREE=1`) was routed in top route 12 (commit ada8590): insertion
+390.8 to 514.5 ps at SS, within 600 at every corner, and skew 123.8 ps at
+SS, 107.5 ps at TT and 95.5 ps at FF, with the tiles alone at 119.4 ps at
+SS. Its routed database missed hold on scan_in[0] by 23.0 ps at FF after
+the Vt swaps, and the repair on the routed database did not route clean, so
+it was not signed off and the option is off by default (runs/top_route.rst,
+Top route 12). Tile sign-off 10 at commit ada8590 passed with the figures
+of tile sign-off 9.
 
 signoff/pending holds that row alone; there is no bench pending list. Open
 for the release: the top's drc has run on 304 of its 1,520 windows (one
@@ -67,7 +71,7 @@ runs. The figures below come from commit e340b61 (top route 10, tile route
 | SLVT share | at most 35% | 0%; LVT 25.1%, RVT 74.9% of both final levels (tests/own/vt_share.py) | final databases of top route 10 and tile route 3 |
 | Line and branch coverage | 90% | tile 98.9% and 98.6%, top 100% and 100% | signoff `--only coverage` |
 | Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 85.0% | tile sign-off 9, top sign-off 9 |
-| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 493.0 to 642.0 ps at SS (fails), 373.4 to 485.6 ps at TT, 304.5 to 395.2 ps at FF; skew 149.0 ps at SS and 112.2 ps at TT (fail), 90.7 ps at FF | tests/own/clock_tree.tcl on top route 10 |
+| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 493.0 to 642.0 ps at SS (fails), 373.4 to 485.6 ps at TT, 304.5 to 395.2 ps at FF; skew 149.0 ps at SS and 112.2 ps at TT (fail), 90.7 ps at FF; top route 12, not signed off: 390.8 to 514.5 ps and 123.8 ps at SS, 107.5 ps at TT, 95.5 ps at FF | tests/own/clock_tree.tcl on top routes 10 and 12 |
 | Adjacent tile clock pins | 30 ps | 13.1 ps at SS, 13.1 at TT, 12.6 at FF, extracted | tests/own/clock_tree.tcl on top route 10 |
 | Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +193.8 at TT, +278.2 at FF; hold +13.7 ps at SS, +2.5 ps at FF; shift passes at SS, TT and FF | tests/own/flat_timing.tcl on top route 10 |
 | Idle power ratio | at most 15% | 1.08% (2.75 mW idle, 255.9 mW sustained, TT, all nets annotated); idle: clock tree 2.03 mW, registers 0.36, logic 0.36; 519 of 630 clock gates closed | tests/own/power.tcl on top route 10 and tile route 3 |
@@ -101,8 +105,8 @@ Vt shares. It prints `N passed, N failed` at the end.
     make top-final     # top: the same, with the 16 tiles as macros from those views
                        # (TOP_ECO_ROUTE=1 adds repair on the routed top and routes of the changed nets;
                        # its detailed route has not run to the end on a top yet;
-                       # TOP_GATE_TREE=0 leaves the top's clock gates and ungated registers on the
-                       # tree builder's tree, as in top routes 1 to 10)
+                       # TOP_GATE_TREE=1 puts the top's clock gates and ungated registers on a tree of
+                       # our own, routed in top route 12 but not signed off)
     make top-views     # top: LEF, and Liberty in func and shift at SS, TT and FF
     make own-flat      # flat timing of dpe with its 16 tiles, func and shift at SS and FF
     make own-clock     # insertion and skew over both levels at SS, TT and FF, adjacent tile pins
