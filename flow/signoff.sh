@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Both levels from the sources to GDS, the whole sign-off of each, tile
-# first, and the project's own checks on the final databases
+# first, and the project's own checks on the final databases. Both sign-off
+# runs write their figures to runs/signoff.csv (--record). The hardening
+# steps take the thread count from OPENROAD_THREADS (flow/common.mk).
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,9 +11,9 @@ source flow/steps.sh
 jobs=${SIGNOFF_JOBS:-8}
 
 step tile make tile-final tile-views
-step signoff-tile signoff run signoff/dpe_tile.toml -j "$jobs"
+step signoff-tile signoff run signoff/dpe_tile.toml -j "$jobs" --record
 step top make top-final
-step signoff-top signoff run signoff/dpe.toml -j "$jobs"
+step signoff-top signoff run signoff/dpe.toml -j "$jobs" --record
 step own-final make own-final
 step own-flat make -j3 own-flat
 step own-clock make -j2 own-clock
