@@ -44,10 +44,11 @@ handoff: $(handoff_tile) $(handoff_top)
 	cp $(handoff_top) $(HANDOFF)/dpe/
 	cd $(HANDOFF) && md5sum */* > MD5SUMS
 
-# The hand-off views of the top against each other, and its Liberty against flat timing at SS and FF
+# The hand-off views of the top against each other, and its late and early Liberty views against flat
+# timing at SS and FF in both modes
 .PHONY: check-views
 check-views: handoff
-	$(PYTHON) tests/own/views_agree.py $(HANDOFF) --work $(BUILD)/own/views_agree --threads 2
+	$(PYTHON) tests/own/views_agree.py $(HANDOFF) --modes func shift --work $(BUILD)/own/views_agree --threads 2
 
 # Landing checks, as CI runs them
 ci:

@@ -227,8 +227,10 @@ abstract      ``dpe.lef``                          pins, VDD and VSS on M8 and M
                                                    the cut layers V0 to V8
 timing model  ``dpe_func_slow.lib``,               func and shift mode at SS
               ``dpe_func_typical.lib``,            (0.63 V, 100 C), TT (0.70 V,
-              ``dpe_func_fast.lib``, and the       0 C) and FF (0.77 V, 25 C)
-              same with ``shift``
+              ``dpe_func_fast.lib``, and the       0 C) and FF (0.77 V, 25 C);
+              same with ``shift``                  the late views, for setup
+timing model  ``dpe_func_slow_early.lib`` and      the early views, for hold
+(early)       the same for each mode and corner
 netlist       ``8_final.v``                        after scan stitching and the
                                                    timing ECO
 parasitics    ``8_final.spef``                     one RC set for ASAP7
@@ -238,7 +240,21 @@ scan chains   ``dpe_scan_chains.txt``              per chain: ports, clock, leng
 ============  ===================================  ==================================
 
 The netlist instantiates the 16 tiles, so timing it with its SPEF needs the
-tile's Liberty views from ``build/handoff/dpe_tile/`` as well. The timing
+tile's Liberty views from ``build/handoff/dpe_tile/`` as well.
+
+The timing models carry the block's 5% on-chip variation. The model writer
+writes its arcs without the SDC's derates, so the views session times every
+port arc of the block with the derates and without them, and adds the
+difference to every value of the arc's tables (flow/top/ocv_adders.tcl).
+The late view's clock-to-output arcs are the latest arrivals with the late
+derate, for setup at the chip; the early view's are the earliest with the
+early derate, for hold. The setup and hold constraints of the inputs are the
+same in both. The chip reads the late view for its max analysis and the
+early view for its min analysis (OpenSTA's ``read_liberty`` has ``-max``
+and ``-min`` for this; the project has not run a chip session that way, and
+``make check-views`` times each view on its own). The macro's arcs
+already hold its derates, so a chip derate on every cell arc counts 5% of
+the macro's arcs twice. The timing
 models of ``dpe`` are written without a driving cell on the inputs, so the
 chip's own drivers are not counted twice. Their arcs count from the clk and
 pclk pins, and the clock pins carry the block's insertion as clock tree
@@ -260,16 +276,16 @@ Known limits
   clock pins are within 13.1 ps. The port budgets count from the top's
   registers' mean arrival, so the synchronous interfaces are not affected
   beyond the figures in Clocks and port budgets.
-- The timing models carry no on-chip variation. ``write_timing_model``
-  drops the SDC's 5% derates. Without them the models of top route 10 time
-  all 112 port arcs within 2.5 ps of the flat extracted run at SS and 2.3 ps
-  at FF. With the derates the input setup and hold constraints read up to
-  42.8 ps optimistic at SS (act_valid) and 25.0 ps at FF (scan_in[15]), and
-  the output arcs up to 40.4 ps at SS (wgt_ready) and 23.3 ps at FF, 51.0
-  and 30.7 ps on scan_out[15] (views check on top route 10, func mode). The
-  chip's own 5% late derate on the output arcs gives back most of that, but
-  no derate on the chip side restores the inputs. ``make check-views``
-  therefore fails its 3 ps comparison with the derates at both corners.
+- The timing models carry the block's 5% derates as adders on each port arc
+  (Hand-off views). Against the flat extracted run with the derates, on top
+  route 10's views, every arc of both views is within 3 ps in func and shift
+  mode at SS and FF but one: res_valid's rising output in the late view at
+  SS reads 3.1 ps early at its SDC load of 10 fF (734.8 against 737.9 ps),
+  2.2 ps of it the model writer's own difference without derates. Arcs at
+  10 fF read up to 3.1 ps early, those at 5 fF are within 1.4 ps, and the
+  input checks within 0.05 ps (runs/top_signoff.rst, Timing views with
+  on-chip variation). The check compares at the SDC's loads only. The
+  clock pins' clock tree path arcs carry no adders.
 - The top's drc has run on 304 of its 1,520 windows, the draw of one whole
   run; the tile's has run on all 81 (runs/drc_coverage.rst).
 - The macro takes a share of the chip's IR budget, with one bump site per

@@ -738,6 +738,18 @@ meets the view's checks in the flat design too; at wgt_data[123] the setup
 at SS went from -50.1 ps to +9.9 ps. The abstract gives each M5 supply strap
 as abutting pieces of about 5.3 um (section Power grid).
 
+The tile views carry no derates, since the model writer leaves them out,
+and the top's timing derates a macro's arc as one cell delay. A clock to
+output arc then takes 5% of all of it, much as the tile's own paths would,
+but a setup or hold check at a tile input is not derated at all, where
+inside the tile its data path would be late and its clock path early. By
+that reasoning, which was not measured, the top's own timing at the tile
+inputs is optimistic by about 5% of the tile's clock insertion and input
+path together, some 15 ps at SS. The flat timing over both levels
+(tests/own/flat_timing.tcl) times the tiles' cells with the derates and
+passes in both modes at every corner. The top's hand-off views do carry the
+derates (integration notes, Hand-off views).
+
 Sizes
 -----
 

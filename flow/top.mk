@@ -219,14 +219,18 @@ $(TOP_DIR)/8_final.gds: $(TOP_DIR)/8_final.def $(TOP_DIR)/8_final_wires.txt $(BU
 $(TOP_DIR)/reports/%.png: $(TOP_DIR)/%.def $(call top_sources,flow/top/image.py)
 	$(call run_stage,$(TOP_DIR),image_$*,TOP_LEFS="$(TOP_IMAGE_LEFS)" $(PYTHON) flow/top/image.py $< $@)
 
-# Views of the final top for the chip, in each mode at SS, TT and FF, one mode and corner per session
+# Views of the final top for the chip, in each mode at SS, TT and FF, one mode and corner per session:
+# a late view (for setup at the chip) and an early one (for hold) from each session
 top_view_corner.slow := SS
 top_view_corner.typical := TT
 top_view_corner.fast := FF
-TOP_VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(TOP_DIR)/views/dpe_$(mode)_$(corner).lib))
+TOP_VIEW_LIBS := $(foreach mode,func shift,$(foreach corner,slow typical fast,\
+	$(TOP_DIR)/views/dpe_$(mode)_$(corner).lib $(TOP_DIR)/views/dpe_$(mode)_$(corner)_early.lib))
+
+$(TOP_DIR)/views/dpe_%_early.lib: $(TOP_DIR)/views/dpe_%.lib ;
 
 $(TOP_DIR)/views/dpe_%.lib: $(TOP_DIR)/8_final.odb $(TOP_DIR)/8_final.spef $(top_sdc) \
-	$(call top_sources,flow/top/views.tcl) | $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST)
+	$(call top_sources,flow/top/views.tcl flow/top/ocv_adders.tcl) | $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST)
 	$(call run_stage,$(TOP_DIR),views_$*,$(top_env) TOP_VIEW_MODE=$(word 1,$(subst _, ,$*)) \
 		TOP_VIEW_CORNER=$(top_view_corner.$(word 2,$(subst _, ,$*))) TOP_VIEW_NAME=$* $(openroad_tcl) flow/top/views.tcl)
 

@@ -588,3 +588,43 @@ and tile route 3:
   derates; with them the check fails, as the models carry no derates (worst
   51.0 ps at SS and 30.7 ps at FF on scan_out[15]; doc/integration.rst,
   Known limits).
+
+
+Timing views with on-chip variation
+===================================
+
+The timing views of top route 10 again, from flow/top/views.tcl with the
+on-chip variation adders of flow/top/ocv_adders.tcl, on the same final
+database (``8_final.odb`` and ``8_final.spef`` of top route 10), one mode
+and corner per session on 3 threads, about 5 minutes a session. Each
+session times the 2,060 port arcs of func mode (2,100 of shift mode) with
+the SDC's derates and without them, and writes a late and an early view.
+The largest adders are +50.7 ps (late) and -62.2 ps (early) at SS and +30.4
+and -38.2 ps at FF.
+
+``tests/own/views_agree.py`` on the hand-off with these views, func and
+shift mode, SS and FF, 3 threads::
+
+    func SS   late  111 of 112 arcs within 3.0 ps    early 112 of 112
+    func FF   late  112 of 112                       early 112 of 112
+    shift SS  late  123 of 124                       early 124 of 124
+    shift FF  late  124 of 124                       early 124 of 124
+
+      port             arc    clock edge  load   Liberty      flat   no derate    diff
+      res_valid        delay  clk   rise  10.0     734.8     737.9     702.8    -3.1  MISMATCH
+
+So the check fails on one arc, by 0.1 ps over its 3 ps, in both modes:
+res_valid's rising output at SS, at its SDC load of 10 fF. Without the
+derates the model writer's own arc reads 700.6 ps there against 702.8 ps
+flat (-2.2 ps); the adder (34.2 ps) is 0.9 ps short of the flat run's
+derate effect (35.1 ps). The other arcs at 10 fF (the res_ ports) read
+-0.4 to -3.0 ps, those at 5 fF are within 1.4 ps, and every input arc is
+within 0.05 ps. The
+check compares at the SDC's loads only; the tables away from them follow
+the derate of the port's driver, which was not compared.
+
+Before the adders (top sign-off 9's views, the model writer's arcs alone)
+the same check failed with the derates on every arc, worst 51.0 ps at SS on
+scan_out[15]; a first version of the adders that counted the derate of the
+input ports' own arrival read 26.6 ps too pessimistic on the inputs and
+failed as well, so the check fails on bad views.

@@ -13,11 +13,28 @@ set ::TIMING_MODEL 1
 read_constraints $mode
 read_spef $::env(TOP_BUILD)/8_final.spef
 
-# Timing model
+# Timing models, late and early
+# The model writer leaves the derates out (flow/top/ocv_adders.tcl), so its
+# view is written to a scratch file, and the late and early views are that
+# view with each port arc's derate effect added, measured here with the
+# SDC's derates and without them.
+source [file join [file dirname [info script]] ocv_adders.tcl]
 set views_dir $::env(TOP_BUILD)/views
 file mkdir $views_dir
 set name dpe_$::env(TOP_VIEW_NAME)
-write_timing_model -library_name $name -cell_name dpe $views_dir/$name.lib
+set model $views_dir/$name.model.lib
+write_timing_model -library_name $name -cell_name dpe $model
+set start [clock seconds]
+set derated [ocv_port_figures]
+unset_timing_derate
+set plain [ocv_port_figures]
+puts "OCV: [dict size $derated] port arcs timed with and without the derates in [expr {[clock seconds] - $start}] s"
+set adders [ocv_adders $derated $plain]
+set loads [ocv_output_loads]
+set derates [ocv_sdc_derates $::env(SDC_FILE)]
+ocv_write_view $adders $loads [dict get $derates late] late $model $views_dir/$name.lib
+ocv_write_view $adders $loads [dict get $derates early] early $model $views_dir/${name}_early.lib
+file delete $model
 if {$mode ne "func" || $::env(TOP_VIEW_CORNER) ne "SS"} {
   exit
 }

@@ -34,6 +34,10 @@ scan_en scan_in[0] scan_in[15] scan_in[16] scan_out[0] scan_out[15] scan_out[16]
 
 CORNERS = {"SS": "slow", "FF": "fast"}
 
+# Liberty views of each mode and corner: the late one for setup at the chip,
+# the early one for hold
+VIEWS = {"late": "", "early": "_early"}
+
 problems = []
 
 
@@ -482,7 +486,8 @@ def interpolate(table, load):
 # clock pin: an input's setup is its data delay less the capture clock
 # latency plus the register's setup time, its hold is the capture latency
 # less the data delay plus the hold time, and an output's delay is its
-# arrival after the launching edge at the clock pin.
+# arrival after the launching edge at the clock pin: the latest for the late
+# view, the earliest (kind early) for the early view.
 FLAT_TCL = r"""
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEWS_CORNER)
@@ -595,6 +600,9 @@ proc figures {label} {
         dict for {clock time} [pin_arrivals $port $rf max 1] {
           puts "$label $port delay $clock $rf [ps $time]"
         }
+        dict for {clock time} [pin_arrivals $port $rf min 1] {
+          puts "$label $port early $clock $rf [ps $time]"
+        }
       }
       continue
     }
@@ -706,11 +714,17 @@ def run_flat(args, corner, mode, ports, work):
     return figures
 
 
-def compare(lib_path, mode, corner, figures, ports, tolerance):
+def compare(lib_path, view, mode, corner, figures, ports, tolerance):
+    """The late view's output arcs against the latest arrivals, the early view's against the earliest."""
     root = read_liberty(lib_path)
     if root is None:
         return
     pins, capacitance, arcs = liberty_arcs(root, lib_path)
+    if view == "early":
+        arcs = {(key[0], "early" if key[1] == "delay" else key[1]) + key[2:]: arc for key, arc in arcs.items()}
+    left_out = "early" if view == "late" else "delay"
+    figures = {label: {key: value for key, value in table.items() if label == "LOAD" or key[1] != left_out}
+               for label, table in figures.items() if label in ("FLAT", "PLAIN", "LOAD")}
     rows = []
     misses = 0
     for key in sorted(set(figures["FLAT"]) | {key for key in arcs if key[0] in ports}):
@@ -741,7 +755,7 @@ def compare(lib_path, mode, corner, figures, ports, tolerance):
         bad = abs(difference) > tolerance
         misses += bad
         rows.append((port, kind, clock, rf, load, model, flat, plain, difference, bad))
-    note(f"\n{mode} {corner}, {os.path.basename(lib_path)} against the flat run (ps):")
+    note(f"\n{mode} {corner}, {view} view {os.path.basename(lib_path)} against the flat run (ps):")
     note(f"  {'port':16} {'arc':6} {'clock':5} {'edge':4} {'load':>5} {'Liberty':>9} {'flat':>9} {'no derate':>9} {'diff':>7}")
     for port, kind, clock, rf, load, model, flat, plain, difference, bad in rows:
         load_text = f"{load:5.1f}" if load is not None else "    -"
@@ -798,8 +812,8 @@ def main():
     if not args.no_timing:
         needed += [args.spef, args.tile_lef] + [args.sdc[mode] for mode in args.modes]
         needed += [os.path.join(tile, f"dpe_tile_{CORNERS[corner]}.lib") for corner in args.corners]
-        needed += [os.path.join(args.libs, f"dpe_{mode}_{CORNERS[corner]}.lib")
-                   for mode in args.modes for corner in args.corners]
+        needed += [os.path.join(args.libs, f"dpe_{mode}_{CORNERS[corner]}{suffix}.lib")
+                   for mode in args.modes for corner in args.corners for suffix in VIEWS.values()]
     missing = [path for path in needed if not os.path.isfile(path)]
     for path in missing:
         fail(f"missing file {path}")
@@ -827,7 +841,6 @@ def main():
     os.makedirs(work, exist_ok=True)
     for mode in args.modes:
         for corner in args.corners:
-            lib = os.path.join(args.libs, f"dpe_{mode}_{CORNERS[corner]}.lib")
             try:
                 figures = run_flat(args, corner, mode, timed, work)
             except subprocess.TimeoutExpired:
@@ -835,15 +848,17 @@ def main():
                 continue
             if figures is None:
                 continue
-            pins = compare(lib, mode, corner, figures, set(timed), args.tolerance)
-            if pins is None:
-                continue
-            signal = {name: direction for name, direction in pins.items() if name not in ("VDD", "VSS")}
-            for name in sorted(set(ports) ^ set(signal)):
-                fail(f"{os.path.basename(lib)}: port {name} is in only one of the Liberty and the netlist")
-            for name in sorted(set(ports) & set(signal)):
-                if signal[name] != ports[name]:
-                    fail(f"{os.path.basename(lib)}: {name} is {signal[name]}, the netlist port is {ports[name]}")
+            for view, suffix in VIEWS.items():
+                lib = os.path.join(args.libs, f"dpe_{mode}_{CORNERS[corner]}{suffix}.lib")
+                pins = compare(lib, view, mode, corner, figures, set(timed), args.tolerance)
+                if pins is None:
+                    continue
+                signal = {name: direction for name, direction in pins.items() if name not in ("VDD", "VSS")}
+                for name in sorted(set(ports) ^ set(signal)):
+                    fail(f"{os.path.basename(lib)}: port {name} is in only one of the Liberty and the netlist")
+                for name in sorted(set(ports) & set(signal)):
+                    if signal[name] != ports[name]:
+                        fail(f"{os.path.basename(lib)}: {name} is {signal[name]}, the netlist port is {ports[name]}")
     return finish()
 
 
