@@ -1,5 +1,58 @@
-Tile DRC window coverage
-========================
+DRC window coverage
+===================
+
+Tile, on the release run's GDS
+------------------------------
+
+On ASAP7 the drc check runs the flow's KLayout deck on a draw of 36 of the
+tile's 81 windows (a 9 by 9 grid over the 81.432 x 81.540 um die), and
+``--seed`` draws another set. Seeds 1 to 10 ran the drc check alone on the
+tile GDS of the release run (runs/release.rst; ``build/dpe_tile/6_final.gds``,
+sha256 ``9ad89853...``), three or four at a time on 2 cores each::
+
+    signoff run signoff/dpe_tile.toml --only drc --seed N -j 2 --out (own folder)
+
+Each run passed its three items (``gds/wires``, ``gds/cells`` and ``deck``)
+in 938 to 1,080 s, with no judged marker and 9,333 to 10,583 markers in the
+10 rules that stock blocks break too. The windows come from
+``tests/own/drc_windows.py``, which reads each window from the vias of the
+clip that the run wrote for it (its output, with the die and grid above)::
+
+      seed  windows   new  union
+         1       36    36     36
+         2       36    21     57
+         3       36    12     69
+         4       36     5     74
+         5       36     1     75
+         6       36     2     77
+         7       36     2     79
+         8       36     1     80
+         9       36     0     80
+        10       36     1     81
+
+    first seed per window, north row first (. for none):
+      8   1  2  8  3  2  5  3  1  2
+      7   3  1  3  3  3  2  3  3  2
+      6   2  3  4  7  1  2 10  1  1
+      5   1  1  3  2  1  2  1  1  6
+      4   1  1  2  2  3  1  1  1  1
+      3   1  1  1  1  4  1  1  1  1
+      2   2  1  2  4  1  1  2  4  4
+      1   1  2  2  1  1  3  1  1  2
+      0   2  2  6  1  2  1  1  2  7
+    drc_windows: PASS, all 81 windows have run
+
+So every window of the tile has run at least once on this GDS. Its layout
+is that of the signed-off tile's stream: ``tests/own/gds_same.py`` finds
+the two the same apart from the writer's dates. The first coverage run
+below, on an earlier stream and read from the clips' whole extents, has
+the same first seeds in 79 of the 81 windows: it put (8, 2) under seed 1
+and (4, 1) under seed 2, where the vias put (4, 1) under seed 1 and (8, 2)
+under seed 4. Which reading of those two clips was wrong was not traced;
+both unions reach 81 after ten seeds.
+
+Tile, the first coverage run
+----------------------------
 
 On ASAP7 the drc check runs the flow's KLayout deck on a draw of 36 of the
 tile's 81 windows (a 9 by 9 grid over the 81.432 x 81.540 um die), and

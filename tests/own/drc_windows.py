@@ -49,6 +49,11 @@ def windows_of(folder, die, grid):
         if box.width() > pitch[0] + 2 * HALO or box.height() > pitch[1] + 2 * HALO:
             raise ValueError(f"{clip}: vias over {box.width():.3f} x {box.height():.3f} um, "
                              f"more than a window of {pitch[0]:.3f} x {pitch[1]:.3f} um and its halo")
+        # With vias over less than half a window the centre could lie in a
+        # neighbour
+        if box.width() < pitch[0] / 2 or box.height() < pitch[1] / 2:
+            raise ValueError(f"{clip}: vias over {box.width():.3f} x {box.height():.3f} um only, "
+                             f"too little of a window to place it")
         centre_x = (box.left + box.right) / 2
         centre_y = (box.bottom + box.top) / 2
         column = int(centre_x / pitch[0])
