@@ -207,8 +207,12 @@ clk and pclk may keep running. With no valid input, no weight load and pclk
 running, the block takes 2.75 mW against 255.9 mW on the sustained workload,
 1.08% (TT, every pin annotated, tests/own/power.tcl on top route 10 and tile
 route 3). Most of the idle power is the top's clock tree up to the tiles'
-root gates (1.64 mW of the top's 2.01 mW); 519 of the 630 clock gates stay
-closed.
+root gates (1.64 mW of the top's 2.01 mW). Over the idle window 519 of the
+630 clock gates pass no edge, and the tiles' root gates pass 0.35% of the
+clk edges (runs/top_signoff.rst, Clock gating at idle and by level). Each
+tile's flops sit behind two gating levels, its root gate and one stage
+gate, and the top's behind one; each level adds its gate's delay, about 20
+to 25 ps at SS, 15 to 18 ps at TT and 11 to 14 ps at FF.
 
 
 Hand-off views

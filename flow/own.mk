@@ -43,6 +43,12 @@ $(addprefix own-flat-,$(FLAT_TIMING)): own-flat-%: $(flat_inputs) tests/own/flat
 $(addprefix own-clock-,$(FLAT_CLOCK)): own-clock-%: $(flat_inputs) tests/own/clock_tree.tcl
 	$(call flat_session,clock_$*,tests/own/clock_tree.tcl,FLAT_CORNER=$*)
 
+# Clock gating levels: each level's gate delay and the insertion of the flops behind it
+.PHONY: own-clock-gating $(addprefix own-clock-gating-,$(FLAT_CLOCK))
+own-clock-gating: $(addprefix own-clock-gating-,$(FLAT_CLOCK))
+$(addprefix own-clock-gating-,$(FLAT_CLOCK)): own-clock-gating-%: $(flat_inputs) tests/own/clock_gating.tcl
+	$(call flat_session,gating_$*,tests/own/clock_gating.tcl,FLAT_CORNER=$*)
+
 # Earlier top stages
 $(FLAT_DIR)/stages/%.v $(FLAT_DIR)/stages/%.estimate.spef &: $(BUILD)/dpe/%.odb tests/own/flat_stage.tcl
 	@mkdir -p $(@D)

@@ -628,3 +628,60 @@ the same check failed with the derates on every arc, worst 51.0 ps at SS on
 scan_out[15]; a first version of the adders that counted the derate of the
 input ports' own arrival read 26.6 ps too pessimistic on the inputs and
 failed as well, so the check fails on bad views.
+
+
+Clock gating at idle and by level
+=================================
+
+On the final databases of top route 10 and tile route 3, functional mode,
+with both SPEFs. ``tests/own/clock_gating.tcl`` (``make own-clock-gating``,
+one corner a session, 3 threads, about 9 minutes each) traces every clock
+gate and flop back through the tree's buffers to the clock port and counts
+the gates on the way: the tile's root gate is its level 1, and the 35 stage
+and bank gates behind it are its level 2; the top's 53 clk gates and its one
+pclk gate are each at level 1, and no top gate is behind another. Late
+arrivals of the rising edge with the 5% derates, in ps::
+
+    corner  gates                      CLK pin, mean   gate delay, mean (range)
+    SS      tile level 1 (16)          395.7           25.0 (24.7 to 25.4)
+            tile level 2 (560)         523.2           21.7 (18.5 to 28.5)
+            top clk level 1 (53)       474.9           20.4 (17.0 to 24.2)
+            top pclk level 1 (1)        61.7           18.3
+    TT      tile level 1               298.2           18.0
+            tile level 2               392.3           15.3
+            top clk level 1            364.1           14.5
+    FF      tile level 1               241.5           13.8
+            tile level 2               316.7           11.7
+            top clk level 1            299.8           11.0
+
+    corner  flops                      late insertion, mean (range)
+    SS      tile, behind 2 gates       610.6 (577.1 to 642.0), 44,880 flops
+            tile, ungated              612.9 (602.9 to 621.8), 48 flops
+            top, behind 1 gate         576.9 (558.8 to 604.5), 4,722 flops
+            top, ungated               593.4 (562.5 to 614.7), 57 flops
+    TT      tile, behind 2 gates       457.0 (432.4 to 485.6)
+            top, behind 1 gate         440.3 (422.5 to 458.9)
+    FF      tile, behind 2 gates       368.5 (349.4 to 395.2)
+            top, behind 1 gate         361.3 (344.9 to 378.5)
+
+So each gating level adds its gate's own delay, about 20 to 25 ps at SS, 15
+to 18 ps at TT and 11 to 14 ps at FF; the tree's levelling then brings the
+gated and the ungated flops of each level to within 20 ps of each other in
+the mean at SS. The session fails on a corner it does not know, on a
+missing input and on a gate it can't trace; its first run failed on the
+pclk gate, which it then learnt to time against pclk.
+
+``tests/own/power.tcl`` now lists each clock gate with the share of its
+input clock's edges that reach its output in each window (``make
+own-power``, TT, the same workload activity; idle 2.751 mW against 255.941
+mW sustained, 1.08%, as before). In the idle window 519 of the 630 gates
+pass no edge. The 111 others pass few of the edges they see: the tiles'
+root gates 0.35% of clk, the top's read, stage, valid and drain side gates
+0.25%, and one APB counter gate 0.02% of its clock. The tiles' 80 valid
+gates (five in each tile: its own, and two in each column) pass every edge
+they see, but see only what the root gate passes. Closed
+for the whole window: at the top the skid entry and port gates, the
+broadcast and weight sequencer data gates, the drain's capture, entry,
+token and output gates, and the APB copy, snapshot and two counter gates;
+in each tile the bank, row, result, stage, convert, multiply, tree, act,
+weight and both token gates.

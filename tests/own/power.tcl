@@ -23,10 +23,14 @@ proc group_mw {power group} {
 # cell whose output carries a clock, the clock gates among them), register
 # (a cell with a register clock pin) or logic. Also counts the clock gates
 # whose output toggles in the window. Returns a dict level -> kind -> mW, with
-# gates_open and gates_closed per level.
+# gates_open and gates_closed per level, and under "gates" each clock gate's
+# name, the tile's prefix and the bit indices replaced, with the number of
+# such gates open (any toggle at the output in the window) and closed, and
+# the sum over them of the share of their input clock's edges that reach
+# the output.
 proc power_breakdown {} {
   set scene [sta::cmd_scene]
-  set result [dict create]
+  set result [dict create gates {}]
   foreach level {top tiles} {
     foreach kind {clock register logic gates_open gates_closed} {
       dict set result $level $kind 0
@@ -44,8 +48,19 @@ proc power_breakdown {} {
         set kind clock
         if {$gate} {
           set density [lindex [get_property $pin activity] 0]
-          dict set result $level [expr {$density > 0 ? "gates_open" : "gates_closed"}] \
-            [expr {[dict get $result $level [expr {$density > 0 ? "gates_open" : "gates_closed"}]] + 1}]
+          set state [expr {$density > 0 ? "open" : "closed"}]
+          dict set result $level gates_$state [expr {[dict get $result $level gates_$state] + 1}]
+          set name [regsub -all {\[\d+\]} [regsub {^u_tile_x\d+y\d+/} [get_full_name $inst] {tile/}] {[N]}]
+          if {![dict exists $result gates $name]} {
+            dict set result gates $name {open 0 closed 0 passed 0.0}
+          }
+          dict set result gates $name $state [expr {[dict get $result gates $name $state] + 1}]
+          # The share of the gate's input clock edges that reach its output
+          set input [lindex [get_property [get_pins [get_full_name $inst]/CLK] activity] 0]
+          if {!($input > 0)} {
+            error "clock gate [get_full_name $inst] sees no clock at its CLK pin"
+          }
+          dict set result gates $name passed [expr {[dict get $result gates $name passed] + $density / $input}]
         }
         break
       }
@@ -117,6 +132,15 @@ if {[catch {
     set power [sta::design_power [sta::cmd_scene]]
     set cells_mw [expr {[group_mw $power total] - [group_mw $power macro] - [group_mw $power pad]}]
     set breakdown [power_breakdown]
+    set gates_file [open $folder/$window.gates.txt w]
+    puts $gates_file "# clock gates in the $window window: name (tile/ for each tile, \[N\] for each index), open, closed,\
+      mean share of the input clock's edges passed in %"
+    foreach name [lsort [dict keys [dict get $breakdown gates]]] {
+      set counts [dict get $breakdown gates $name]
+      puts $gates_file [format "%s %d %d %.2f" $name [dict get $counts open] [dict get $counts closed] \
+        [expr {100.0 * [dict get $counts passed] / ([dict get $counts open] + [dict get $counts closed])}]]
+    }
+    close $gates_file
     foreach level {top tiles} {
       foreach kind {clock register logic} {
         puts [format "FIGURE %s_%s_%s_mw %.3f" $window $level $kind [dict get $breakdown $level $kind]]
@@ -179,6 +203,16 @@ if {[catch {
       puts $summary [format "%-10s %-6s %10.3f %10.3f %10.3f %8d %8d" $window $level \
         [dict get $parts clock] [dict get $parts register] [dict get $parts logic] \
         [dict get $parts gates_open] [dict get $parts gates_closed]]
+    }
+  }
+  foreach state {open closed} {
+    puts $summary ""
+    puts $summary "clock gates $state at idle (tile/: in each tile; gates open, closed, mean share of the input clock passed):"
+    dict for {name counts} [dict get $results idle breakdown gates] {
+      if {[dict get $counts $state]} {
+        puts $summary [format "  %-66s %4d %4d %6.2f%%" $name [dict get $counts open] [dict get $counts closed] \
+          [expr {100.0 * [dict get $counts passed] / ([dict get $counts open] + [dict get $counts closed])}]]
+      }
     }
   }
   puts $summary ""

@@ -77,7 +77,7 @@ runs. The figures below come from commit e340b61 (top route 10, tile route
 | Timing views against flat timing with the derates | a few ps (check: 3 ps) | 942 of 944 arc comparisons within 3 ps (late and early views, func and shift, SS and FF); res_valid late rise at SS 3.1 ps in both modes | `tests/own/views_agree.py` on top route 10's views (runs/top_signoff.rst) |
 | Adjacent tile clock pins | 30 ps | 13.1 ps at SS, 13.1 at TT, 12.6 at FF, extracted | tests/own/clock_tree.tcl on top route 10 |
 | Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +193.8 at TT, +278.2 at FF; hold +13.7 ps at SS, +2.5 ps at FF; shift passes at SS, TT and FF | tests/own/flat_timing.tcl on top route 10 |
-| Idle power ratio | at most 15% | 1.08% (2.75 mW idle, 255.9 mW sustained, TT, all nets annotated); idle: clock tree 2.03 mW, registers 0.36, logic 0.36; 519 of 630 clock gates closed | tests/own/power.tcl on top route 10 and tile route 3 |
+| Idle power ratio | at most 15% | 1.08% (2.75 mW idle, 255.9 mW sustained, TT, all nets annotated); idle: clock tree 2.03 mW, registers 0.36, logic 0.36; 519 of 630 clock gates pass no edge, the tiles' root gates 0.35% of clk; each gating level adds 20 to 25 ps at SS | tests/own/power.tcl and tests/own/clock_gating.tcl on top route 10 and tile route 3 |
 | Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 9 |
 | Top power, sustained workload (TT) | | 255.2 mW, each tile counted with its own run; 255.9 mW flat at gate level | top sign-off 9; tests/own/power.tcl on top route 10 |
 
@@ -113,7 +113,8 @@ Vt shares. It prints `N passed, N failed` at the end.
     make top-views     # top: LEF, and Liberty in func and shift at SS, TT and FF
     make own-flat      # flat timing of dpe with its 16 tiles, func and shift at SS and FF
     make own-clock     # insertion and skew over both levels at SS, TT and FF, adjacent tile pins
-    make own-power     # idle against sustained power from gate-level activity, by level and kind
+    make own-clock-gating  # each clock gating level's gate delay and the insertion of the flops behind it
+    make own-power     # idle against sustained power from gate-level activity, by level, kind and clock gate
     make own-ir        # static drop per rail over both levels, each tile's current spread along its straps
                        # (after both sign-offs, whose power and drop figures it reads)
     make own-stall-latency  # the bench's stall latency on the final gate-level netlist
