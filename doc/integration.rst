@@ -288,8 +288,15 @@ Known limits
   2.2 ps of it the model writer's own difference without derates. Arcs at
   10 fF read up to 3.1 ps early, those at 5 fF are within 1.4 ps, and the
   input checks within 0.05 ps (runs/top_signoff.rst, Timing views with
-  on-chip variation). The check compares at the SDC's loads only. The
-  clock pins' clock tree path arcs carry no adders.
+  on-chip variation). The check compares at the SDC's loads only.
+- The clock pins' clock tree path arcs in the timing models are the model
+  writer's and carry no adders, and they do not read as insertion delays:
+  in ``dpe_func_slow.lib`` of top route 10 clk's min_clock_tree_path is
+  509.3 ps rising and 570.1 ps falling, its max_clock_tree_path 370.9 and
+  422.6 ps, the min above the max, where the flat run puts the top's
+  registers at 558.8 to 604.5 ps late at SS. The chip's clock tree should
+  take the block's insertion from Clocks and port budgets, not from these
+  arcs.
 - The top's drc has run on 304 of its 1,520 windows, the draw of one whole
   run; the tile's has run on all 81 (runs/drc_coverage.rst).
 - The macro takes a share of the chip's IR budget, with one bump site per

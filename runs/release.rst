@@ -28,13 +28,28 @@ on the thread count in this run.
 Step               Threads    Time              Result
 =================  =========  ================  ============================================
 tile               12         4,369 s           ``6_final.odb`` the same as tile route 3's
-signoff-tile       12 (-j)    393 s             SIGNOFF PASS, 27 checks, runs/signoff.csv unchanged
-top to 5_1_cts     12         about 10 min      every database the same as top route 10's
+signoff-tile       12 (-j)    393 s             SIGNOFF PASS, 27 checks, the tile's rows of runs/signoff.csv unchanged
+top to 5_1_cts     12         648 s             every database the same as top route 10's
 top from 5_cts     12         stopped           ``5_cts.odb`` differs (see above)
 tile (again)       8          0 s               up to date
-signoff-tile       12 (-j)    481 s             SIGNOFF PASS, 27 checks, runs/signoff.csv unchanged
-top from 5_cts     8          (running)
+signoff-tile       12 (-j)    481 s             SIGNOFF PASS, 27 checks, rows unchanged
+top from 5_cts     8          3,392 s           ``5_cts.odb`` the same as top route 10's; the detailed route killed (below)
+signoff-top        12 (-j)    643 s             SIGNOFF FAIL: no ``8_final.odb``
+own-final          8          (running)         builds the top again from the detailed route
 =================  =========  ================  ============================================
+
+The top's detailed route was killed by the kernel's out-of-memory killer at
+about 23:05 UTC, in its second pass, at 15.4 GB resident: four flat timing
+and power sessions of the own checks (on top route 10's databases, outside
+this run) had been started beside it, and the 48 GB machine ran out. So the
+top step failed, the top's sign-off that followed found no final database,
+and the run went on to the own checks, whose first step (``make own-final``)
+began the detailed route again. The detailed route needs about 16 GB, and
+nothing that loads the flat design should run beside it.
+
+The failed sign-off of the top rewrote the top's rows of the clone's
+runs/signoff.csv with the few figures it measured, dropping the others;
+that file is not committed, and a whole run of the top writes them again.
 
 The tile's GDS stream differs from the signed-off one only in the writer's
 dates (``tests/own/gds_same.py``: 5,531,785 records the same, 105 dates left

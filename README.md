@@ -110,7 +110,7 @@ Vt shares. It prints `N passed, N failed` at the end.
                        # its detailed route has not run to the end on a top yet;
                        # TOP_GATE_TREE=1 puts the top's clock gates and ungated registers on a tree of
                        # our own, routed in top route 12 but not signed off)
-    make top-views     # top: LEF, and Liberty in func and shift at SS, TT and FF
+    make top-views     # top: LEF, and late and early Liberty in func and shift at SS, TT and FF
     make own-flat      # flat timing of dpe with its 16 tiles, func and shift at SS and FF
     make own-clock     # insertion and skew over both levels at SS, TT and FF, adjacent tile pins
     make own-clock-gating  # each clock gating level's gate delay and the insertion of the flops behind it
@@ -124,6 +124,14 @@ Vt shares. It prints `N passed, N failed` at the end.
 
 Everything goes under `build/`. Each stage saves a database and reruns only
 when the content of its inputs or settings changes.
+
+The stages take their thread count from `OPENROAD_THREADS` (default 4). The
+tile and the top up to its clock tree stage came out the same on 8, 10 and
+12 threads, but the top's clock tree repair and what follows depend on it:
+top route 10 ran them on 8 threads, so `OPENROAD_THREADS=8` reproduces it
+(runs/release.rst). The top's detailed route needs about 16 GB of memory
+and 2 hours on 8 threads; keep other large sessions (flat timing, power)
+off the machine while it runs.
 
 ## Layout of the repository
 
