@@ -126,8 +126,9 @@ Everything goes under `build/`. Each stage saves a database and reruns only
 when the content of its inputs or settings changes.
 
 The stages take their thread count from `OPENROAD_THREADS` (default 4). The
-tile and the top up to its clock tree stage came out the same on 8, 10 and
-12 threads, but the top's clock tree repair and what follows depend on it:
+tile and the top up to its clock tree stage came out on 12 threads the same
+as in the signed-off runs, which ran on other counts, but the top's clock
+tree repair and what follows depend on it:
 top route 10 ran them on 8 threads, so `OPENROAD_THREADS=8` reproduces it
 (runs/release.rst). The top's detailed route needs about 16 GB of memory
 and 2 hours on 8 threads; keep other large sessions (flat timing, power)
