@@ -35,8 +35,23 @@ tile (again)       8          0 s               up to date
 signoff-tile       12 (-j)    481 s             SIGNOFF PASS, 27 checks, rows unchanged
 top from 5_cts     8          3,392 s           ``5_cts.odb`` the same as top route 10's; the detailed route killed (below)
 signoff-top        12 (-j)    643 s             SIGNOFF FAIL: no ``8_final.odb``
-own-final          8          (running)         builds the top again from the detailed route
+own-final          8          6,135 s           the top again from the detailed route (5,800 s), then the own final checks
+own-flat ...       (-j)       (stopped)         stopped with the session
 =================  =========  ================  ============================================
+
+The second detailed route converged as top route 10's did (5,608, 934, 669,
+5 and 0 violations after its passes) in 5,800 s, and the top's
+``7_detail_route.odb``, ``8_final.odb`` and ``8_final.v`` are byte for byte
+those of top route 10, the databases of top sign-off 9. The SPEF differs
+only in its ``*DATE`` line, and the GDS only in the writer's dates
+(``tests/own/gds_same.py``: 16,940,237 records the same, 201 dates left
+out). So the build from a clean checkout gives the signed-off design of
+both levels.
+
+Not yet done: this run's sign-off of the top and its own checks. The next
+``make signoff`` in the same folder finds every stage up to date, so it runs
+both sign-offs and the own checks alone; that invocation is the one to time
+and compare with the README.
 
 The top's detailed route was killed by the kernel's out-of-memory killer at
 about 23:05 UTC, in its second pass, at 15.4 GB resident: four flat timing

@@ -46,8 +46,10 @@ signoff/pending holds that row alone; there is no bench pending list. Open
 for the release: the top's drc has run on 304 of its 1,520 windows (one
 draw); `make check-views` fails on one arc of the timing views, which now
 carry the block's derates, by 0.1 ps over its 3 ps (doc/integration.rst,
-Known limits); and `make signoff` from a clean checkout has started
-(runs/release.rst) but not yet run through.
+Known limits); and `make signoff` from a clean checkout has built both
+levels byte for byte as the signed-off databases (the top with
+`OPENROAD_THREADS=8`), but has not yet run the top's sign-off and the own
+checks on them (runs/release.rst).
 runs/top_route.rst, runs/top_signoff.rst and runs/tile_signoff.rst give the
 runs. The figures below come from commit e340b61 (top route 10, tile route
 3) unless a row names another run.
