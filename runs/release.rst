@@ -36,7 +36,7 @@ signoff-tile       12 (-j)    481 s             SIGNOFF PASS, 27 checks, rows un
 top from 5_cts     8          3,392 s           ``5_cts.odb`` the same as top route 10's; the detailed route killed (below)
 signoff-top        12 (-j)    643 s             SIGNOFF FAIL: no ``8_final.odb``
 own-final          8          6,135 s           the top again from the detailed route (5,800 s), then the own final checks
-own-flat ...       (-j)       (stopped)         stopped with the session
+own-flat ...       (-j)       (stopped)         stopped to run the sign-offs again (below)
 =================  =========  ================  ============================================
 
 The second detailed route converged as top route 10's did (5,608, 934, 669,
@@ -48,10 +48,22 @@ only in its ``*DATE`` line, and the GDS only in the writer's dates
 out). So the build from a clean checkout gives the signed-off design of
 both levels.
 
-Not yet done: this run's sign-off of the top and its own checks. The next
-``make signoff`` in the same folder finds every stage up to date, so it runs
-both sign-offs and the own checks alone; that invocation is the one to time
-and compare with the README.
+A third ``make signoff`` in the same folder (``OPENROAD_THREADS=8
+SIGNOFF_JOBS=14``, from 01:03 UTC on 2026-12-26) found every stage up to
+date and ran the sign-offs::
+
+    tile           1 s      up to date
+    signoff-tile   373 s    SIGNOFF PASS dpe_tile: 27 passed
+    top            1 s      up to date
+    signoff-top    1,923 s  SIGNOFF PASS dpe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    own-final      132 s    pass
+
+Both sign-offs wrote their figures with ``--record``, and the clone's
+runs/signoff.csv came out the same as the committed one, whose rows came
+from commit e340b61: the figures of the README's table. The own checks that
+follow (flat timing, clock, scan, power, IR) were stopped with the session,
+so the release is not yet run through: those steps, one whole uninterrupted
+invocation to time, and the v1.0 tag remain.
 
 The top's detailed route was killed by the kernel's out-of-memory killer at
 about 23:05 UTC, in its second pass, at 15.4 GB resident: four flat timing

@@ -48,8 +48,9 @@ draw); `make check-views` fails on one arc of the timing views, which now
 carry the block's derates, by 0.1 ps over its 3 ps (doc/integration.rst,
 Known limits); and `make signoff` from a clean checkout has built both
 levels byte for byte as the signed-off databases (the top with
-`OPENROAD_THREADS=8`), but has not yet run the top's sign-off and the own
-checks on them (runs/release.rst).
+`OPENROAD_THREADS=8`), and its sign-offs passed with `--record` rows the
+same as those in runs/signoff.csv, but its own checks have not yet run
+through (runs/release.rst).
 runs/top_route.rst, runs/top_signoff.rst and runs/tile_signoff.rst give the
 runs. The figures below come from commit e340b61 (top route 10, tile route
 3) unless a row names another run.
