@@ -5,7 +5,8 @@ OWN_SCAN_TILE_DESIGN ?= $(BUILD)/dpe_tile/3_place.odb
 OWN_SCAN_TOP_CHAINS ?= $(BUILD)/dpe/reports/scan_chains.txt
 OWN_SCAN_TILE_CHAINS ?= $(BUILD)/dpe_tile/reports/3_2_scan_chains.txt
 OWN_SCAN_SIMULATOR ?= verilator
-OWN_SCAN_THREADS ?= $(OPENROAD_THREADS)
+# Its own count: the script takes 1 to 4, and OPENROAD_THREADS may be more
+OWN_SCAN_THREADS ?= 4
 OWN_SCAN_DIR ?= $(BUILD)/own/scan_top
 
 .PHONY: own-scan-top
