@@ -15,8 +15,8 @@ step signoff-tile signoff run signoff/dpe_tile.toml -j "$jobs" --record
 step top make top-final
 step signoff-top signoff run signoff/dpe.toml -j "$jobs" --record
 step own-final make own-final
-step own-flat make -j3 own-flat
-step own-clock make -j2 own-clock
+step own-flat make -k -j3 own-flat
+step own-clock make -k -j2 own-clock
 step own-scan-top make own-scan-top OWN_SCAN_TOP_DESIGN=build/dpe/8_final.v OWN_SCAN_TILE_DESIGN=build/dpe_tile/6_final.v
 step own-power make own-power
 step own-ir make own-ir
