@@ -277,7 +277,7 @@ Known limits
   the 5% derates (tests/own/clock_tree.tcl on top route 10): insertion
   493.0 to 642.0 ps at SS against 600, skew 149.0 ps at SS and 112.2 ps at
   TT against 100. FF passes (304.5 to 395.2 ps, 90.7 ps), and adjacent tile
-  clock pins are within 13.1 ps. The port budgets count from the top's
+  clock pins are within 13.6 ps. The port budgets count from the top's
   registers' mean arrival, so the synchronous interfaces are not affected
   beyond the figures in Clocks and port budgets.
 - The timing models carry the block's 5% derates as adders on each port arc

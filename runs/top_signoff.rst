@@ -558,7 +558,7 @@ and tile route 3:
       SS  insertion 493.0 to 642.0 ps (FAIL, limit 600), skew 149.0 ps (FAIL)
       TT  insertion 373.4 to 485.6 ps, skew 112.2 ps (FAIL)
       FF  insertion 304.5 to 395.2 ps, skew 90.7 ps (PASS)
-      adjacent tile clock pins within 13.1 ps (SS), 13.1 ps (TT), 12.6 ps (FF)
+      adjacent tile clock pins within 13.6 ps (SS), 13.1 ps (TT), 12.6 ps (FF)
 
   As on top route 9, whose clock tree this run repeated. The trials on this
   placement and what limits the figure are in runs/top_route.rst (Clock tree

@@ -78,7 +78,7 @@ runs. The figures below come from commit e340b61 (top route 10, tile route
 | Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 85.0% | tile sign-off 9, top sign-off 9 |
 | Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 493.0 to 642.0 ps at SS (fails), 373.4 to 485.6 ps at TT, 304.5 to 395.2 ps at FF; skew 149.0 ps at SS and 112.2 ps at TT (fail), 90.7 ps at FF; top route 12, not signed off: 390.8 to 514.5 ps and 123.8 ps at SS, 107.5 ps at TT, 95.5 ps at FF | tests/own/clock_tree.tcl on top routes 10 and 12 |
 | Timing views against flat timing with the derates | a few ps (check: 3 ps) | 942 of 944 arc comparisons within 3 ps (late and early views, func and shift, SS and FF); res_valid late rise at SS 3.1 ps in both modes | `tests/own/views_agree.py` on top route 10's views (runs/top_signoff.rst) |
-| Adjacent tile clock pins | 30 ps | 13.1 ps at SS, 13.1 at TT, 12.6 at FF, extracted | tests/own/clock_tree.tcl on top route 10 |
+| Adjacent tile clock pins | 30 ps | 13.6 ps at SS, 13.1 at TT, 12.6 at FF, extracted | tests/own/clock_tree.tcl on top route 10 |
 | Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +193.8 at TT, +278.2 at FF; hold +13.7 ps at SS, +2.5 ps at FF; shift passes at SS, TT and FF | tests/own/flat_timing.tcl on top route 10 |
 | Idle power ratio | at most 15% | 1.08% (2.75 mW idle, 255.9 mW sustained, TT, all nets annotated); idle: clock tree 2.03 mW, registers 0.36, logic 0.36; 519 of 630 clock gates pass no edge, the tiles' root gates 0.35% of clk; each gating level adds 20 to 25 ps at SS | tests/own/power.tcl and tests/own/clock_gating.tcl on top route 10 and tile route 3 |
 | Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 9 |
