@@ -1,14 +1,123 @@
 Release run
 ===========
 
-``make signoff`` (flow/signoff.sh) from a clean clone of the repository at
-commit 118274a, with ``build/`` a link to an empty folder, begun on
-2026-12-25 at 20:17 UTC. It builds both levels from the sources, runs the
+Two runs of ``make signoff`` (flow/signoff.sh) from a clean clone of the
+repository, each with ``build/`` a link to an empty folder. The second ran
+through in one invocation and is the release run; the first, below it,
+was broken by a memory fault and put together again.
+
+Release run 2
+-------------
+
+Commit 67b8429, begun on 2026-12-26 at 02:13 UTC::
+
+    OPENROAD_THREADS=8 SIGNOFF_JOBS=14 make signoff
+
+One invocation from the empty folder, not stopped or resumed. Beside it ran
+three seeds of the top's drc check on 6 cores up to 04:50 UTC
+(runs/drc_coverage.rst), and from 05:23 UTC the hand-off views and their
+check (below), so the times are those of a shared machine.
+
+=============  ========  ==================================================================
+Step           Time      Result
+=============  ========  ==================================================================
+tile           3,482 s   every database the same as tile route 3's
+signoff-tile   405 s     SIGNOFF PASS dpe_tile: 27 passed; its rows of runs/signoff.csv unchanged
+top            6,953 s   every database the same as top route 10's (detailed route 5,800 s)
+signoff-top    1,979 s   SIGNOFF PASS dpe: 29 passed; its rows of runs/signoff.csv unchanged
+own-final      131 s     pass: four-state reset, tile scan shift, Vt shares
+own-flat       960 s     pass: flat timing in both modes at SS, TT and FF
+own-clock      369 s     FAIL at SS and TT, as recorded (signoff/pending); FF not run
+own-scan-top   2 s       FAIL before it ran: ``SCAN_THREADS is '8', expected 1 to 4``
+own-power      1,713 s   pass: idle power against sustained
+own-ir         232 s     pass: static IR drop over both levels
+=============  ========  ==================================================================
+
+The build took 10,435 s (2 h 54 min) and the whole invocation 16,227 s
+(4 h 30 min). It ended with both verdicts, SIGNOFF PASS for dpe_tile and
+for dpe, and ``8 passed, 2 failed`` (own-clock and own-scan-top), so make
+exited non-zero: while the clock row stays in signoff/pending, own-clock
+fails in every run.
+
+Databases. All 37 stage databases and netlists of both levels (``*.odb``,
+``*.v``, ``*.def``) are byte for byte those of tile route 3 and top route
+10, the databases of tile sign-off 9 and top sign-off 9. Their SPEF files
+differ only in the ``*DATE`` line, and their GDS streams only in the
+writer's dates (``tests/own/gds_same.py``: 5,531,785 records the same for
+the tile, 16,940,237 for the top). On 8 threads the tile came out as it
+did on 12 in the first run, and the detailed route of the top took the
+same passes (5,608, 934, 669, 5 and 0 violations).
+
+Sign-off. Both runs wrote their figures with ``--record``, and the clone's
+runs/signoff.csv came out the same as the committed one, whose rows came
+from commit e340b61: the figures of the README's table. The top's drc drew
+the same 304 windows as in the first run (146,476 stock markers, no judged
+one).
+
+Own checks against the README:
+
+- Flat timing: the same figures in every mode and corner (func setup +5.5,
+  +193.8 and +278.2 ps at SS, TT and FF; hold +13.7 ps at SS and +2.5 ps
+  at FF).
+- Clock over both levels: the same insertion and skew at SS and TT
+  (642.0 ps and 149.0 ps at SS, 112.2 ps at TT, both failing as recorded).
+  The adjacent tile clock pins came out within 13.6 ps at SS, where the
+  README and the records gave 13.1 ps; the check's summary on top route 10
+  from before says 13.6 ps too, so the records were wrong and are now
+  corrected. FF did not run, since make stopped at the failing corners;
+  ``make signoff`` now runs every corner (``make -k``), and
+  ``make own-clock-FF`` on the same build gave insertion 304.5 to
+  395.2 ps, skew 90.7 ps and adjacent tile pins within 12.6 ps, a pass, as
+  recorded.
+- Scan shift through the top's 17 chains did not run: the step handed the
+  scan script ``OPENROAD_THREADS`` (8), and the script takes 1 to 4. It now
+  takes its own count (``OWN_SCAN_THREADS``, 4). ``make own-scan-top
+  OWN_SCAN_THREADS=4`` on the same build's final netlists passed through
+  all 17 chains (3,106 and 3,107 flops on the clk chains, 144 on the pclk
+  chain, no wrong or unknown bit) in 567 s.
+- Idle power: the same figures, 1.08% (2.751 mW idle against 255.941 mW
+  sustained at TT, every net annotated), with 519 of the 630 clock gates
+  closed at idle.
+- IR over both levels: the same figures, 1.30% on VDD and 1.81% on VSS.
+- Outside ``make signoff``, on the same build: ``make own-stall-latency``
+  gave 4 cycles at gate level, and ``make own-clock-gating`` the same
+  gate delays of each level at SS, TT and FF as recorded (mean 25.0, 21.7
+  and 20.4 ps at SS for the tile's two levels and the top's one).
+
+Hand-off. ``make handoff`` on the same build took 1,745 s (the six top
+views sessions and the scan chain description) and ``make check-views``
+276 s. The top's LEF, SDC, netlist and scan chain description are the same
+as those of the earlier hand-off of top route 10, and its late and early
+func views at SS and FF are the same as those that the previous views
+check read (runs/top_signoff.rst, Timing views with on-chip variation).
+Its shift views at SS and FF list scan_en's clk and pclk arcs in the other
+order, and are the same line for line once sorted; the model writer's
+order of a pin's arcs is not fixed from one session to the next. check-views gave what the README
+gives: LEF, GDS labels and netlist agree (557 ports on the planned sides),
+every arc within 3 ps of the flat run with the derates except res_valid's
+late rising arc at SS in both modes (3.1 ps), so it fails with those two
+problems.
+
+Found and changed after this run (the flow's stages are untouched):
+
+- own-scan-top's thread count (commit c9d91f9);
+- ``make -k`` for the flat timing and clock checks in flow/signoff.sh
+  (commit 1664ac5);
+- the adjacent tile pin figure at SS in the README, the specification's
+  pending row, the integration notes and runs/top_signoff.rst (commit
+  19879d1).
+
+Release run 1
+-------------
+
+``make signoff`` from a clean clone of the repository at commit 118274a,
+with ``build/`` a link to an empty folder, begun on 2026-12-25 at
+20:17 UTC. It builds both levels from the sources, runs the
 whole sign-off of each with ``--record``, then the own checks on the final
 databases.
 
 Thread counts
--------------
+~~~~~~~~~~~~~
 
 The run began with ``OPENROAD_THREADS=12 SIGNOFF_JOBS=12``. Every stage of
 the tile and of the top up to the top's clock tree stage (``5_1_cts``) gave
@@ -62,8 +171,7 @@ Both sign-offs wrote their figures with ``--record``, and the clone's
 runs/signoff.csv came out the same as the committed one, whose rows came
 from commit e340b61: the figures of the README's table. The own checks that
 follow (flat timing, clock, scan, power, IR) were stopped with the session,
-so the release is not yet run through: those steps, one whole uninterrupted
-invocation to time, and the v1.0 tag remain.
+so this run did not run through; release run 2 (above) did.
 
 The top's detailed route was killed by the kernel's out-of-memory killer at
 about 23:05 UTC, in its second pass, at 15.4 GB resident: four flat timing

@@ -71,6 +71,8 @@ top route 12          global rt.   -5.6      -0.01     -8.1       7         n/a 
 top route 12          final        +72.5     0         -29.6      n/a       0      n/a          top_route.rst
 top route 12          ECO          +72.5     0         -23.0      n/a       0      n/a          top_route.rst
 top route 12          ECO route    +72.5     0         +0.3       n/a       1,737  n/a          top_route.rst
+release run 2 (tile)  sign-off     +5.5      0         +7.4       0         0      4,171        release.rst
+release run 2 (top)   sign-off     +49.9     0         +5.8       n/a       0      3,418        release.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).

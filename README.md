@@ -42,15 +42,27 @@ it was not signed off and the option is off by default (runs/top_route.rst,
 Top route 12). Tile sign-off 10 at commit ada8590 passed with the figures
 of tile sign-off 9.
 
-signoff/pending holds that row alone; there is no bench pending list. Open
-for the release: the top's drc has run on 304 of its 1,520 windows (one
-draw); `make check-views` fails on one arc of the timing views, which now
-carry the block's derates, by 0.1 ps over its 3 ps (doc/integration.rst,
-Known limits); and `make signoff` from a clean checkout has built both
-levels byte for byte as the signed-off databases (the top with
-`OPENROAD_THREADS=8`), and its sign-offs passed with `--record` rows the
-same as those in runs/signoff.csv, but its own checks have not yet run
-through (runs/release.rst).
+signoff/pending holds that row alone; there is no bench pending list.
+
+Release: `OPENROAD_THREADS=8 SIGNOFF_JOBS=14 make signoff` from a clean
+clone of commit 67b8429 with `build/` empty ran through in one invocation
+(release run 2, runs/release.rst): the build took 2 h 54 min and gave every
+database of both levels byte for byte as tile route 3 and top route 10,
+both sign-offs passed with `--record` rows the same as those in
+runs/signoff.csv, and the own checks gave the figures below, except for two
+faults in the run's own steps that later commits mend (the top's scan shift
+did not start on 8 threads, and the clock check's FF corner was not
+reached); each of those ran on the same build afterwards and matched. The
+one figure that differed was the adjacent tile clock pins at SS, 13.6 ps,
+which this README had as 13.1 ps; the clock check's earlier summary on top
+route 10 gives 13.6 ps too, and the table now does. Still open for the
+release, so v1.0 is not tagged: the top's drc has run on 720 of its
+1,520 windows in four draws, and the draws favour the strips and channels,
+so covering the rest by seeds would take some 70 more
+(runs/drc_coverage.rst); and `make check-views` fails on one arc of the
+timing views, which carry the block's derates, by 0.1 ps over its 3 ps
+(doc/integration.rst, Known limits).
+
 runs/top_route.rst, runs/top_signoff.rst and runs/tile_signoff.rst give the
 runs. The figures below come from commit e340b61 (top route 10, tile route
 3) unless a row names another run.
@@ -123,7 +135,8 @@ Vt shares. It prints `N passed, N failed` at the end.
     make own-stall-latency  # the bench's stall latency on the final gate-level netlist
     make check-views   # hand-off views: ports, sides and layers agree, Liberty against flat timing
     make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and the top's scan chains
-    make signoff       # all of the above, the whole sign-off of each level and the own checks (hours)
+    make signoff       # both levels to GDS, the whole sign-off of each with --record, then the own checks:
+                       # own-final, own-flat, own-clock, own-scan-top, own-power and own-ir (4 h 30 min in release run 2)
 
 Everything goes under `build/`. Each stage saves a database and reruns only
 when the content of its inputs or settings changes.
@@ -133,7 +146,7 @@ tile and the top up to its clock tree stage came out on 12 threads the same
 as in the signed-off runs, which ran on other counts, but the top's clock
 tree repair and what follows depend on it:
 top route 10 ran them on 8 threads, so `OPENROAD_THREADS=8` reproduces it
-(runs/release.rst). The top's detailed route needs about 16 GB of memory
+(runs/release.rst; release run 2 built both levels on 8 threads). The top's detailed route needs about 16 GB of memory
 and 2 hours on 8 threads; keep other large sessions (flat timing, power)
 off the machine while it runs.
 
