@@ -6,17 +6,19 @@ Top, on top route 10's GDS
 
 On ASAP7 the drc check runs the flow's KLayout deck on a draw of 304 of the
 top's 1,520 windows, a 40 by 38 grid over the 399.276 x 371.520 um die
-(9.982 x 9.777 um windows). Four draws have run on top route 10's layout:
+(9.982 x 9.777 um windows). Five draws have run on top route 10's layout:
 
-- D, the draw of the whole top sign-off of the release run
-  (runs/release.rst, on that run's ``build/dpe/8_final.gds``, sha256
-  ``da1927c7...``, whose layout ``tests/own/gds_same.py`` finds the same as
-  top route 10's stream apart from the writer's dates);
-- seeds 1, 2 and 3, each a run of the drc check alone on top route 10's
-  stream (``build/dpe/8_final.gds``, sha256 ``982f5bd8...``), one at a time
-  on 6 cores beside the second release run's hardening on 8 threads::
+- D, the draw of the whole top sign-off of both release runs
+  (runs/release.rst; in the first, on that run's ``build/dpe/8_final.gds``,
+  sha256 ``da1927c7...``, whose layout ``tests/own/gds_same.py`` finds the
+  same as top route 10's stream apart from the writer's dates; the second
+  drew the same 304 windows);
+- seeds 1 to 4, each a run of the drc check alone on top route 10's stream
+  (``build/dpe/8_final.gds``, sha256 ``982f5bd8...``), one at a time, seeds
+  1 to 3 on 6 cores beside the second release run's hardening on 8
+  threads, and seed 4 on 12 cores beside its clock gating check::
 
-      signoff run signoff/dpe.toml --only drc --seed N -j 6 --out (own folder)
+      signoff run signoff/dpe.toml --only drc --seed N -j 6 --out (own folder)    # seed 4: -j 12
 
 =====  =======  ===========  =====  ======  =============  =======
 Draw   Windows  New windows  Union  Judged  Stock markers  Time
@@ -25,80 +27,82 @@ D      304      304          304    0       146,476        1,914 s
 1      304      171          475    0       147,081        2,696 s
 2      304      128          603    0       146,759        2,854 s
 3      304      117          720    0       144,861        2,913 s
+4      304      94           814    0       145,065        1,816 s
 =====  =======  ===========  =====  ======  =============  =======
 
 Each passed its three items (``gds/wires``, ``gds/cells`` and ``deck``) with
 no judged marker; the stock markers lie in the 14 rules that stock blocks
-break too. D's time is the drc check's within the whole sign-off on 14
-cores. ``tests/own/drc_windows.py`` read the windows from the clips of the
-four runs and gives (D for the release run's draw, . for a window that has
-not run)::
+break too. D's time is the drc check's within the whole sign-off of the
+first release run on 14 cores. ``tests/own/drc_windows.py`` read the
+windows from the clips of the five runs and gives (D for the release runs'
+draw, . for a window that has not run)::
 
       seed  windows   new  union
          D      304   304    304
          1      304   171    475
          2      304   128    603
          3      304   117    720
+         4      304    94    814
 
     first seed per window, north row first (. for none):
-     37  D 1 . . D . . . . 2 1 1 . . . 1 . . D 1 D . 3 . 3 . . . . 3 . . D 2 1 . . . 1 .
-     36  D D . . . . . . . . D . . . 2 1 3 . . 1 D 1 . 1 3 . . . D 2 . . 2 . . . . 2 . 3
-     35  . 1 . 2 . . . 1 . . D 2 . 2 . . . 3 1 2 D . . . . . . . . . . . . D . . . 3 . D
-     34  . D . . 1 . . D . 2 1 1 . . 1 . D . . 3 1 . . . D 2 . 2 3 3 3 3 . . . 3 . . . .
-     33  . D 2 1 . 3 . . . . 1 2 . . . . . 1 . . 1 . D 1 . D 1 . 1 . . . . . 2 . D 1 D .
-     32  . 1 . D . . . . 2 . 2 . . D D . 3 . . . 3 D . . . . . . D D . . . . . . . . D D
-     31  . D . . . . . . . . . . . 2 . 1 D . . . 2 . . . . . . . . D 1 1 2 2 3 . . . 2 D
-     30  . . . . D . . . . 2 3 D . . D . . 2 . . D 1 . . 3 . . 3 . D . . . . 2 . 3 . 1 .
-     29  2 D D 3 . D 1 D . D D D . . 3 2 . D D 3 1 . D 1 . . D . D . . . D . . D . . . .
-     28  1 D D D 2 D D D D 1 2 3 . D 3 D 1 . D D D . 3 2 . 2 . . 2 . . . . . . . 3 . 1 .
-     27  1 D . . . . . 2 D . 3 1 . . . . 1 . 2 3 1 . . . . . . . . 2 . . D . . 3 . . 3 .
-     26  3 D . . 3 . . . . . 2 D 2 2 1 . . . D 2 D D . 2 . 1 D . 2 . . 3 . D . . . D . 3
-     25  . D . . . . . D . . D D . . . . . . D . D . . . . 2 . . D . . . . D . . . 3 1 3
-     24  3 1 . . 3 . . . 3 . D 2 . 2 . 3 . . . D D . . . . . 2 . . D . 1 D . D . . 3 D 3
-     23  3 1 . 3 . . . . . 1 . . . . . D . . . 1 3 . . . 2 . 2 . 3 3 2 . . . 1 . . 1 D .
-     22  . D . 1 . 2 . . . . D 3 D . . . 1 . . 3 1 . . . . . . 1 D . . . . . 1 3 2 . D D
-     21  D D 2 2 . . . . 1 . D 1 2 1 1 . 3 . . . D . . . . . . . . 2 . . . . 2 . 3 . D D
-     20  D D 3 . . 1 . . . . D 1 1 . D . . 3 1 . . 2 . . 1 . . . . 1 D . . . 2 . . D D D
-     19  D D D D D D D D 1 D D D 2 D 2 2 1 2 3 D D . . D D 2 . 1 D D 2 . . . 1 . D D D D
+     37  D 1 . . D 4 . . . 2 1 1 . . . 1 . . D 1 D . 3 . 3 . . . . 3 . . D 2 1 . . . 1 4
+     36  D D . . . . . . . . D . . . 2 1 3 . 4 1 D 1 . 1 3 . 4 . D 2 . . 2 . . . . 2 . 3
+     35  . 1 . 2 . . 4 1 4 . D 2 . 2 . . 4 3 1 2 D . . . . . . . . 4 . 4 4 D . . . 3 . D
+     34  . D . . 1 . . D . 2 1 1 . . 1 . D . . 3 1 . . . D 2 . 2 3 3 3 3 . 4 . 3 . . . .
+     33  . D 2 1 . 3 4 4 4 . 1 2 . . . . 4 1 . . 1 . D 1 . D 1 . 1 4 . . . . 2 . D 1 D .
+     32  . 1 . D . . . . 2 . 2 4 . D D . 3 . 4 . 3 D . . . . . . D D . . . . 4 . . . D D
+     31  . D . . . . . . . . . . . 2 . 1 D . . . 2 . . 4 . . . . . D 1 1 2 2 3 . . . 2 D
+     30  . 4 . . D . . . . 2 3 D . . D . . 2 . . D 1 . . 3 . . 3 . D . . . . 2 . 3 . 1 .
+     29  2 D D 3 . D 1 D . D D D . . 3 2 . D D 3 1 . D 1 . 4 D . D . . . D . . D . . 4 .
+     28  1 D D D 2 D D D D 1 2 3 . D 3 D 1 . D D D . 3 2 . 2 . . 2 4 . . . . . 4 3 . 1 .
+     27  1 D 4 . 4 . . 2 D 4 3 1 4 . . . 1 . 2 3 1 . . . . . . . . 2 . . D . . 3 . . 3 .
+     26  3 D . . 3 4 . . . . 2 D 2 2 1 . . 4 D 2 D D . 2 . 1 D . 2 . . 3 . D . . . D . 3
+     25  . D . 4 . 4 . D . . D D . . . 4 . . D . D . . . . 2 . . D . . . . D . . . 3 1 3
+     24  3 1 . . 3 . . . 3 . D 2 . 2 . 3 . . . D D . . . . . 2 . 4 D . 1 D . D . . 3 D 3
+     23  3 1 . 3 . . . . . 1 4 . . . . D . . 4 1 3 . . . 2 . 2 . 3 3 2 . . . 1 . . 1 D .
+     22  . D . 1 . 2 . . . . D 3 D . . . 1 . . 3 1 . . . . . . 1 D . . . . 4 1 3 2 4 D D
+     21  D D 2 2 4 . . . 1 . D 1 2 1 1 . 3 . . . D . . . . . . 4 . 2 . . . . 2 . 3 . D D
+     20  D D 3 . . 1 . . . . D 1 1 . D . 4 3 1 . . 2 . . 1 . . . . 1 D . . . 2 . . D D D
+     19  D D D D D D D D 1 D D D 2 D 2 2 1 2 3 D D 4 4 D D 2 . 1 D D 2 . . . 1 4 D D D D
      18  D D D 1 D . 2 . 1 . D D . 3 3 . 2 . . . 1 . D . 2 . D 3 . D 2 D . . . . D . D D
-     17  D D D . 1 . . . D 2 1 1 . D 2 . . 2 . D D . D . . 2 . . . 1 D . . . . 3 . D D D
-     16  D D . . 2 . . 2 . 1 D D 1 . 1 . . 2 D D D 3 . . . . . 2 . . . D . . 1 2 1 . D D
+     17  D D D . 1 . . . D 2 1 1 . D 2 . . 2 . D D 4 D . . 2 . . . 1 D . . . . 3 . D D D
+     16  D D . . 2 . . 2 . 1 D D 1 . 1 4 . 2 D D D 3 . . . . . 2 . . . D 4 . 1 2 1 . D D
      15  D D . 3 . . . . . . D D . . . D 3 1 . . 1 1 . . 1 D 2 . 1 . . 1 D 1 1 . 2 2 D D
-     14  D D . 3 3 . . . . 1 1 D . 1 1 . 3 D 1 . 1 . 3 . D D D . . . 3 . 2 . . . . . D D
-     13  D D 2 D . . . 3 2 . D 1 . . 1 . D . . . D . D . . . D D D . . . . . . . D . D D
-     12  . D 2 . 2 . . 2 . . 1 D . . D . . . 1 D . . . . . 1 . . . 3 . . D . . 2 1 3 D D
-     11  D D . . . . 3 . . . D D 3 . . . 1 D . D 1 . . . . . 2 . . 2 . . D 1 . 3 . . D .
-     10  2 D D 2 D D D D 1 D D D 3 D 1 3 1 D 2 3 D . 3 3 3 . . . . 3 . . D . 2 3 . 3 D .
-      9  1 D D 2 D 1 1 2 2 3 D 1 . D 1 D . 1 D . 1 3 . 2 . . . 3 . 2 2 D . . . . . . 3 .
-      8  . D D 1 2 . . 2 D D 1 2 . . . . . . . D 1 . 1 . . . . . . D . . . . 3 . . 2 1 D
-      7  1 D . 1 . D 1 D . 3 D 1 1 . . . . . 1 3 D . . . 3 1 3 . 2 D . 3 . . D . 3 . D D
-      6  D D . . . 1 1 . . . D 3 . D . . 1 . . . 1 . . . 1 . . D . 3 . . . 2 . 2 . . 3 .
-      5  2 D . 1 . . 2 . D . 2 1 . . 1 1 1 . . 1 . 2 . . 1 . . . 1 D . D . D 2 D 3 . 1 1
-      4  . 1 . 2 3 . . 3 2 . 1 . 3 . 2 . . 1 D D . . . 1 . . . 2 . 3 2 . . . . . . . 3 1
-      3  D D D 1 . . . 3 3 D D 1 . . . . . . . 1 D . . . D . 2 . . D . . . . . . . . D .
-      2  . D . . . . . . 1 . D D . 3 . . . D D 1 D . . 3 . 1 1 . . 3 . 2 2 3 . . . . 3 .
-      1  . D 1 . 3 . . 1 1 3 D 1 2 . D . 3 2 . . . . . . . . D . . D D 2 1 . . . D 2 D .
-      0  1 D 2 1 1 2 2 D . D 1 D 1 D 1 D 1 1 D D D D D D . . D . . . . 2 1 . 3 . . 2 3 .
-    drc_windows: FAIL, 800 of 1520 windows have not run
+     14  D D . 3 3 4 . . . 1 1 D . 1 1 . 3 D 1 . 1 . 3 . D D D . 4 . 3 . 2 . . . . . D D
+     13  D D 2 D . . . 3 2 . D 1 . . 1 4 D . . . D 4 D . 4 . D D D . . . . . . . D . D D
+     12  . D 2 . 2 . . 2 . . 1 D . . D . . . 1 D 4 . . 4 . 1 . 4 . 3 . . D 4 . 2 1 3 D D
+     11  D D . . . . 3 . . . D D 3 . . . 1 D 4 D 1 . . . . . 2 . . 2 . . D 1 . 3 . . D .
+     10  2 D D 2 D D D D 1 D D D 3 D 1 3 1 D 2 3 D 4 3 3 3 4 4 . . 3 . . D . 2 3 . 3 D .
+      9  1 D D 2 D 1 1 2 2 3 D 1 . D 1 D 4 1 D . 1 3 4 2 . . 4 3 . 2 2 D . . . . . . 3 .
+      8  . D D 1 2 4 . 2 D D 1 2 . . . . . . . D 1 . 1 . . . . . . D . . 4 . 3 4 4 2 1 D
+      7  1 D . 1 . D 1 D . 3 D 1 1 4 . . . . 1 3 D . . . 3 1 3 . 2 D 4 3 . . D 4 3 . D D
+      6  D D . . 4 1 1 . . . D 3 . D . . 1 . . . 1 . . . 1 . . D . 3 . 4 . 2 . 2 . . 3 .
+      5  2 D . 1 . 4 2 4 D . 2 1 . 4 1 1 1 . . 1 . 2 . . 1 . . . 1 D . D . D 2 D 3 . 1 1
+      4  . 1 . 2 3 . . 3 2 . 1 4 3 . 2 4 . 1 D D 4 . . 1 . . . 2 . 3 2 . . . . . . . 3 1
+      3  D D D 1 4 . 4 3 3 D D 1 . . . . . . . 1 D . . 4 D . 2 4 . D . . . . . . 4 . D .
+      2  . D . . 4 . . . 1 . D D 4 3 . . . D D 1 D . . 3 4 1 1 . . 3 . 2 2 3 . . . . 3 .
+      1  . D 1 . 3 . . 1 1 3 D 1 2 4 D 4 3 2 4 . . . . 4 . . D . . D D 2 1 . 4 . D 2 D .
+      0  1 D 2 1 1 2 2 D . D 1 D 1 D 1 D 1 1 D D D D D D . . D . . 4 . 2 1 . 3 4 . 2 3 .
+    drc_windows: FAIL, 706 of 1520 windows have not run
 
-So 720 of the 1,520 windows have run, and 800 have not; the top's drc
+So 814 of the 1,520 windows have run, and 706 have not; the top's drc
 coverage is not complete, and the release waits on it.
 
 The draws are not even. Seed 1 shared 133 of its 304 windows with D, where
-an even draw would share about 61; over the four draws 76 windows were drawn
-every time and 800 never, where even draws would give about 2 and 623. The
-windows drawn most often lie over the west and east strips (columns 0, 1,
-38 and 39), the south strip (row 0) and the channels between the tiles
-(columns 10, 11, 19, 20 and 28 to 30; rows 9, 10, 18 to 20, 28 and 29).
-Of the 812 windows that lie wholly inside a tile's outline 263 have run, and
-of the 708 that touch a strip or a channel, 457. Inside the tiles a window
-has come up in about one draw in eleven (549 of 812 never in four draws), so
-covering every one of them by seeds would take some 70 more draws (an
-estimate from these four, not a measurement), at about 32 minutes a draw
-with the machine to itself: some 37 hours.
+an even draw would share about 61; over the five draws 69 windows were
+drawn every time and 706 never, where even draws would give about 0.5 and
+498. The windows drawn most often lie over the west and east strips
+(columns 0, 1, 38 and 39), the south strip (row 0) and the channels between
+the tiles (columns 10, 11, 19, 20 and 28 to 30; rows 9, 10, 18 to 20, 28
+and 29). Of the 812 windows that lie wholly inside a tile's outline 323 have
+run, and of the 708 that touch a strip or a channel, 491. Inside the tiles a
+window has come up in about one draw in ten (489 of 812 never in five
+draws), so covering every one of them by seeds would take some 60 more
+draws (an estimate from these five, not a measurement), at about 30 minutes
+a draw with the machine to itself: some 30 hours.
 
 The tile's windows, which hold the same tile layout as each tile of the top
-(the top merges the tile's GDS), have all run (above); what the unrun top
+(the top merges the tile's GDS), have all run (below); what the unrun top
 windows add to it is the top's own shapes over and around the tiles, which
 no draw has checked there.
 
