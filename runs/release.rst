@@ -92,9 +92,9 @@ func views at SS and FF are the same as those that the previous views
 check read (runs/top_signoff.rst, Timing views with on-chip variation).
 Its shift views at SS and FF list scan_en's clk and pclk arcs in the other
 order, and are the same line for line once sorted; the model writer's
-order of a pin's arcs is not fixed from one session to the next. check-views gave what the README
-gives: LEF, GDS labels and netlist agree (557 ports on the planned sides),
-every arc within 3 ps of the flat run with the derates except res_valid's
+order of a pin's arcs is not fixed from one session to the next.
+check-views gave what the README gives: LEF, GDS labels and netlist agree
+(557 ports on the planned sides), every arc within 3 ps of the flat run with the derates except res_valid's
 late rising arc at SS in both modes (3.1 ps), so it fails with those two
 problems.
 
