@@ -29,6 +29,14 @@ flow/top/scan_description.py          the placed top with one flop's SI pin disc
 model/test_model.py                   16 broken copies of the model (ties away from        every copy failed at least one test
                                       zero, negative flush, first repeated write wins,
                                       drain order reversed and others)
+tests/own/gds_same.py                 the tile's stream cut at 30 MB; the same stream      ends at byte 29999998 without ENDLIB (exit
+                                      with one bit flipped in its middle                   2); record 2997949 (type 0x10) differs
+                                                                                           (exit 1)
+tests/own/drc_windows.py              a run folder without clips; written window lists     no drc/window*.gds; window 40,0 lies off
+                                      with a window off the grid, a window twice in a      the grid; twice in one run; written for
+                                      run, another grid, an unparsed window, a seed        another grid or die; '0;13' is not
+                                      twice and no grid line                               COLUMN,ROW; seed 4 given twice; a run
+                                                                                           before the grid line (each exit 2)
 ====================================  ===================================================  ==========================================
 
 The tile's supply check also found a real fault on its first clean run: the
