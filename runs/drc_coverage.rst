@@ -6,7 +6,7 @@ Top, on top route 10's GDS
 
 On ASAP7 the drc check runs the flow's KLayout deck on a draw of 304 of the
 top's 1,520 windows, a 40 by 38 grid over the 399.276 x 371.520 um die
-(9.982 x 9.777 um windows). Eighteen draws have run on top route 10's
+(9.982 x 9.777 um windows). Nineteen draws have run on top route 10's
 layout:
 
 - D, the draw of the whole top sign-off of both release runs
@@ -14,15 +14,17 @@ layout:
   sha256 ``da1927c7...``, whose layout ``tests/own/gds_same.py`` finds the
   same as top route 10's stream apart from the writer's dates; the second
   drew the same 304 windows);
-- 17 seeds (1 to 4, 6 to 10, 12, 17 to 20, 24, 25 and 28), each a run of
-  the drc check alone on top route 10's stream (``build/dpe/8_final.gds``, sha256 ``982f5bd8...``)::
+- 18 seeds (1 to 4, 6 to 10, 12, 17 to 20, 24, 25, 28 and 39), each a run
+  of the drc check alone on top route 10's stream (``build/dpe/8_final.gds``, sha256 ``982f5bd8...``)::
 
       signoff run signoff/dpe.toml --only drc --seed N -j CORES --out (own folder)
 
   Seeds 1 to 4 ran one at a time (on 6 cores beside the second release
   run, seed 4 on 12). Seeds 5 to 28 ran three or four at a time on 5 or 4
   cores each, the last ones beside the draws of seeds 29 to 43, which were
-  stopped at their clips and kept only for choosing later seeds.
+  stopped at their clips and kept only for choosing later seeds. Seed 39,
+  the one of those draws that added the most windows at the time, then ran
+  alone on 14 cores.
 
 Seeds 5 to 28 were chosen by their draws. A run writes its 304 clips some
 nine minutes after it starts, and only then runs the deck on them, which
@@ -58,15 +60,16 @@ D      304      304          304    0       146,476        1,914 s   14
 24     304      24           1335   0       147,560        4,284 s   4
 25     304      21           1356   0       146,078        4,216 s   4
 28     304      21           1377   0       145,267        4,189 s   4
+39     304      17           1394   0       143,595        1,487 s   14
 =====  =======  ===========  =====  ======  =============  ========  =====
 
 Each passed its three items (``gds/wires``, ``gds/cells`` and ``deck``) with
 no judged marker; the stock markers lie in the 14 rules that stock blocks
 break too. D's time is the drc check's within the whole sign-off of the
-first release run on 14 cores; from seed 6 on, the times are of three or
+first release run on 14 cores; from seed 6 to 28, the times are of three or
 four runs side by side. ``tests/own/drc_windows.py`` read the windows from
 the clips of each run, and its ``--write`` kept them, a line per draw, in
-runs/drc_top_windows.txt (generated; the clips of seeds 6 to 28 were then
+runs/drc_top_windows.txt (generated; the clips of seeds 6 to 39 were then
 deleted, with each run's report and marker list kept). Read back from that
 file, it gives (D for the release runs' draw, . for a window that has not
 run)::
@@ -92,20 +95,21 @@ run)::
         24      304    24   1335
         25      304    21   1356
         28      304    21   1377
-    
+        39      304    17   1394
+
     first seed per window, north row first (. for none):
-     37   D  1 12  7  D  4 28  6 25  2  1  1  8  7  7  1  6 19  D  1  D 25  3  .  3 25  7  . 10  3 12  .  D  2  1  .  . 20  1  4
+     37   D  1 12  7  D  4 28  6 25  2  1  1  8  7  7  1  6 19  D  1  D 25  3  .  3 25  7  . 10  3 12  .  D  2  1  . 39 20  1  4
      36   D  D  8  9  . 10  9  9  8  7  D  7  6  .  2  1  3  6  4  1  D  1 18  1  3  8  4  8  D  2  .  6  2 25  8 25 19  2 10  3
-     35   9  1 20  2  7  8  4  1  4 17  D  2  .  2 24  .  4  3  1  2  D 25 20  .  9  . 17  7  9  4 28  4  4  D 18  .  8  3  .  D
-     34  17  D  . 25  1  6  8  D  .  2  1  1 25 18  1  .  D  . 18  3  1 12  . 18  D  2 24  2  3  3  3  3  8  4  9  3 20 19  6  8
+     35   9  1 20  2  7  8  4  1  4 17  D  2  .  2 24  .  4  3  1  2  D 25 20 39  9  . 17  7  9  4 28  4  4  D 18  .  8  3  .  D
+     34  17  D  . 25  1  6  8  D 39  2  1  1 25 18  1  .  D  . 18  3  1 12 39 18  D  2 24  2  3  3  3  3  8  4  9  3 20 19  6  8
      33  17  D  2  1 18  3  4  4  4 19  1  2  . 19 28 17  4  1  .  8  1  7  D  1  8  D  1  7  1  4 19  .  9 10  2 19  D  1  D  8
-     32  24  1  6  D 19  7 19  9  2 19  2  4  .  D  D 10  3  8  4 10  3  D  7 17  .  6  7  7  D  D 28  .  6 10  4 10  6 17  D  D
+     32  24  1  6  D 19  7 19  9  2 19  2  4 39  D  D 10  3  8  4 10  3  D  7 17  .  6  7  7  D  D 28  .  6 10  4 10  6 17  D  D
      31   9  D  9 28  . 20  8 20  9  7  9 17  .  2  .  1  D  9  8  6  2  . 19  4 28  . 12  . 20  D  1  1  2  2  3 12  6  7  2  D
      30  17  4  6 17  D  9  8  7  .  2  3  D  . 19  D 12  9  2 12  7  D  1  .  7  3 25  8  3  7  D 19 20 19  8  2  7  3 18  1  9
-     29   2  D  D  3  6  D  1  D  6  D  D  D  6  6  3  2  6  D  D  3  1 19  D  1  .  4  D  6  D 24 10 20  D  6  6  D 28 17  4  .
+     29   2  D  D  3  6  D  1  D  6  D  D  D  6  6  3  2  6  D  D  3  1 19  D  1  .  4  D  6  D 24 10 20  D  6  6  D 28 17  4 39
      28   1  D  D  D  2  D  D  D  D  1  2  3  .  D  3  D  1 28  D  D  D  6  3  2  9  2  7 19  2  4 12  6  9 12  6  4  3 17  1 18
      27   1  D  4  .  4 10  7  2  D  4  3  1  4  6  .  7  1  7  2  3  1 12  .  . 17  9  7 20 25  2 20 10  D 25  6  3  . 18  3  9
-     26   3  D 24  7  3  4  6  .  8 19  2  D  2  2  1  7 10  4  D  2  D  D 17  2  .  1  D  .  2  7  8  3  .  D  . 18 10  D  9  3
+     26   3  D 24  7  3  4  6 39  8 19  2  D  2  2  1  7 10  4  D  2  D  D 17  2  .  1  D  .  2  7  8  3  .  D  . 18 10  D  9  3
      25   8  D 18  4  .  4 19  D  7  .  D  D  8  .  8  4 20  9  D  7  D 28 20 17 24  2 10  .  D  7  7  . 17  D 19 18 12  3  1  3
      24   3  1 10  8  3  6 18 18  3 20  D  2  9  2  .  3 10 17 25  D  D  . 18  9 20  .  2 17  4  D  .  1  D 19  D  . 19  3  D  3
      23   3  1  .  3  7  8 24  .  .  1  4  8 10  6  8  D  9 12  4  1  3 17  .  6  2 17  2  7  3  3  2 19 20  .  1  9 12  1  D  8
@@ -113,33 +117,33 @@ run)::
      21   D  D  2  2  4 17  8 19  1 10  D  1  2  1  1 28  3  6  . 24  D  7 25  .  . 24 25  4 12  2 12  .  6  .  2 28  3 18  D  D
      20   D  D  3  6 20  1  8  8 10  7  D  1  1 24  D  8  4  3  1 10  8  2  7 25  1  . 18 24  .  1  D 17  6 24  2  8  .  D  D  D
      19   D  D  D  D  D  D  D  D  1  D  D  D  2  D  2  2  1  2  3  D  D  4  4  D  D  2  8  1  D  D  2  9  . 12  1  4  D  D  D  D
-     18   D  D  D  1  D 19  2  8  1  6  D  D 10  3  3  7  2  . 12 28  1 17  D 12  2 10  D  3 18  D  2  D  6  6 28  .  D 10  D  D
-     17   D  D  D 19  1  . 10  6  D  2  1  1 10  D  2  7  6  2  .  D  D  4  D 17  7  2  8 12  9  1  D 24  .  .  6  3  .  D  D  D
-     16   D  D  7  .  2 17  8  2 12  1  D  D  1  8  1  4  .  2  D  D  D  3  6  8  .  6 25  2  . 12  6  D  4 17  1  2  1  .  D  D
-     15   D  D  6  3  6  8 18 10  9  .  D  D  8  .  7  D  3  1  . 24  1  1 25  .  1  D  2  9  1  6  8  1  D  1  1  7  2  2  D  D
-     14   D  D  9  3  3  4  .  7  9  1  1  D  .  1  1  .  3  D  1 10  1  9  3 10  D  D  D  .  4  6  3  8  2 12  .  8  .  8  D  D
+     18   D  D  D  1  D 19  2  8  1  6  D  D 10  3  3  7  2 39 12 28  1 17  D 12  2 10  D  3 18  D  2  D  6  6 28  .  D 10  D  D
+     17   D  D  D 19  1 39 10  6  D  2  1  1 10  D  2  7  6  2  .  D  D  4  D 17  7  2  8 12  9  1  D 24 39  .  6  3  .  D  D  D
+     16   D  D  7  .  2 17  8  2 12  1  D  D  1  8  1  4  .  2  D  D  D  3  6  8  .  6 25  2 39 12  6  D  4 17  1  2  1 39  D  D
+     15   D  D  6  3  6  8 18 10  9  .  D  D  8 39  7  D  3  1  . 24  1  1 25  .  1  D  2  9  1  6  8  1  D  1  1  7  2  2  D  D
+     14   D  D  9  3  3  4  .  7  9  1  1  D  .  1  1  .  3  D  1 10  1  9  3 10  D  D  D  .  4  6  3  8  2 12 39  8  .  8  D  D
      13   D  D  2  D  .  8  8  3  2  .  D  1  6  .  1  4  D 17  .  6  D  4  D  9  4 28  D  D  D  9  .  7  8 18  .  8  D 20  D  D
      12   9  D  2  .  2 20  7  2 25 12  1  D  6  6  D 10  .  7  1  D  4 18  6  4 24  1  .  4 19  3 19 10  D  4 12  2  1  3  D  D
      11   D  D  6 24 18  9  3 10  9 24  D  D  3 19  .  9  1  D  4  D  1 20 24  . 19 28  2 19 19  2  7 18  D  1 12  3  6  .  D 17
      10   2  D  D  2  D  D  D  D  1  D  D  D  3  D  1  3  1  D  2  3  D  4  3  3  3  4  4 20  8  3 12  .  D  6  2  3  .  3  D 17
-      9   1  D  D  2  D  1  1  2  2  3  D  1  6  D  1  D  4  1  D  6  1  3  4  2 10  6  4  3 12  2  2  D  8  . 17 10  7  .  3  6
+      9   1  D  D  2  D  1  1  2  2  3  D  1  6  D  1  D  4  1  D  6  1  3  4  2 10  6  4  3 12  2  2  D  8  . 17 10  7 39  3  6
       8   .  D  D  1  2  4  9  2  D  D  1  2  8  6 19  .  6  6  .  D  1 25  1  7 17 20 24  6  9  D 28  .  4  6  3  4  4  2  1  D
       7   1  D  8  1 20  D  1  D  .  3  D  1  1  4 12 12 12  7  1  3  D  7  . 17  3  1  3  6  2  D  4  3 12  7  D  4  3 10  D  D
-      6   D  D 18 28  4  1  1  .  .  9  D  3 19  D  .  .  1 12  8  7  1  9 10  .  1 17 20  D 10  3  8  4  9  2  7  2  . 18  3 10
+      6   D  D 18 28  4  1  1  .  .  9  D  3 19  D 39  .  1 12  8  7  1  9 10  .  1 17 20  D 10  3  8  4  9  2  7  2  . 18  3 10
       5   2  D  8  1  7  4  2  4  D 17  2  1 12  4  1  1  1  6  9  1  6  2  8  7  1 28 10  6  1  D  .  D 25  D  2  D  3 17  1  1
       4  12  1 12  2  3  . 10  3  2 19  1  4  3 10  2  4  .  1  D  D  4  9 24  1  . 19  6  2 19  3  2 12 12 19 10  6 19  8  3  1
       3   D  D  D  1  4  9  4  3  3  D  D  1  6  . 10 12  8  .  .  1  D  6 28  4  D  .  2  4 20  D 12  7  6  .  8 17  4  7  D  9
       2   .  D 24 24  4  8 17  .  1  7  D  D  4  3  6  . 20  D  D  1  D  8 28  3  4  1  1 12  6  3 17  2  2  3  .  .  9  9  3 20
       1  10  D  1  8  3  6  6  1  1  3  D  1  2  4  D  4  3  2  4 28  6  6  8  4  6 18  D  9 18  D  D  2  1  7  4 10  D  2  D  9
-      0   1  D  2  1  1  2  2  D  9  D  1  D  1  D  1  D  1  1  D  D  D  D  D  D  7  7  D 17  .  4 25  2  1  6  3  4  6  2  3 12
-    drc_windows: FAIL, 143 of 1520 windows have not run
+      0   1  D  2  1  1  2  2  D  9  D  1  D  1  D  1  D  1  1  D  D  D  D  D  D  7  7  D 17 39  4 25  2  1  6  3  4  6  2  3 12
+    drc_windows: FAIL, 126 of 1520 windows have not run
 
-So 1,377 of the 1,520 windows have run, and 143 have not; the top's drc
+So 1,394 of the 1,520 windows have run, and 126 have not; the top's drc
 coverage is not complete, and the release waits on it.
 
 The draws are not even. Over the five first draws 69 windows were drawn
 every time and 706 never, where even draws would give about 0.5 and 498;
-over the eighteen, 57 were drawn every time, and 143 never. The windows
+over the nineteen, 57 were drawn every time, and 126 never. The windows
 drawn most often lie over the west and east strips (columns 0, 1, 38 and
 39), the south strip (row 0) and the channels between the tiles (columns
 10, 11, 19, 20 and 28 to 30; rows 9, 10, 18 to 20, 28 and 29). After the
@@ -149,10 +153,10 @@ chance near 0.11 a draw (for windows drawn at a chance p in each of n = 15
 draws, never against once stands as (1 - p) / (n p), which is 209 / 407 at
 p = 0.115). The screening makes the draws that ran lean towards windows not
 yet run, so this is an estimate, not a measurement; it gives no sign of a
-window that the draw cannot reach. At the yields of the last draws (21 new
-windows of 164), covering the remaining 143 by seeds would take some 30 to
-40 more whole runs, about 9 to 12 hours with the machine to itself (an
-estimate).
+window that the draw cannot reach. At the yields of the last draws (17 to
+21 new windows a run), covering the remaining 126 by seeds would take some
+30 to 40 more whole runs, about 9 to 12 hours with the machine to itself
+(an estimate).
 
 The tile's windows, which hold the same tile layout as each tile of the top
 (the top merges the tile's GDS), have all run (below); what the unrun top
