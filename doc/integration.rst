@@ -282,13 +282,12 @@ Known limits
   beyond the figures in Clocks and port budgets.
 - The timing models carry the block's 5% derates as adders on each port arc
   (Hand-off views). Against the flat extracted run with the derates, on top
-  route 10's views, every arc of both views is within 3 ps in func and shift
-  mode at SS and FF but one: res_valid's rising output in the late view at
-  SS reads 3.1 ps early at its SDC load of 10 fF (734.8 against 737.9 ps),
-  2.2 ps of it the model writer's own difference without derates. Arcs at
-  10 fF read up to 3.1 ps early, those at 5 fF are within 1.4 ps, and the
-  input checks within 0.05 ps (runs/top_signoff.rst, Timing views with
-  on-chip variation). The check compares at the SDC's loads only.
+  route 10's views, every arc of both views is within 2.5 ps at SS and
+  2.3 ps at FF in func and shift mode. The outputs read early, by up to
+  2.5 ps (res_tag[0]'s rising output at its SDC load of 10 fF, 700.8
+  against 703.2 ps at SS), which is the model writer's own difference
+  without the derates (runs/top_signoff.rst, Timing views: the model
+  writer's state). The check compares at the SDC's loads only.
 - The clock pins' clock tree path arcs in the timing models are the model
   writer's and carry no adders, and they do not read as insertion delays:
   in ``dpe_func_slow.lib`` of top route 10 clk's min_clock_tree_path is

@@ -98,7 +98,7 @@ check-views gave what the README gives: LEF, GDS labels and netlist agree
 late rising arc at SS in both modes (3.1 ps), so it fails with those two
 problems.
 
-Found and changed after this run (the flow's stages are untouched):
+Found and changed after this run (no stage up to the final databases changed):
 
 - own-scan-top's thread count (commit c9d91f9);
 - ``make -k`` for the flat timing and clock checks in flow/signoff.sh
@@ -106,6 +106,18 @@ Found and changed after this run (the flow's stages are untouched):
 - the adjacent tile pin figure at SS in the README, the specification's
   pending row, the integration notes and runs/top_signoff.rst (commit
   19879d1).
+- the top's views session reads the SPEF again after the model writer,
+  which had left the outputs' wires changed, so the adders came out short
+  (runs/top_signoff.rst, Timing views: the model writer's state). Its six
+  sessions ran again on top route 10's database in the working build, the
+  hand-off was put together by ``make handoff``'s own copy commands, and
+  ``tests/own/views_agree.py`` ran on it as ``make check-views`` runs it: it
+  passes, with every arc within 2.5 ps at SS and 2.3 ps at FF. Only the
+  clock-to-output tables of the twelve Liberty views changed, by up to
+  2.3 ps; the release run's other hand-off files stand. ``make`` itself was
+  not used for these steps: on that build it took a flow source's date as
+  newer than the clock tree stage and began that stage again, and was
+  stopped before it wrote anything.
 
 Release run 1
 -------------

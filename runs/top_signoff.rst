@@ -630,6 +630,55 @@ input ports' own arrival read 26.6 ps too pessimistic on the inputs and
 failed as well, so the check fails on bad views.
 
 
+Timing views: the model writer's state
+======================================
+
+The one arc that failed above, res_valid's late rise at SS, was traced in
+OpenROAD sessions on the same final database (``8_final.odb`` and
+``8_final.spef`` of top route 10, func mode at SS), each printing the
+latest arrival at res_valid with the derates and without them:
+
+- Timed before ``write_timing_model``, res_valid arrives at 737.9 ps with
+  the derates and 702.8 ps without them, as in the flat run of
+  ``tests/own/views_agree.py``: the derates add 35.1 ps.
+- Timed after it, as flow/top/views.tcl did, the same session gives
+  717.4 and 683.2 ps: the writer leaves the outputs' wires changed, and the
+  adder came out 34.2 ps. That is the 0.9 ps by which the view read short
+  of the flat run's derate effect.
+- Reading ``8_final.spef`` again after the writer puts every one of func
+  mode's 4,120 port figures at SS (2,060 arcs with and without the
+  derates) back to its value from before the writer.
+- The writer can't simply run after the figures: run on timing that has
+  been brought up to date, with the derates set or unset, it wrote
+  res_valid's clock-to-output tables 34.5 ps later at every load, which
+  the adders would count twice. Run first, on a fresh graph, its tables
+  are the block's timing without derates (700.6 ps at res_valid's load
+  against 702.8 ps flat). The tile's writer gave the same file four times
+  in one session (fresh, again, after an update with the derates and after
+  one without), so the tile's views are not affected.
+
+flow/top/views.tcl now reads the SPEF again after the writer. The six
+views sessions ran again on top route 10's database, two at a time on 4
+threads each, 413 to 519 s a session. Only the 374 clock-to-output tables
+of each view changed, by up to 2.3 ps at SS, 1.6 ps at TT and 1.2 ps at FF,
+and the LEF is the same file. ``tests/own/views_agree.py`` on a hand-off
+with these views (func and shift mode, SS and FF, 2 threads)::
+
+    func SS   late  112 of 112 arcs within 3.0 ps    early 112 of 112
+    func FF   late  112 of 112                       early 112 of 112
+    shift SS  late  124 of 124                       early 124 of 124
+    shift FF  late  124 of 124                       early 124 of 124
+
+      port             arc    clock edge  load   Liberty      flat   no derate    diff
+      res_valid        delay  clk   rise  10.0     735.8     737.9     702.8    -2.2
+      res_tag[0]       delay  clk   rise  10.0     700.8     703.2     669.7    -2.5
+
+The check passes: every arc of both views within 2.5 ps at SS and 2.3 ps
+at FF, the worst res_tag[0]'s rising output at 10 fF in both modes, which
+is the model writer's own difference without the derates (2.5 ps at SS
+before the adders, above).
+
+
 Clock gating at idle and by level
 =================================
 

@@ -1,7 +1,8 @@
 # On-chip variation of the top's timing views
 #
-# write_timing_model leaves the SDC's timing derates out of the arcs it
-# writes: its arcs match the block's own timing without derates. The block's
+# write_timing_model, run before the timing is first brought up to date (as
+# flow/top/views.tcl runs it), leaves the SDC's timing derates out of the
+# arcs it writes: its arcs match the block's own timing without derates. The block's
 # own timing with the derates differs from that by a nearly constant amount
 # on each arc (5% of the paths inside the block, less 5% of the clock path
 # on the other side of the check), so that amount is measured here on every

@@ -24,6 +24,15 @@ file mkdir $views_dir
 set name dpe_$::env(TOP_VIEW_NAME)
 set model $views_dir/$name.model.lib
 write_timing_model -library_name $name -cell_name dpe $model
+# The model writer runs on timing not yet brought up to date: after an update
+# (with the derates set or unset) it wrote res_valid's clock-to-output arcs
+# at SS 34.5 ps later, which would count the derates twice with the adders.
+# It also leaves the outputs' wires changed: after it, res_valid's latest
+# arrival at SS read 683.2 ps without the derates, against 702.8 ps before it
+# and in the flat run, so that its adder came out 34.2 ps where the derates
+# add 35.1 ps. Reading the SPEF again puts every one of func mode's 4,120
+# port figures at SS back to its value before the writer.
+read_spef $::env(TOP_BUILD)/8_final.spef
 set start [clock seconds]
 set derated [ocv_port_figures]
 unset_timing_derate

@@ -60,9 +60,9 @@ release, so v1.0 is not tagged: the top's drc has run on 1,394 of its
 1,520 windows in nineteen draws, with no judged marker, and the draws
 favour the strips and channels, so covering the other 126 by seeds would
 take some 30 to 40 more (runs/drc_coverage.rst, which lists each draw's
-windows in runs/drc_top_windows.txt); and `make check-views` fails on one arc of the
-timing views, which carry the block's derates, by 0.1 ps over its 3 ps
-(doc/integration.rst, Known limits).
+windows in runs/drc_top_windows.txt). The timing views were written again
+after this run, with the SPEF read after the model writer, and
+`make check-views` now passes on them (runs/release.rst).
 
 runs/top_route.rst, runs/top_signoff.rst and runs/tile_signoff.rst give the
 runs. The figures below come from commit e340b61 (top route 10, tile route
@@ -90,7 +90,7 @@ runs. The figures below come from commit e340b61 (top route 10, tile route
 | Line and branch coverage | 90% | tile 98.9% and 98.6%, top 100% and 100% | signoff `--only coverage` |
 | Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 85.0% | tile sign-off 9, top sign-off 9 |
 | Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 493.0 to 642.0 ps at SS (fails), 373.4 to 485.6 ps at TT, 304.5 to 395.2 ps at FF; skew 149.0 ps at SS and 112.2 ps at TT (fail), 90.7 ps at FF; top route 12, not signed off: 390.8 to 514.5 ps and 123.8 ps at SS, 107.5 ps at TT, 95.5 ps at FF | tests/own/clock_tree.tcl on top routes 10 and 12 |
-| Timing views against flat timing with the derates | a few ps (check: 3 ps) | 942 of 944 arc comparisons within 3 ps (late and early views, func and shift, SS and FF); res_valid late rise at SS 3.1 ps in both modes | `tests/own/views_agree.py` on top route 10's views (runs/top_signoff.rst) |
+| Timing views against flat timing with the derates | a few ps (check: 3 ps) | all 944 arc comparisons within 2.5 ps at SS and 2.3 ps at FF (late and early views, func and shift), worst res_tag[0] rise at 10 fF | `tests/own/views_agree.py` on top route 10's views written again with the SPEF read after the model writer (runs/top_signoff.rst, Timing views: the model writer's state) |
 | Adjacent tile clock pins | 30 ps | 13.6 ps at SS, 13.1 at TT, 12.6 at FF, extracted | tests/own/clock_tree.tcl on top route 10 |
 | Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +193.8 at TT, +278.2 at FF; hold +13.7 ps at SS, +2.5 ps at FF; shift passes at SS, TT and FF | tests/own/flat_timing.tcl on top route 10 |
 | Idle power ratio | at most 15% | 1.08% (2.75 mW idle, 255.9 mW sustained, TT, all nets annotated); idle: clock tree 2.03 mW, registers 0.36, logic 0.36; 519 of 630 clock gates pass no edge, the tiles' root gates 0.35% of clk; each gating level adds 20 to 25 ps at SS | tests/own/power.tcl and tests/own/clock_gating.tcl on top route 10 and tile route 3 |
