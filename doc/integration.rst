@@ -296,9 +296,9 @@ Known limits
   registers at 558.8 to 604.5 ps late at SS. The chip's clock tree should
   take the block's insertion from Clocks and port budgets, not from these
   arcs.
-- The top's drc has run on 1,394 of its 1,520 windows, in the draws of one
-  whole run and 18 seeds, with no judged marker; the other 126, most of
-  them inside the tiles' outlines, have not run. The tile's drc has run on
+- The top's drc has run on 1,510 of its 1,520 windows, in the draws of one
+  whole run and 31 seeds, with no judged marker; the other 10, 9 of them
+  wholly inside a tile's outline, have not run. The tile's drc has run on
   all 81 of its windows (runs/drc_coverage.rst).
 - The macro takes a share of the chip's IR budget, with one bump site per
   rail every 40 um taken as a point on an M9 strap.

@@ -6,7 +6,7 @@ Top, on top route 10's GDS
 
 On ASAP7 the drc check runs the flow's KLayout deck on a draw of 304 of the
 top's 1,520 windows, a 40 by 38 grid over the 399.276 x 371.520 um die
-(9.982 x 9.777 um windows). Nineteen draws have run on top route 10's
+(9.982 x 9.777 um windows). Thirty-two draws have run on top route 10's
 layout:
 
 - D, the draw of the whole top sign-off of both release runs
@@ -14,7 +14,8 @@ layout:
   sha256 ``da1927c7...``, whose layout ``tests/own/gds_same.py`` finds the
   same as top route 10's stream apart from the writer's dates; the second
   drew the same 304 windows);
-- 18 seeds (1 to 4, 6 to 10, 12, 17 to 20, 24, 25, 28 and 39), each a run
+- 31 seeds (1 to 4, 6 to 10, 12, 17 to 20, 24, 25, 28, 31, 33, 35, 39,
+  43, 44, 48, 53, 64, 77, 82, 91, 105 and 107), each a run
   of the drc check alone on top route 10's stream (``build/dpe/8_final.gds``, sha256 ``982f5bd8...``)::
 
       signoff run signoff/dpe.toml --only drc --seed N -j CORES --out (own folder)
@@ -24,7 +25,8 @@ layout:
   cores each, the last ones beside the draws of seeds 29 to 43, which were
   stopped at their clips and kept only for choosing later seeds. Seed 39,
   the one of those draws that added the most windows at the time, then ran
-  alone on 14 cores.
+  alone on 14 cores. The twelve seeds from 31 on ran three or four at a
+  time on 4 cores each, chosen from a pool of draws (below).
 
 Seeds 5 to 28 were chosen by their draws. A run writes its 304 clips some
 nine minutes after it starts, and only then runs the deck on them, which
@@ -39,37 +41,64 @@ a stopped run and 60 or 72 minutes for a whole one. Seeds 5, 11, 13 to 16,
 windows, against thresholds of 17 to 65). Their decks
 did not run, they count for nothing below, and their folders were deleted.
 
+From seed 31 on, each run was chosen from a pool of draws. Seeds 29 to 107
+were each first run only until their clips were written (some nine minutes
+on one core each) and stopped there, their windows kept in a list on the
+machine that drew them, not in the repository; of those 79 draws, the 14
+in the table (39 among them) then ran in full. Whenever a place was free, the pool's seed whose
+draw added the most windows to those already run and those of the decks
+then running ran in full. Seeds 31, 33 and 43 ran that way side by side,
+beside up to nine draws at a time and the sessions of the timing views
+(runs/top_signoff.rst, Timing views: the model writer's state); then 48, 53
+and 64; then 44, 77 and 82, with 35 as a fourth; then 91, 105 and 107
+beside 35. A draw adds nothing to the coverage by itself: only the whole
+runs in the table count.
+
 =====  =======  ===========  =====  ======  =============  ========  =====
 Draw   Windows  New windows  Union  Judged  Stock markers  Time      Cores
 =====  =======  ===========  =====  ======  =============  ========  =====
-D      304      304          304    0       146,476        1,914 s   14
-1      304      171          475    0       147,081        2,696 s   6
-2      304      128          603    0       146,759        2,854 s   6
-3      304      117          720    0       144,861        2,913 s   6
-4      304      94           814    0       145,065        1,816 s   12
-6      304      85           899    0       145,957        3,600 s   5
-7      304      64           963    0       146,213        3,584 s   5
-8      304      68           1031   0       145,101        3,610 s   5
-9      304      54           1085   0       145,364        3,946 s   5
-10     304      46           1131   0       142,989        3,964 s   5
-12     304      44           1175   0       147,635        4,577 s   4
-17     304      42           1217   0       149,386        4,543 s   4
-19     304      38           1255   0       147,585        4,639 s   4
-18     304      28           1283   0       146,239        4,660 s   4
-20     304      28           1311   0       145,575        4,574 s   4
-24     304      24           1335   0       147,560        4,284 s   4
-25     304      21           1356   0       146,078        4,216 s   4
-28     304      21           1377   0       145,267        4,189 s   4
-39     304      17           1394   0       143,595        1,487 s   14
+D      304      304          304    0       146,476        1,914 s  14
+1      304      171          475    0       147,081        2,696 s  6
+2      304      128          603    0       146,759        2,854 s  6
+3      304      117          720    0       144,861        2,913 s  6
+4      304      94           814    0       145,065        1,816 s  12
+6      304      85           899    0       145,957        3,600 s  5
+7      304      64           963    0       146,213        3,584 s  5
+8      304      68           1031   0       145,101        3,610 s  5
+9      304      54           1085   0       145,364        3,946 s  5
+10     304      46           1131   0       142,989        3,964 s  5
+12     304      44           1175   0       147,635        4,577 s  4
+17     304      42           1217   0       149,386        4,543 s  4
+19     304      38           1255   0       147,585        4,639 s  4
+18     304      28           1283   0       146,239        4,660 s  4
+20     304      28           1311   0       145,575        4,574 s  4
+24     304      24           1335   0       147,560        4,284 s  4
+25     304      21           1356   0       146,078        4,216 s  4
+28     304      21           1377   0       145,267        4,189 s  4
+39     304      17           1394   0       143,595        1,487 s  14
+43     304      14           1408   0       144,865        5,182 s  4
+31     304      14           1422   0       146,274        5,223 s  4
+33     304      12           1434   0       146,633        5,262 s  4
+64     304      11           1445   0       144,216        4,746 s  4
+53     304      12           1457   0       147,978        4,768 s  4
+48     304      12           1469   0       146,888        4,867 s  4
+44     304      7            1476   0       144,823        4,289 s  4
+82     304      10           1486   0       149,193        4,398 s  4
+77     304      7            1493   0       148,889        4,386 s  4
+35     304      6            1499   0       142,971        4,224 s  4
+107    304      4            1503   0       148,006        3,981 s  4
+105    304      4            1507   0       146,332        3,976 s  4
+91     304      3            1510   0       146,513        4,033 s  4
 =====  =======  ===========  =====  ======  =============  ========  =====
 
 Each passed its three items (``gds/wires``, ``gds/cells`` and ``deck``) with
-no judged marker; the stock markers lie in the 14 rules that stock blocks
-break too. D's time is the drc check's within the whole sign-off of the
-first release run on 14 cores; from seed 6 to 28, the times are of three or
-four runs side by side. ``tests/own/drc_windows.py`` read the windows from
+no judged marker; the stock markers lie in rules that stock blocks break
+too (14 rules in the runs up to seed 39; the later ones were not counted
+by rule). D's time is the drc check's within the whole sign-off of the
+first release run on 14 cores; from seed 6 on, except seed 39, the times are
+of three or four runs side by side. ``tests/own/drc_windows.py`` read the windows from
 the clips of each run, and its ``--write`` kept them, a line per draw, in
-runs/drc_top_windows.txt (generated; the clips of seeds 6 to 39 were then
+runs/drc_top_windows.txt (generated; the clips of seeds 6 to 107 were then
 deleted, with each run's report and marker list kept). Read back from that
 file, it gives (D for the release runs' draw, . for a window that has not
 run)::
@@ -96,54 +125,68 @@ run)::
         25      304    21   1356
         28      304    21   1377
         39      304    17   1394
+        43      304    14   1408
+        31      304    14   1422
+        33      304    12   1434
+        64      304    11   1445
+        53      304    12   1457
+        48      304    12   1469
+        44      304     7   1476
+        82      304    10   1486
+        77      304     7   1493
+        35      304     6   1499
+       107      304     4   1503
+       105      304     4   1507
+        91      304     3   1510
 
     first seed per window, north row first (. for none):
-     37   D  1 12  7  D  4 28  6 25  2  1  1  8  7  7  1  6 19  D  1  D 25  3  .  3 25  7  . 10  3 12  .  D  2  1  . 39 20  1  4
-     36   D  D  8  9  . 10  9  9  8  7  D  7  6  .  2  1  3  6  4  1  D  1 18  1  3  8  4  8  D  2  .  6  2 25  8 25 19  2 10  3
-     35   9  1 20  2  7  8  4  1  4 17  D  2  .  2 24  .  4  3  1  2  D 25 20 39  9  . 17  7  9  4 28  4  4  D 18  .  8  3  .  D
-     34  17  D  . 25  1  6  8  D 39  2  1  1 25 18  1  .  D  . 18  3  1 12 39 18  D  2 24  2  3  3  3  3  8  4  9  3 20 19  6  8
-     33  17  D  2  1 18  3  4  4  4 19  1  2  . 19 28 17  4  1  .  8  1  7  D  1  8  D  1  7  1  4 19  .  9 10  2 19  D  1  D  8
-     32  24  1  6  D 19  7 19  9  2 19  2  4 39  D  D 10  3  8  4 10  3  D  7 17  .  6  7  7  D  D 28  .  6 10  4 10  6 17  D  D
-     31   9  D  9 28  . 20  8 20  9  7  9 17  .  2  .  1  D  9  8  6  2  . 19  4 28  . 12  . 20  D  1  1  2  2  3 12  6  7  2  D
-     30  17  4  6 17  D  9  8  7  .  2  3  D  . 19  D 12  9  2 12  7  D  1  .  7  3 25  8  3  7  D 19 20 19  8  2  7  3 18  1  9
-     29   2  D  D  3  6  D  1  D  6  D  D  D  6  6  3  2  6  D  D  3  1 19  D  1  .  4  D  6  D 24 10 20  D  6  6  D 28 17  4 39
-     28   1  D  D  D  2  D  D  D  D  1  2  3  .  D  3  D  1 28  D  D  D  6  3  2  9  2  7 19  2  4 12  6  9 12  6  4  3 17  1 18
-     27   1  D  4  .  4 10  7  2  D  4  3  1  4  6  .  7  1  7  2  3  1 12  .  . 17  9  7 20 25  2 20 10  D 25  6  3  . 18  3  9
-     26   3  D 24  7  3  4  6 39  8 19  2  D  2  2  1  7 10  4  D  2  D  D 17  2  .  1  D  .  2  7  8  3  .  D  . 18 10  D  9  3
-     25   8  D 18  4  .  4 19  D  7  .  D  D  8  .  8  4 20  9  D  7  D 28 20 17 24  2 10  .  D  7  7  . 17  D 19 18 12  3  1  3
-     24   3  1 10  8  3  6 18 18  3 20  D  2  9  2  .  3 10 17 25  D  D  . 18  9 20  .  2 17  4  D  .  1  D 19  D  . 19  3  D  3
-     23   3  1  .  3  7  8 24  .  .  1  4  8 10  6  8  D  9 12  4  1  3 17  .  6  2 17  2  7  3  3  2 19 20  .  1  9 12  1  D  8
-     22  12  D 12  1  .  2  .  . 10 12  D  3  D  .  . 17  1  6 24  3  1  . 24 20 18  . 17  1  D 10  6 17  8  4  1  3  2  4  D  D
-     21   D  D  2  2  4 17  8 19  1 10  D  1  2  1  1 28  3  6  . 24  D  7 25  .  . 24 25  4 12  2 12  .  6  .  2 28  3 18  D  D
-     20   D  D  3  6 20  1  8  8 10  7  D  1  1 24  D  8  4  3  1 10  8  2  7 25  1  . 18 24  .  1  D 17  6 24  2  8  .  D  D  D
-     19   D  D  D  D  D  D  D  D  1  D  D  D  2  D  2  2  1  2  3  D  D  4  4  D  D  2  8  1  D  D  2  9  . 12  1  4  D  D  D  D
-     18   D  D  D  1  D 19  2  8  1  6  D  D 10  3  3  7  2 39 12 28  1 17  D 12  2 10  D  3 18  D  2  D  6  6 28  .  D 10  D  D
-     17   D  D  D 19  1 39 10  6  D  2  1  1 10  D  2  7  6  2  .  D  D  4  D 17  7  2  8 12  9  1  D 24 39  .  6  3  .  D  D  D
-     16   D  D  7  .  2 17  8  2 12  1  D  D  1  8  1  4  .  2  D  D  D  3  6  8  .  6 25  2 39 12  6  D  4 17  1  2  1 39  D  D
-     15   D  D  6  3  6  8 18 10  9  .  D  D  8 39  7  D  3  1  . 24  1  1 25  .  1  D  2  9  1  6  8  1  D  1  1  7  2  2  D  D
-     14   D  D  9  3  3  4  .  7  9  1  1  D  .  1  1  .  3  D  1 10  1  9  3 10  D  D  D  .  4  6  3  8  2 12 39  8  .  8  D  D
-     13   D  D  2  D  .  8  8  3  2  .  D  1  6  .  1  4  D 17  .  6  D  4  D  9  4 28  D  D  D  9  .  7  8 18  .  8  D 20  D  D
-     12   9  D  2  .  2 20  7  2 25 12  1  D  6  6  D 10  .  7  1  D  4 18  6  4 24  1  .  4 19  3 19 10  D  4 12  2  1  3  D  D
-     11   D  D  6 24 18  9  3 10  9 24  D  D  3 19  .  9  1  D  4  D  1 20 24  . 19 28  2 19 19  2  7 18  D  1 12  3  6  .  D 17
-     10   2  D  D  2  D  D  D  D  1  D  D  D  3  D  1  3  1  D  2  3  D  4  3  3  3  4  4 20  8  3 12  .  D  6  2  3  .  3  D 17
-      9   1  D  D  2  D  1  1  2  2  3  D  1  6  D  1  D  4  1  D  6  1  3  4  2 10  6  4  3 12  2  2  D  8  . 17 10  7 39  3  6
-      8   .  D  D  1  2  4  9  2  D  D  1  2  8  6 19  .  6  6  .  D  1 25  1  7 17 20 24  6  9  D 28  .  4  6  3  4  4  2  1  D
-      7   1  D  8  1 20  D  1  D  .  3  D  1  1  4 12 12 12  7  1  3  D  7  . 17  3  1  3  6  2  D  4  3 12  7  D  4  3 10  D  D
-      6   D  D 18 28  4  1  1  .  .  9  D  3 19  D 39  .  1 12  8  7  1  9 10  .  1 17 20  D 10  3  8  4  9  2  7  2  . 18  3 10
-      5   2  D  8  1  7  4  2  4  D 17  2  1 12  4  1  1  1  6  9  1  6  2  8  7  1 28 10  6  1  D  .  D 25  D  2  D  3 17  1  1
-      4  12  1 12  2  3  . 10  3  2 19  1  4  3 10  2  4  .  1  D  D  4  9 24  1  . 19  6  2 19  3  2 12 12 19 10  6 19  8  3  1
-      3   D  D  D  1  4  9  4  3  3  D  D  1  6  . 10 12  8  .  .  1  D  6 28  4  D  .  2  4 20  D 12  7  6  .  8 17  4  7  D  9
-      2   .  D 24 24  4  8 17  .  1  7  D  D  4  3  6  . 20  D  D  1  D  8 28  3  4  1  1 12  6  3 17  2  2  3  .  .  9  9  3 20
-      1  10  D  1  8  3  6  6  1  1  3  D  1  2  4  D  4  3  2  4 28  6  6  8  4  6 18  D  9 18  D  D  2  1  7  4 10  D  2  D  9
-      0   1  D  2  1  1  2  2  D  9  D  1  D  1  D  1  D  1  1  D  D  D  D  D  D  7  7  D 17 39  4 25  2  1  6  3  4  6  2  3 12
-    drc_windows: FAIL, 126 of 1520 windows have not run
+     37    D   1  12   7   D   4  28   6  25   2   1   1   8   7   7   1   6  19   D   1   D  25   3  31   3  25   7  82  10   3  12 107   D   2   1  53  39  20   1   4
+     36    D   D   8   9  48  10   9   9   8   7   D   7   6  53   2   1   3   6   4   1   D   1  18   1   3   8   4   8   D   2  43   6   2  25   8  25  19   2  10   3
+     35    9   1  20   2   7   8   4   1   4  17   D   2  35   2  24 107   4   3   1   2   D  25  20  39   9  43  17   7   9   4  28   4   4   D  18  43   8   3  53   D
+     34   17   D  77  25   1   6   8   D  39   2   1   1  25  18   1  53   D   .  18   3   1  12  39  18   D   2  24   2   3   3   3   3   8   4   9   3  20  19   6   8
+     33   17   D   2   1  18   3   4   4   4  19   1   2  31  19  28  17   4   1  48   8   1   7   D   1   8   D   1   7   1   4  19  48   9  10   2  19   D   1   D   8
+     32   24   1   6   D  19   7  19   9   2  19   2   4  39   D   D  10   3   8   4  10   3   D   7  17  31   6   7   7   D   D  28   .   6  10   4  10   6  17   D   D
+     31    9   D   9  28   .  20   8  20   9   7   9  17   .   2  31   1   D   9   8   6   2 105  19   4  28 107  12  44  20   D   1   1   2   2   3  12   6   7   2   D
+     30   17   4   6  17   D   9   8   7 105   2   3   D  43  19   D  12   9   2  12   7   D   1  48   7   3  25   8   3   7   D  19  20  19   8   2   7   3  18   1   9
+     29    2   D   D   3   6   D   1   D   6   D   D   D   6   6   3   2   6   D   D   3   1  19   D   1  43   4   D   6   D  24  10  20   D   6   6   D  28  17   4  39
+     28    1   D   D   D   2   D   D   D   D   1   2   3  64   D   3   D   1  28   D   D   D   6   3   2   9   2   7  19   2   4  12   6   9  12   6   4   3  17   1  18
+     27    1   D   4  53   4  10   7   2   D   4   3   1   4   6  31   7   1   7   2   3   1  12  35  43  17   9   7  20  25   2  20  10   D  25   6   3  31  18   3   9
+     26    3   D  24   7   3   4   6  39   8  19   2   D   2   2   1   7  10   4   D   2   D   D  17   2  53   1   D  33   2   7   8   3  33   D  43  18  10   D   9   3
+     25    8   D  18   4  64   4  19   D   7  53   D   D   8  43   8   4  20   9   D   7   D  28  20  17  24   2  10  64   D   7   7  77  17   D  19  18  12   3   1   3
+     24    3   1  10   8   3   6  18  18   3  20   D   2   9   2  31   3  10  17  25   D   D  43  18   9  20  82   2  17   4   D  33   1   D  19   D  48  19   3   D   3
+     23    3   1   .   3   7   8  24  91  53   1   4   8  10   6   8   D   9  12   4   1   3  17  64   6   2  17   2   7   3   3   2  19  20  53   1   9  12   1   D   8
+     22   12   D  12   1  48   2 105  44  10  12   D   3   D  82  35  17   1   6  24   3   1  77  24  20  18  33  17   1   D  10   6  17   8   4   1   3   2   4   D   D
+     21    D   D   2   2   4  17   8  19   1  10   D   1   2   1   1  28   3   6  31  24   D   7  25  64 107  24  25   4  12   2  12  31   6  44   2  28   3  18   D   D
+     20    D   D   3   6  20   1   8   8  10   7   D   1   1  24   D   8   4   3   1  10   8   2   7  25   1  53  18  24  91   1   D  17   6  24   2   8  43   D   D   D
+     19    D   D   D   D   D   D   D   D   1   D   D   D   2   D   2   2   1   2   3   D   D   4   4   D   D   2   8   1   D   D   2   9  48  12   1   4   D   D   D   D
+     18    D   D   D   1   D  19   2   8   1   6   D   D  10   3   3   7   2  39  12  28   1  17   D  12   2  10   D   3  18   D   2   D   6   6  28  82   D  10   D   D
+     17    D   D   D  19   1  39  10   6   D   2   1   1  10   D   2   7   6   2  33   D   D   4   D  17   7   2   8  12   9   1   D  24  39  44   6   3  82   D   D   D
+     16    D   D   7  31   2  17   8   2  12   1   D   D   1   8   1   4  33   2   D   D   D   3   6   8   .   6  25   2  39  12   6   D   4  17   1   2   1  39   D   D
+     15    D   D   6   3   6   8  18  10   9  35   D   D   8  39   7   D   3   1  77  24   1   1  25  48   1   D   2   9   1   6   8   1   D   1   1   7   2   2   D   D
+     14    D   D   9   3   3   4  48   7   9   1   1   D  48   1   1  35   3   D   1  10   1   9   3  10   D   D   D   .   4   6   3   8   2  12  39   8   .   8   D   D
+     13    D   D   2   D  77   8   8   3   2  31   D   1   6  33   1   4   D  17  82   6   D   4   D   9   4  28   D   D   D   9  64   7   8  18  33   8   D  20   D   D
+     12    9   D   2  43   2  20   7   2  25  12   1   D   6   6   D  10  82   7   1   D   4  18   6   4  24   1  82   4  19   3  19  10   D   4  12   2   1   3   D   D
+     11    D   D   6  24  18   9   3  10   9  24   D   D   3  19  31   9   1   D   4   D   1  20  24  77  19  28   2  19  19   2   7  18   D   1  12   3   6  33   D  17
+     10    2   D   D   2   D   D   D   D   1   D   D   D   3   D   1   3   1   D   2   3   D   4   3   3   3   4   4  20   8   3  12  53   D   6   2   3  48   3   D  17
+      9    1   D   D   2   D   1   1   2   2   3   D   1   6   D   1   D   4   1   D   6   1   3   4   2  10   6   4   3  12   2   2   D   8  31  17  10   7  39   3   6
+      8    .   D   D   1   2   4   9   2   D   D   1   2   8   6  19  64   6   6  44   D   1  25   1   7  17  20  24   6   9   D  28  82   4   6   3   4   4   2   1   D
+      7    1   D   8   1  20   D   1   D  35   3   D   1   1   4  12  12  12   7   1   3   D   7  43  17   3   1   3   6   2   D   4   3  12   7   D   4   3  10   D   D
+      6    D   D  18  28   4   1   1  64  48   9   D   3  19   D  39  43   1  12   8   7   1   9  10  44   1  17  20   D  10   3   8   4   9   2   7   2  53  18   3  10
+      5    2   D   8   1   7   4   2   4   D  17   2   1  12   4   1   1   1   6   9   1   6   2   8   7   1  28  10   6   1   D  33   D  25   D   2   D   3  17   1   1
+      4   12   1  12   2   3  33  10   3   2  19   1   4   3  10   2   4  64   1   D   D   4   9  24   1  64  19   6   2  19   3   2  12  12  19  10   6  19   8   3   1
+      3    D   D   D   1   4   9   4   3   3   D   D   1   6  91  10  12   8  64  82   1   D   6  28   4   D  77   2   4  20   D  12   7   6 105   8  17   4   7   D   9
+      2   43   D  24  24   4   8  17  31   1   7   D   D   4   3   6  33  20   D   D   1   D   8  28   3   4   1   1  12   6   3  17   2   2   3  44   .   9   9   3  20
+      1   10   D   1   8   3   6   6   1   1   3   D   1   2   4   D   4   3   2   4  28   6   6   8   4   6  18   D   9  18   D   D   2   1   7   4  10   D   2   D   9
+      0    1   D   2   1   1   2   2   D   9   D   1   D   1   D   1   D   1   1   D   D   D   D   D   D   7   7   D  17  39   4  25   2   1   6   3   4   6   2   3  12
+    drc_windows: FAIL, 10 of 1520 windows have not run
 
-So 1,394 of the 1,520 windows have run, and 126 have not; the top's drc
-coverage is not complete, and the release waits on it.
+So 1,510 of the 1,520 windows have run, and 10 have not, 9 of them wholly
+inside a tile's outline; the top's drc coverage is not complete, and the
+release waits on it.
 
 The draws are not even. Over the five first draws 69 windows were drawn
 every time and 706 never, where even draws would give about 0.5 and 498;
-over the nineteen, 57 were drawn every time, and 126 never. The windows
+over the thirty-two, 52 were drawn every time, and 10 never. The windows
 drawn most often lie over the west and east strips (columns 0, 1, 38 and
 39), the south strip (row 0) and the channels between the tiles (columns
 10, 11, 19, 20 and 28 to 30; rows 9, 10, 18 to 20, 28 and 29). After the
@@ -153,10 +196,12 @@ chance near 0.11 a draw (for windows drawn at a chance p in each of n = 15
 draws, never against once stands as (1 - p) / (n p), which is 209 / 407 at
 p = 0.115). The screening makes the draws that ran lean towards windows not
 yet run, so this is an estimate, not a measurement; it gives no sign of a
-window that the draw cannot reach. At the yields of the last draws (17 to
-21 new windows a run), covering the remaining 126 by seeds would take some
-30 to 40 more whole runs, about 9 to 12 hours with the machine to itself
-(an estimate).
+window that the draw cannot reach, and every one of the 10 windows not yet
+run lies in at least one draw of the pool. Chosen from the pool in the same
+way, six more whole runs would cover them (seeds 96, 68, 54 and 45 with two
+new windows each, 95 and 83 with one), some two hours at four runs side
+by side, going by this session's times; that is a plan from the draws,
+not a measurement.
 
 The tile's windows, which hold the same tile layout as each tile of the top
 (the top merges the tile's GDS), have all run (below); what the unrun top
