@@ -296,9 +296,11 @@ Known limits
   registers at 558.8 to 604.5 ps late at SS. The chip's clock tree should
   take the block's insertion from Clocks and port budgets, not from these
   arcs.
-- The top's drc has run on 1,510 of its 1,520 windows, in the draws of one
-  whole run and 31 seeds, with no judged marker; the other 10, 9 of them
-  wholly inside a tile's outline, have not run. The tile's drc has run on
-  all 81 of its windows (runs/drc_coverage.rst).
+- The sign-off drc check runs the deck on a draw of the windows, 304 of the
+  top's 1,520 and 36 of the tile's 81, not on the whole die at once. Every
+  window of both levels has run at least once on the final layouts, the
+  top's in the draws of one whole run and 37 seeds and the tile's in ten
+  seeds, with no judged marker; the markers left lie in the rules that
+  stock blocks break too (runs/drc_coverage.rst).
 - The macro takes a share of the chip's IR budget, with one bump site per
   rail every 40 um taken as a point on an M9 strap.

@@ -6,17 +6,17 @@ Top, on top route 10's GDS
 
 On ASAP7 the drc check runs the flow's KLayout deck on a draw of 304 of the
 top's 1,520 windows, a 40 by 38 grid over the 399.276 x 371.520 um die
-(9.982 x 9.777 um windows). Thirty-two draws have run on top route 10's
-layout:
+(9.982 x 9.777 um windows). Thirty-eight draws have run on top route 10's
+layout, and between them every window has run at least once:
 
 - D, the draw of the whole top sign-off of both release runs
   (runs/release.rst; in the first, on that run's ``build/dpe/8_final.gds``,
   sha256 ``da1927c7...``, whose layout ``tests/own/gds_same.py`` finds the
   same as top route 10's stream apart from the writer's dates; the second
   drew the same 304 windows);
-- 31 seeds (1 to 4, 6 to 10, 12, 17 to 20, 24, 25, 28, 31, 33, 35, 39,
-  43, 44, 48, 53, 64, 77, 82, 91, 105 and 107), each a run
-  of the drc check alone on top route 10's stream (``build/dpe/8_final.gds``, sha256 ``982f5bd8...``)::
+- 37 seeds (1 to 4, 6 to 10, 12, 17 to 20, 24, 25, 28, 31, 33, 35, 39,
+  43, 44, 48, 53, 54, 64, 67, 77, 80, 82, 91, 95, 103 to 105 and 107),
+  each a run of the drc check alone on top route 10's stream (``build/dpe/8_final.gds``, sha256 ``982f5bd8...``)::
 
       signoff run signoff/dpe.toml --only drc --seed N -j CORES --out (own folder)
 
@@ -25,8 +25,10 @@ layout:
   cores each, the last ones beside the draws of seeds 29 to 43, which were
   stopped at their clips and kept only for choosing later seeds. Seed 39,
   the one of those draws that added the most windows at the time, then ran
-  alone on 14 cores. The twelve seeds from 31 on ran three or four at a
-  time on 4 cores each, chosen from a pool of draws (below).
+  alone on 14 cores. The other thirteen seeds from 31 to 107 ran three
+  or four at a time on 4 cores each, and the last six three at a time on 3 cores
+  each beside the third release run (runs/release.rst), all chosen from a
+  pool of draws (below).
 
 Seeds 5 to 28 were chosen by their draws. A run writes its 304 clips some
 nine minutes after it starts, and only then runs the deck on them, which
@@ -44,15 +46,19 @@ did not run, they count for nothing below, and their folders were deleted.
 From seed 31 on, each run was chosen from a pool of draws. Seeds 29 to 107
 were each first run only until their clips were written (some nine minutes
 on one core each) and stopped there, their windows kept in a list on the
-machine that drew them, not in the repository; of those 79 draws, the 14
+machine that drew them, not in the repository; of those 79 draws, the 20
 in the table (39 among them) then ran in full. Whenever a place was free, the pool's seed whose
 draw added the most windows to those already run and those of the decks
 then running ran in full. Seeds 31, 33 and 43 ran that way side by side,
 beside up to nine draws at a time and the sessions of the timing views
 (runs/top_signoff.rst, Timing views: the model writer's state); then 48, 53
 and 64; then 44, 77 and 82, with 35 as a fourth; then 91, 105 and 107
-beside 35. A draw adds nothing to the coverage by itself: only the whole
-runs in the table count.
+beside 35; then 104, 103 and 67, and last 54, 95 and 80. Those last three
+were first begun beside 104, 103 and 67 and stopped by hand five minutes
+in, before their clips were written, to leave cores for the third release
+run; they began again from the start when the first three ended. A draw
+adds nothing to the coverage by itself: only the whole runs in the table
+count.
 
 =====  =======  ===========  =====  ======  =============  ========  =====
 Draw   Windows  New windows  Union  Judged  Stock markers  Time      Cores
@@ -89,6 +95,12 @@ D      304      304          304    0       146,476        1,914 s  14
 107    304      4            1503   0       148,006        3,981 s  4
 105    304      4            1507   0       146,332        3,976 s  4
 91     304      3            1510   0       146,513        4,033 s  4
+104    304      2            1512   0       145,974        4,899 s  3
+67     304      2            1514   0       145,314        5,038 s  3
+103    304      2            1516   0       145,596        5,094 s  3
+54     304      2            1518   0       146,746        5,076 s  3
+95     304      1            1519   0       145,240        4,978 s  3
+80     304      1            1520   0       148,818        5,016 s  3
 =====  =======  ===========  =====  ======  =============  ========  =====
 
 Each passed its three items (``gds/wires``, ``gds/cells`` and ``deck``) with
@@ -138,15 +150,21 @@ run)::
        107      304     4   1503
        105      304     4   1507
         91      304     3   1510
+       104      304     2   1512
+        67      304     2   1514
+       103      304     2   1516
+        54      304     2   1518
+        95      304     1   1519
+        80      304     1   1520
 
     first seed per window, north row first (. for none):
      37    D   1  12   7   D   4  28   6  25   2   1   1   8   7   7   1   6  19   D   1   D  25   3  31   3  25   7  82  10   3  12 107   D   2   1  53  39  20   1   4
      36    D   D   8   9  48  10   9   9   8   7   D   7   6  53   2   1   3   6   4   1   D   1  18   1   3   8   4   8   D   2  43   6   2  25   8  25  19   2  10   3
      35    9   1  20   2   7   8   4   1   4  17   D   2  35   2  24 107   4   3   1   2   D  25  20  39   9  43  17   7   9   4  28   4   4   D  18  43   8   3  53   D
-     34   17   D  77  25   1   6   8   D  39   2   1   1  25  18   1  53   D   .  18   3   1  12  39  18   D   2  24   2   3   3   3   3   8   4   9   3  20  19   6   8
+     34   17   D  77  25   1   6   8   D  39   2   1   1  25  18   1  53   D  67  18   3   1  12  39  18   D   2  24   2   3   3   3   3   8   4   9   3  20  19   6   8
      33   17   D   2   1  18   3   4   4   4  19   1   2  31  19  28  17   4   1  48   8   1   7   D   1   8   D   1   7   1   4  19  48   9  10   2  19   D   1   D   8
-     32   24   1   6   D  19   7  19   9   2  19   2   4  39   D   D  10   3   8   4  10   3   D   7  17  31   6   7   7   D   D  28   .   6  10   4  10   6  17   D   D
-     31    9   D   9  28   .  20   8  20   9   7   9  17   .   2  31   1   D   9   8   6   2 105  19   4  28 107  12  44  20   D   1   1   2   2   3  12   6   7   2   D
+     32   24   1   6   D  19   7  19   9   2  19   2   4  39   D   D  10   3   8   4  10   3   D   7  17  31   6   7   7   D   D  28  95   6  10   4  10   6  17   D   D
+     31    9   D   9  28  80  20   8  20   9   7   9  17  54   2  31   1   D   9   8   6   2 105  19   4  28 107  12  44  20   D   1   1   2   2   3  12   6   7   2   D
      30   17   4   6  17   D   9   8   7 105   2   3   D  43  19   D  12   9   2  12   7   D   1  48   7   3  25   8   3   7   D  19  20  19   8   2   7   3  18   1   9
      29    2   D   D   3   6   D   1   D   6   D   D   D   6   6   3   2   6   D   D   3   1  19   D   1  43   4   D   6   D  24  10  20   D   6   6   D  28  17   4  39
      28    1   D   D   D   2   D   D   D   D   1   2   3  64   D   3   D   1  28   D   D   D   6   3   2   9   2   7  19   2   4  12   6   9  12   6   4   3  17   1  18
@@ -154,39 +172,39 @@ run)::
      26    3   D  24   7   3   4   6  39   8  19   2   D   2   2   1   7  10   4   D   2   D   D  17   2  53   1   D  33   2   7   8   3  33   D  43  18  10   D   9   3
      25    8   D  18   4  64   4  19   D   7  53   D   D   8  43   8   4  20   9   D   7   D  28  20  17  24   2  10  64   D   7   7  77  17   D  19  18  12   3   1   3
      24    3   1  10   8   3   6  18  18   3  20   D   2   9   2  31   3  10  17  25   D   D  43  18   9  20  82   2  17   4   D  33   1   D  19   D  48  19   3   D   3
-     23    3   1   .   3   7   8  24  91  53   1   4   8  10   6   8   D   9  12   4   1   3  17  64   6   2  17   2   7   3   3   2  19  20  53   1   9  12   1   D   8
+     23    3   1 104   3   7   8  24  91  53   1   4   8  10   6   8   D   9  12   4   1   3  17  64   6   2  17   2   7   3   3   2  19  20  53   1   9  12   1   D   8
      22   12   D  12   1  48   2 105  44  10  12   D   3   D  82  35  17   1   6  24   3   1  77  24  20  18  33  17   1   D  10   6  17   8   4   1   3   2   4   D   D
      21    D   D   2   2   4  17   8  19   1  10   D   1   2   1   1  28   3   6  31  24   D   7  25  64 107  24  25   4  12   2  12  31   6  44   2  28   3  18   D   D
      20    D   D   3   6  20   1   8   8  10   7   D   1   1  24   D   8   4   3   1  10   8   2   7  25   1  53  18  24  91   1   D  17   6  24   2   8  43   D   D   D
      19    D   D   D   D   D   D   D   D   1   D   D   D   2   D   2   2   1   2   3   D   D   4   4   D   D   2   8   1   D   D   2   9  48  12   1   4   D   D   D   D
      18    D   D   D   1   D  19   2   8   1   6   D   D  10   3   3   7   2  39  12  28   1  17   D  12   2  10   D   3  18   D   2   D   6   6  28  82   D  10   D   D
      17    D   D   D  19   1  39  10   6   D   2   1   1  10   D   2   7   6   2  33   D   D   4   D  17   7   2   8  12   9   1   D  24  39  44   6   3  82   D   D   D
-     16    D   D   7  31   2  17   8   2  12   1   D   D   1   8   1   4  33   2   D   D   D   3   6   8   .   6  25   2  39  12   6   D   4  17   1   2   1  39   D   D
+     16    D   D   7  31   2  17   8   2  12   1   D   D   1   8   1   4  33   2   D   D   D   3   6   8  54   6  25   2  39  12   6   D   4  17   1   2   1  39   D   D
      15    D   D   6   3   6   8  18  10   9  35   D   D   8  39   7   D   3   1  77  24   1   1  25  48   1   D   2   9   1   6   8   1   D   1   1   7   2   2   D   D
-     14    D   D   9   3   3   4  48   7   9   1   1   D  48   1   1  35   3   D   1  10   1   9   3  10   D   D   D   .   4   6   3   8   2  12  39   8   .   8   D   D
+     14    D   D   9   3   3   4  48   7   9   1   1   D  48   1   1  35   3   D   1  10   1   9   3  10   D   D   D 104   4   6   3   8   2  12  39   8 103   8   D   D
      13    D   D   2   D  77   8   8   3   2  31   D   1   6  33   1   4   D  17  82   6   D   4   D   9   4  28   D   D   D   9  64   7   8  18  33   8   D  20   D   D
      12    9   D   2  43   2  20   7   2  25  12   1   D   6   6   D  10  82   7   1   D   4  18   6   4  24   1  82   4  19   3  19  10   D   4  12   2   1   3   D   D
      11    D   D   6  24  18   9   3  10   9  24   D   D   3  19  31   9   1   D   4   D   1  20  24  77  19  28   2  19  19   2   7  18   D   1  12   3   6  33   D  17
      10    2   D   D   2   D   D   D   D   1   D   D   D   3   D   1   3   1   D   2   3   D   4   3   3   3   4   4  20   8   3  12  53   D   6   2   3  48   3   D  17
       9    1   D   D   2   D   1   1   2   2   3   D   1   6   D   1   D   4   1   D   6   1   3   4   2  10   6   4   3  12   2   2   D   8  31  17  10   7  39   3   6
-      8    .   D   D   1   2   4   9   2   D   D   1   2   8   6  19  64   6   6  44   D   1  25   1   7  17  20  24   6   9   D  28  82   4   6   3   4   4   2   1   D
+      8   67   D   D   1   2   4   9   2   D   D   1   2   8   6  19  64   6   6  44   D   1  25   1   7  17  20  24   6   9   D  28  82   4   6   3   4   4   2   1   D
       7    1   D   8   1  20   D   1   D  35   3   D   1   1   4  12  12  12   7   1   3   D   7  43  17   3   1   3   6   2   D   4   3  12   7   D   4   3  10   D   D
       6    D   D  18  28   4   1   1  64  48   9   D   3  19   D  39  43   1  12   8   7   1   9  10  44   1  17  20   D  10   3   8   4   9   2   7   2  53  18   3  10
       5    2   D   8   1   7   4   2   4   D  17   2   1  12   4   1   1   1   6   9   1   6   2   8   7   1  28  10   6   1   D  33   D  25   D   2   D   3  17   1   1
       4   12   1  12   2   3  33  10   3   2  19   1   4   3  10   2   4  64   1   D   D   4   9  24   1  64  19   6   2  19   3   2  12  12  19  10   6  19   8   3   1
       3    D   D   D   1   4   9   4   3   3   D   D   1   6  91  10  12   8  64  82   1   D   6  28   4   D  77   2   4  20   D  12   7   6 105   8  17   4   7   D   9
-      2   43   D  24  24   4   8  17  31   1   7   D   D   4   3   6  33  20   D   D   1   D   8  28   3   4   1   1  12   6   3  17   2   2   3  44   .   9   9   3  20
+      2   43   D  24  24   4   8  17  31   1   7   D   D   4   3   6  33  20   D   D   1   D   8  28   3   4   1   1  12   6   3  17   2   2   3  44 103   9   9   3  20
       1   10   D   1   8   3   6   6   1   1   3   D   1   2   4   D   4   3   2   4  28   6   6   8   4   6  18   D   9  18   D   D   2   1   7   4  10   D   2   D   9
       0    1   D   2   1   1   2   2   D   9   D   1   D   1   D   1   D   1   1   D   D   D   D   D   D   7   7   D  17  39   4  25   2   1   6   3   4   6   2   3  12
-    drc_windows: FAIL, 10 of 1520 windows have not run
+    drc_windows: PASS, all 1520 windows have run
 
-So 1,510 of the 1,520 windows have run, and 10 have not, 9 of them wholly
-inside a tile's outline; the top's drc coverage is not complete, and the
-release waits on it.
+So every one of the top's 1,520 windows has run at least once on top
+route 10's layout, with no judged marker. The last 10 to run, 9 of them
+wholly inside a tile's outline, came in the last six seeds.
 
 The draws are not even. Over the five first draws 69 windows were drawn
 every time and 706 never, where even draws would give about 0.5 and 498;
-over the thirty-two, 52 were drawn every time, and 10 never. The windows
+over the thirty-eight, 51 were drawn every time, and none never. The windows
 drawn most often lie over the west and east strips (columns 0, 1, 38 and
 39), the south strip (row 0) and the channels between the tiles (columns
 10, 11, 19, 20 and 28 to 30; rows 9, 10, 18 to 20, 28 and 29). After the
@@ -195,18 +213,16 @@ first 15 draws (D and seeds 1 to 20), 407 windows had been drawn once and
 chance near 0.11 a draw (for windows drawn at a chance p in each of n = 15
 draws, never against once stands as (1 - p) / (n p), which is 209 / 407 at
 p = 0.115). The screening makes the draws that ran lean towards windows not
-yet run, so this is an estimate, not a measurement; it gives no sign of a
-window that the draw cannot reach, and every one of the 10 windows not yet
-run lies in at least one draw of the pool. Chosen from the pool in the same
-way, six more whole runs would cover them (seeds 96, 68, 54 and 45 with two
-new windows each, 95 and 83 with one), some two hours at four runs side
-by side, going by this session's times; that is a plan from the draws,
-not a measurement.
+yet run, so this is an estimate, not a measurement; it gave no sign of a
+window that the draw cannot reach. Each of the last 10 windows lay in at
+least one draw of the pool, and the six seeds chosen last from it in the
+same way covered them: 104, 67, 103 and 54 with two new windows each, 95
+and 80 with one.
 
 The tile's windows, which hold the same tile layout as each tile of the top
-(the top merges the tile's GDS), have all run (below); what the unrun top
-windows add to it is the top's own shapes over and around the tiles, which
-no draw has checked there.
+(the top merges the tile's GDS), have all run as well (below). The top's
+windows add the top's own shapes over and around the tiles, and each of
+them has run in at least one of the draws above.
 
 Tile, on the release run's GDS
 ------------------------------

@@ -56,11 +56,11 @@ reached); each of those ran on the same build afterwards and matched. The
 one figure that differed was the adjacent tile clock pins at SS, 13.6 ps,
 which this README had as 13.1 ps; the clock check's earlier summary on top
 route 10 gives 13.6 ps too, and the table now does. Still open for the
-release, so v1.0 is not tagged: the top's drc has run on 1,510 of its
-1,520 windows in thirty-two draws, with no judged marker; the draws favour
-the strips and channels, and six more seeds, chosen from draws already
-made, would cover the other 10 (runs/drc_coverage.rst, which lists each
-draw's windows in runs/drc_top_windows.txt). The timing views were written again
+release, so v1.0 is not tagged: a release run at the commit that is to be
+tagged. Every drc window of both levels has now run at least once on the
+final layouts, the top's 1,520 in thirty-eight draws and the tile's 81 in
+ten, with no judged marker (runs/drc_coverage.rst, which lists each of the
+top's draws' windows in runs/drc_top_windows.txt). The timing views were written again
 after this run, with the SPEF read after the model writer, and
 `make check-views` now passes on them (runs/release.rst).
 
