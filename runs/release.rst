@@ -1,10 +1,96 @@
 Release run
 ===========
 
-Two runs of ``make signoff`` (flow/signoff.sh) from a clean clone of the
-repository, each with ``build/`` a link to an empty folder. The second ran
-through in one invocation and is the release run; the first, below it,
-was broken by a memory fault and put together again.
+Three runs of ``make signoff`` (flow/signoff.sh) from a clean clone of the
+repository, each with ``build/`` a link to an empty folder. The third is
+the release run of v1.0; the second ran through at an earlier commit,
+with two faults in its own steps that later commits mend; the first was
+broken by a memory fault and put together again.
+
+Release run 3
+-------------
+
+Commit a4ceda9, begun on 2026-12-26 at 19:42 UTC::
+
+    OPENROAD_THREADS=8 SIGNOFF_JOBS=14 make signoff
+
+One invocation from the empty folder, not stopped or resumed. Beside it ran
+six seeds of the top's drc check on 9 cores up to 22:25 UTC
+(runs/drc_coverage.rst), and from 23:22 UTC ``make handoff`` and ``make
+check-views`` in the same clone (below), so the times are those of a
+shared machine. The commit tagged v1.0 differs from a4ceda9 only in
+README.md, doc/integration.rst and the records under runs/ other than
+runs/signoff.csv; the flow, the sign-off and the own checks read none of
+them.
+
+=============  ========  ==================================================================
+Step           Time      Result
+=============  ========  ==================================================================
+tile           4,121 s   every database the same as tile route 3's
+signoff-tile   661 s     SIGNOFF PASS dpe_tile: 27 passed; its rows of runs/signoff.csv unchanged
+top            7,673 s   every database the same as top route 10's (detailed route 6,438 s)
+signoff-top    2,153 s   SIGNOFF PASS dpe: 29 passed; its rows of runs/signoff.csv unchanged
+own-final      141 s     pass: four-state reset, tile scan shift, Vt shares
+own-flat       1,114 s   pass: flat timing in both modes at SS, TT and FF
+own-clock      769 s     FAIL at SS and TT, as recorded (signoff/pending); FF passes
+own-scan-top   591 s     pass: all 17 chains of the top's final netlist
+own-power      2,147 s   pass: idle power against sustained
+own-ir         301 s     pass: static IR drop over both levels
+=============  ========  ==================================================================
+
+The build took 11,794 s (3 h 17 min) and the whole invocation 19,672 s
+(5 h 28 min). It ended with both verdicts, SIGNOFF PASS for dpe_tile and for dpe,
+and ``9 passed, 1 failed`` (own-clock), so make exited non-zero: while the
+clock row stays in signoff/pending, own-clock fails in every run.
+
+Databases. All 37 stage databases and netlists of both levels (``*.odb``,
+``*.v``, ``*.def``) are byte for byte those of tile route 3 and top route
+10, the databases of tile sign-off 9 and top sign-off 9. Their SPEF files
+differ only in the ``*DATE`` line, and their GDS streams only in the
+writer's dates (``tests/own/gds_same.py``: 5,531,785 records the same for
+the tile, 16,940,237 for the top). The detailed route of the top took the
+same passes as before (5,608, 934, 669, 5 and 0 violations).
+
+Sign-off. Both runs wrote their figures with ``--record``, and the clone's
+runs/signoff.csv came out the same as the committed one, whose rows came
+from commit e340b61: the figures of the README's table. The top's drc drew
+D again, the same 304 windows as both earlier release runs
+(``tests/own/drc_windows.py`` on its clips), with 146,476 stock markers and
+no judged one.
+
+Own checks against the README, all of them run this time:
+
+- Flat timing: the same figures in every mode and corner (func setup +5.5,
+  +193.8 and +278.2 ps at SS, TT and FF; hold +13.7 ps at SS and +2.5 ps
+  at FF; shift passes at all three).
+- Clock over both levels: the same figures at every corner. At SS the
+  insertion is 493.0 to 642.0 ps and the skew 149.0 ps, at TT 373.4 to
+  485.6 ps and 112.2 ps, both failing as recorded; at FF 304.5 to 395.2 ps
+  and 90.7 ps, a pass. The adjacent tile clock pins are within 13.6, 13.1
+  and 12.6 ps.
+- Scan shift through the top's 17 chains on the final netlists: pass, with
+  3,106 and 3,107 flops on the clk chains and 144 on the pclk chain, no
+  wrong or unknown bit.
+- Idle power: the same figures, 1.08% (2.751 mW idle against 255.941 mW
+  sustained at TT, every net annotated), with 519 of the 630 clock gates
+  closed at idle.
+- IR over both levels: the same figures, 1.30% on VDD and 1.81% on VSS.
+- ``make own-stall-latency`` and ``make own-clock-gating`` are not in
+  ``make signoff`` and did not run on this build; their figures are
+  release run 2's, on the same databases.
+
+Hand-off. ``make handoff`` on the same build took 2,060 s (the six top
+views sessions, 303 to 426 s each, and the scan chain description) and
+``make check-views`` 306 s. Every file of the hand-off but the two GDS
+streams and the two final SPEF files is byte for byte that of the hand-off
+put together on the working build after release run 2 (below): the LEF,
+the Liberty views of both levels, the netlists, the SDC and the scan chain
+description (``MD5SUMS``); those four differ in their writers' dates, as
+above. check-views passes: LEF, GDS labels and netlist agree (557 ports on
+the planned sides), and all 944 arc comparisons are within 2.5 ps of the
+flat run with the derates at SS and 2.3 ps at FF, in func and shift mode,
+the worst res_tag[0]'s rising output at 10 fF (700.8 against 703.2 ps),
+as the README gives.
 
 Release run 2
 -------------

@@ -73,6 +73,8 @@ top route 12          ECO          +72.5     0         -23.0      n/a       0   
 top route 12          ECO route    +72.5     0         +0.3       n/a       1,737  n/a          top_route.rst
 release run 2 (tile)  sign-off     +5.5      0         +7.4       0         0      4,171        release.rst
 release run 2 (top)   sign-off     +49.9     0         +5.8       n/a       0      3,418        release.rst
+release run 3 (tile)  sign-off     +5.5      0         +7.4       0         0      4,171        release.rst
+release run 3 (top)   sign-off     +49.9     0         +5.8       n/a       0      3,418        release.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).

@@ -44,25 +44,24 @@ of tile sign-off 9.
 
 signoff/pending holds that row alone; there is no bench pending list.
 
-Release: `OPENROAD_THREADS=8 SIGNOFF_JOBS=14 make signoff` from a clean
-clone of commit 67b8429 with `build/` empty ran through in one invocation
-(release run 2, runs/release.rst): the build took 2 h 54 min and gave every
-database of both levels byte for byte as tile route 3 and top route 10,
-both sign-offs passed with `--record` rows the same as those in
-runs/signoff.csv, and the own checks gave the figures below, except for two
-faults in the run's own steps that later commits mend (the top's scan shift
-did not start on 8 threads, and the clock check's FF corner was not
-reached); each of those ran on the same build afterwards and matched. The
-one figure that differed was the adjacent tile clock pins at SS, 13.6 ps,
-which this README had as 13.1 ps; the clock check's earlier summary on top
-route 10 gives 13.6 ps too, and the table now does. Still open for the
-release, so v1.0 is not tagged: a release run at the commit that is to be
-tagged. Every drc window of both levels has now run at least once on the
-final layouts, the top's 1,520 in thirty-eight draws and the tile's 81 in
-ten, with no judged marker (runs/drc_coverage.rst, which lists each of the
-top's draws' windows in runs/drc_top_windows.txt). The timing views were written again
-after this run, with the SPEF read after the model writer, and
-`make check-views` now passes on them (runs/release.rst).
+Release 1.0, tagged v1.0: `OPENROAD_THREADS=8 SIGNOFF_JOBS=14 make signoff`
+from a clean clone of commit a4ceda9 with `build/` empty ran through in one
+invocation in 5 h 28 min (release run 3, runs/release.rst). The build gave
+every database of both levels byte for byte as tile route 3 and top route
+10, both sign-offs passed with `--record` rows the same as those in
+runs/signoff.csv, and every own check that it runs gave the figures below;
+own-clock fails at SS and TT as the table gives, so make exits non-zero.
+`make handoff` and `make check-views` on the same build passed, with the
+views of the table. The tagged commit differs from a4ceda9 only in this
+README, the integration notes and the records under runs/. Every drc
+window of both levels has run at least once on the final layouts, the
+top's 1,520 in thirty-eight draws and the tile's 81 in ten, with no judged
+marker (runs/drc_coverage.rst, which lists each of the top's draws'
+windows in runs/drc_top_windows.txt).
+
+Open at the release: the clock over both levels (above, and the one row of
+signoff/pending). The integration notes list the known limits with their
+figures (doc/integration.rst, Known limits).
 
 runs/top_route.rst, runs/top_signoff.rst and runs/tile_signoff.rst give the
 runs. The figures below come from commit e340b61 (top route 10, tile route
@@ -137,7 +136,7 @@ Vt shares. It prints `N passed, N failed` at the end.
     make check-views   # hand-off views: ports, sides and layers agree, Liberty against flat timing
     make handoff       # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and the top's scan chains
     make signoff       # both levels to GDS, the whole sign-off of each with --record, then the own checks:
-                       # own-final, own-flat, own-clock, own-scan-top, own-power and own-ir (4 h 30 min in release run 2)
+                       # own-final, own-flat, own-clock, own-scan-top, own-power and own-ir (5 h 28 min in release run 3)
 
 Everything goes under `build/`. Each stage saves a database and reruns only
 when the content of its inputs or settings changes.
@@ -147,7 +146,7 @@ tile and the top up to its clock tree stage came out on 12 threads the same
 as in the signed-off runs, which ran on other counts, but the top's clock
 tree repair and what follows depend on it:
 top route 10 ran them on 8 threads, so `OPENROAD_THREADS=8` reproduces it
-(runs/release.rst; release run 2 built both levels on 8 threads). The top's detailed route needs about 16 GB of memory
+(runs/release.rst; release runs 2 and 3 built both levels on 8 threads). The top's detailed route needs about 16 GB of memory
 and 2 hours on 8 threads; keep other large sessions (flat timing, power)
 off the machine while it runs.
 
