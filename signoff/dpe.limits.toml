@@ -1,7 +1,7 @@
 # Southerly-DPE top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 14000
 
 [limits]
 ir_drop_pct = 2.0

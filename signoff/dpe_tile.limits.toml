@@ -1,7 +1,7 @@
 # Southerly-DPE tile: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 56000
+cells = 28000
 
 [limits]
 ir_drop_pct = 1.0
