@@ -116,7 +116,7 @@ module dpe_skid #(
       in_ready <= fill < (ADDRESS_BITS + 2)'(DEPTH);
   end
 
-  assign accepted = port_valid;
+  assign accepted = transfer;
   assign occupied = port_valid | out_valid;
 
   // Checks

@@ -335,6 +335,7 @@ module dpe_tb;
   int sink_ready_percent = 100;
   longint sink_low_from = -1;
   longint sink_low_until = -1;
+  longint sink_high_edge = -1;
   bit sink_planned = 1'b1;
   longint ready_without_valid = 0;
 
@@ -343,6 +344,7 @@ module dpe_tb;
     ready = 1'b1;
     if (sink_mode == SINK_RANDOM) ready = $urandom_range(99) < sink_ready_percent;
     if (edge_index >= sink_low_from && edge_index < sink_low_until) ready = 1'b0;
+    if (edge_index == sink_high_edge) ready = 1'b1;
     return ready;
   endfunction
 
@@ -1727,6 +1729,168 @@ module dpe_tb;
     check_counters("at the end");
   endtask
 
+  // snapshot boundary
+  //
+  // c1 is the first clk edge after the pclk edge that completes the CTRL snapshot write. The copy edge
+  // is c1 + 2 or c1 + 3 and takes the events up to two edges before it. Each trial holds a beat behind
+  // a low res_ready and lets exactly one beat and one activation block transfer at the same edge. Every
+  // other edge near the copy edge is held, so STALLS fixes the copy edge that BLOCKS and BEATS must fit.
+
+  longint ctrl_write_edge = -1;
+  realtime pclk_last_edge = 0.0;
+  realtime pclk_period = 0.0;
+  realtime clk_last_edge = 0.0;
+
+  // the clk edge that follows each completed CTRL write
+  always @(posedge pclk) begin
+    if (psel && penable && pwrite && paddr == ADDR_CTRL && pready === 1'b1) ctrl_write_edge = cycle;
+    pclk_period = $realtime - pclk_last_edge;
+    pclk_last_edge = $realtime;
+  end
+
+  always @(posedge clk) clk_last_edge = $realtime;
+
+  // event counts as they stand after each clk edge
+  bit record_history = 1'b0;
+  longint history_blocks[longint];
+  longint history_beats[longint];
+  longint history_lows[longint];
+
+  always @(negedge clk) begin
+    if (record_history) begin
+      history_blocks[cycle - 1] = act_accepted;
+      history_beats[cycle - 1] = beats_delivered;
+      history_lows[cycle - 1] = stall_edges;
+    end
+  end
+
+  function automatic string after_c1(input longint offset);
+    if (offset > 0) return $sformatf("c1 + %0d", offset);
+    if (offset < 0) return $sformatf("c1 - %0d", -offset);
+    return "c1";
+  endfunction
+
+  function automatic string in_or_out(input bit counted, input bit missed);
+    if (counted) return "in";
+    if (missed) return "out";
+    return "neither";
+  endfunction
+
+  task automatic snapshot_trial(input int offset, output bit counted);
+    longint count;
+    longint planned_c1;
+    longint c1;
+    longint event_edge;
+    longint copy_edge;
+    logic [31:0] blocks;
+    logic [31:0] beats;
+    logic [31:0] stalls;
+    bit block_in;
+    bit block_out;
+    bit beat_in;
+    bit beat_out;
+    bit held_in;
+    bit fits;
+    int waited;
+
+    // a pass whose first beats leave, then the rest wait behind a low res_ready
+    count = beats_delivered;
+    pass_rows = '{$urandom_range(ROWS - 1)};
+    push_pass(1'b0, 0, 120, 134);
+    waited = 0;
+    while (beats_delivered == count && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    sink_low(cycle + 1, 1000);
+    idle_cycles(8);
+    if (res_valid !== 1'b1) fail($sformatf("offset %0d: bench error, no beat waits for the sweep", offset));
+
+    // The bench predicts c1 from the clock periods, because the block and the beat of negative
+    // offsets must be on their way before the write completes. The APB task completes the write
+    // at the third pclk edge after this one.
+    @(posedge pclk);
+    planned_c1 = cycle + longint'($floor(($realtime + 3.0 * pclk_period - clk_last_edge) / clk_period_ns));
+    event_edge = planned_c1 + offset;
+    sink_high_edge = event_edge;
+    push_block(random_block(120, 134), $urandom_range(ROWS - 1), 1'b0, 1'b0, int'(event_edge - cycle - 1));
+    #1;
+    apb_write(ADDR_CTRL, 32'h2);
+    c1 = ctrl_write_edge;
+    if (c1 != planned_c1) fail($sformatf("offset %0d: bench error, CTRL write completed before edge %0d, planned %0d", offset, c1, planned_c1));
+
+    // release the beats once the sweep window has passed
+    while (cycle <= c1 + 20) @(negedge clk);
+    sink_low(-1, 0);
+    sink_high_edge = -1;
+
+    wait_request_done();
+    apb_read(ADDR_BLOCKS, blocks);
+    apb_read(ADDR_BEATS, beats);
+    apb_read(ADDR_STALLS, stalls);
+
+    // exactly one block and one beat in the window, both at the event edge
+    if (history_blocks[event_edge] != history_blocks[event_edge - 1] + 1 || history_blocks[c1 + 16] != history_blocks[c1 - 16] + 1 ||
+        history_beats[event_edge] != history_beats[event_edge - 1] + 1 || history_beats[c1 + 16] != history_beats[c1 - 16] + 1) begin
+      fail($sformatf("offset %0d: bench error, not exactly one block and one beat transferred at %s", offset, after_c1(offset)));
+    end
+
+    // each counter has its event at e or not, and all three agree
+    block_in = blocks == 32'(history_blocks[event_edge]);
+    block_out = blocks == 32'(history_blocks[event_edge - 1]);
+    beat_in = beats == 32'(history_beats[event_edge]);
+    beat_out = beats == 32'(history_beats[event_edge - 1]);
+    held_in = stalls >= 32'(history_lows[event_edge - 4]);
+    if ((!block_in && !block_out) || (!beat_in && !beat_out)) begin
+      fail($sformatf("offset %0d: BLOCKS %0d or BEATS %0d counts neither with nor without the event at %s", offset, blocks, beats, after_c1(offset)));
+    end
+    if (block_in != beat_in || block_in != held_in) begin
+      fail($sformatf("offset %0d: events at %s split by the snapshot: block %s, beat %s, held edge %s", offset, after_c1(offset),
+                     in_or_out(block_in, block_out), in_or_out(beat_in, beat_out), in_or_out(held_in, 1'b1)));
+    end
+
+    // one copy edge for all three
+    fits = 1'b0;
+    for (copy_edge = c1 + 2; copy_edge <= c1 + 3; copy_edge++) begin
+      if (blocks == 32'(history_blocks[copy_edge - 2]) && beats == 32'(history_beats[copy_edge - 2]) &&
+          stalls == 32'(history_lows[copy_edge - 6])) begin
+        fits = 1'b1;
+      end
+    end
+    if (!fits) begin
+      fail($sformatf("offset %0d: BLOCKS %0d, BEATS %0d and STALLS %0d fit no copy edge at c1 + 2 or c1 + 3 (expected %0d %0d %0d or %0d %0d %0d)",
+                     offset, blocks, beats, stalls, history_blocks[c1], history_beats[c1], history_lows[c1 - 4],
+                     history_blocks[c1 + 1], history_beats[c1 + 1], history_lows[c1 - 3]));
+    end
+    counted = block_in && beat_in && held_in;
+
+    wait_drained(1000, "snapshot trial");
+    idle_cycles(10);
+  endtask
+
+  task automatic test_snapshot_edge();
+    bit counted;
+    int last_in;
+    int first_out;
+    reset_both(16, APB_RESET_CYCLES);
+    push_set(0);
+    wait_drained(1000, "weight set for the snapshot sweep");
+    idle_cycles(40);
+
+    record_history = 1'b1;
+    last_in = -100;
+    first_out = 100;
+    for (int offset = -13; offset <= 13; offset++) begin
+      snapshot_trial(offset, counted);
+      if (counted && offset > last_in) last_in = offset;
+      if (!counted && offset < first_out) first_out = offset;
+    end
+    record_history = 1'b0;
+    $display("snapshot sweep: events up to %s counted, from %s not", after_c1(last_in), after_c1(first_out));
+    if (last_in >= first_out) fail("the snapshot boundary is not one edge");
+    check_counters("after the snapshot sweep");
+  endtask
+
   // top
 
   initial begin
@@ -1755,7 +1919,11 @@ module dpe_tb;
       "reset_crossing": test_reset_crossing();
       "cases": test_cases();
       "random": test_random();
-      "apb": test_apb();
+      "apb": begin
+        test_apb();
+        test_snapshot_edge();
+      end
+      "snapshot_edge": test_snapshot_edge();
       default: fail({"unknown test ", test_name});
     endcase
 
