@@ -64,9 +64,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between clk and pclk
 # No chain crosses between the two clocks. Every functional crossing keeps the same bound as
-# in the functional mode, and hold has no meaning there, since in shift every scan flop takes
-# SI. Into pclk, the bound ends at every pclk endpoint but the scan enables, whose paths from
-# scan_en are synchronous (Scan enable, above) and keep their setup and hold checks.
+# in the functional mode. Into pclk, the bound ends at every pclk endpoint but the scan
+# enables, whose paths from scan_en are synchronous (Scan enable, above). The crossings keep
+# their hold checks: at the capture edge scan_en is 0 and the tester pulses both clocks from
+# one edge, so a first synchroniser stage takes what the other clock launched at that edge
+# unless the path outlasts the clock skew between the two.
 set pclk_endpoints {}
 foreach pin [get_pins -of_objects [all_registers -clock pclk -cells]] {
   if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]
@@ -77,5 +79,3 @@ foreach pin [get_pins -of_objects [all_registers -clock pclk -cells]] {
 set pclk_endpoints [concat $pclk_endpoints $pclk_outputs]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $pclk_endpoints
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to $pclk_endpoints
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

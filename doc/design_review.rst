@@ -9,7 +9,8 @@ and the plan was fixed as below before design work started. C1 is a further
 case worked through the plan in the same way. It changed the activation tag,
 and the fix is part of the specification. F1 to F3 are design faults that the
 first whole sign-off runs of both levels showed, F4 and F5 faults that the
-third ones showed, and their fixes are part of the specification too.
+third ones showed, and F6 and F7 faults found by working cases through the
+signed-off top. Their fixes are part of the specification too.
 
 Bench runs are named by their plusargs. Coverage marked planned does not
 exist yet.
@@ -205,3 +206,24 @@ exist yet.
      - A BUFx4 next to each port that meets logic and next to every scan_in,
        inserted after global placement, with the port's net keeping its name.
      - signoff electrical (port_buffers) and slack of the top
+   * - F6
+     - A block and a beat transferred at the same clk edge just before a
+       snapshot's copy edge: the snapshot holds the beat and not the block,
+       because BLOCKS counted the port register's valid, one edge after the
+       transfer, while BEATS and STALLS counted at the transfer.
+     - Minor
+     - BLOCKS counts the block at its transfer, so the three counters share
+       one copy boundary.
+     - ``+test=apb``, whose last part sweeps the event edge across the
+       copy edge (alone as ``+test=snapshot_edge``)
+   * - F7
+     - Shift mode dropped hold on the crossings between clk and pclk. At the
+       capture edge scan_en is 0, so the first stage of the CTRL request
+       synchroniser on clk takes the request flops' value launched by pclk at
+       that same edge, about 260 ps earlier at FF.
+     - Serious
+     - Shift mode keeps the hold checks of the crossings, and the flow
+       restores the check from pclk to clk in its repair sessions so that
+       repair pads those paths.
+     - signoff slack of the top in shift mode; tests/own/flat_timing.tcl in
+       shift mode

@@ -17,10 +17,13 @@ proc top_layer_settings {} {
 # The functional constraints with scan_en left free
 # Repair passes over a net under case analysis, so the flow frees scan_en to
 # keep its tree buffered and to give the shift paths their hold repair.
+# Shift mode also checks hold from pclk to clk at its capture edge, which the
+# functional constraints drop, so the flow restores that check to repair it.
 proc read_flow_constraints {} {
   set ::env(SDC_FILE) $::env(TOP_SDC_FUNC)
   read_constraints func
   unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 }
 
 # Cells for repair: the kit's hold buffers (HBxp67), which the platform's
