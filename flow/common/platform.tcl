@@ -23,7 +23,7 @@ set site_width 0.054
 set vt_tags {L R}
 set primary_vt L
 
-# Liberty per corner: SS 0.63 V 100 C, TT 0.70 V 0 C, FF 0.77 V 25 C
+# Liberty per corner: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 proc liberty_files {corner} {
     set files {}
     foreach vt $::vt_tags {
