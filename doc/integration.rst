@@ -9,10 +9,11 @@ its APB port, clocks, resets and scan ports on the south edge. The macro is
 399.276 by 371.520 um (the specification's section Sizes). The ports are
 listed in the Southerly-DPE interface description, section Ports.
 
-The block is signed off: top sign-off 9 and tile sign-off 9 (top route 10
-and tile route 3, commit e340b61) give SIGNOFF PASS. The views and figures
-below come from those final databases unless a line names another run; what
-the block does not meet is under Known limits.
+The design is not signed off. Both levels give SIGNOFF PASS (top sign-off 9
+and tile sign-off 9, on top route 10 and tile route 3 at commit e340b61),
+and the clock over both levels misses its limits (Known limits). The views
+and figures below come from those final databases unless a line names
+another run.
 
 
 Pins
@@ -77,15 +78,27 @@ res_ready                       clk     450 ps in   BUFx4
 res_valid, res_data, res_tag    clk     500 ps out              10 fF
 APB inputs                      pclk    4 ns in     BUFx4
 APB outputs                     pclk    4 ns out                5 fF
-scan_in, scan_en (shift mode)   both    4 ns in     BUFx4
+scan_en (shift mode)            clk     4 ns in     BUFx4
+scan_in (shift mode)            both    4 ns in     BUFx4
 scan_out (shift mode)           both    4 ns out                5 fF
 ==============================  ======  ==========  ==========  =======
 
 The driver is BUFx4_ASAP7_75t_R. Minimum delays are 0. scan_in[15:0] and
 scan_out[15:0] are on clk and scan_in[16] and scan_out[16] on pclk. In
-shift mode scan_en is a clocked input with the 4 ns budget on both clocks,
-and each copy is timed only into its own clock's registers. rst_n and
-presetn are asynchronous and carry no budget.
+shift mode scan_en is an input on clk with the 4 ns budget. Its paths into
+the scan enables of the pclk registers are timed as synchronous paths, since
+the tester drives both clocks from one edge. rst_n and presetn are
+asynchronous and carry no budget.
+
+In functional operation clk and pclk are asynchronous, and the paths between
+them carry a 1 ns bound and no hold check. In shift mode the same paths keep
+their hold checks in both directions, because at the capture edge scan_en is
+0 and the tester pulses both clocks from one edge. The first stages of the
+CTRL request synchroniser on clk take their data from pclk flops, and clk
+reaches the top's registers well after pclk at every corner (table above),
+so without the check they could take the value launched at the capture edge
+itself. The layout flow restores the hold check from pclk to clk in its
+repair sessions, so that repair pads these paths.
 
 
 The result sink
@@ -168,7 +181,10 @@ holds the four chains of tile (x, y) and a sixteenth of the top's clk flops.
 Chain 16 holds the pclk flops. To shift, both clocks run at 10 ns with
 scan_en at 1, which also opens every clock gate. scan_en falls between the
 last shift edge and the capture edge, and that transition is timed in shift
-mode. In functional operation the test protocol holds scan_en at 0, and the
+mode. The tester drives clk and pclk from one timing edge, at the capture
+edge as at the shift edges, and the shift constraints keep the hold checks
+between the two clocks for that edge (Clocks and port budgets). In
+functional operation the test protocol holds scan_en at 0, and the
 functional views assume it.
 
 ``dpe_scan_chains.txt`` in the hand-off gives each chain as traced on the
@@ -203,10 +219,14 @@ and 1% in the tiles, and the chip's drop up to the bumps comes on top.
 
 At idle the top drops the tile enables 16 cycles after the last work, and
 the tiles stop their own clocks. The chip needs to do nothing for this, and
-clk and pclk may keep running. With no valid input, no weight load and pclk
-running, the block takes 2.75 mW against 255.9 mW on the sustained workload,
-1.08% (TT, every pin annotated, tests/own/power.tcl on top route 10 and tile
-route 3). Most of the idle power is the top's clock tree up to the tiles'
+clk and pclk may keep running. clk may also be stopped while the tiles are
+off (STATUS.busy 0), and pclk while no APB access or CTRL request is in
+progress. A CTRL request written while clk is stopped stays pending until
+clk runs.
+
+With no valid input, no weight load and pclk running, the block takes
+2.75 mW against 255.9 mW on the sustained workload, 1.08% (TT, every pin
+annotated, tests/own/power.tcl on top route 10 and tile route 3). Most of the idle power is the top's clock tree up to the tiles'
 root gates (1.64 mW of the top's 2.01 mW). Over the idle window 519 of the
 630 clock gates pass no edge, and the tiles' root gates pass 0.35% of the
 clk edges (runs/top_signoff.rst, Clock gating at idle and by level). Each
@@ -231,7 +251,7 @@ abstract      ``dpe.lef``                          pins, VDD and VSS on M8 and M
                                                    the cut layers V0 to V8
 timing model  ``dpe_func_slow.lib``,               func and shift mode at SS
               ``dpe_func_typical.lib``,            (0.63 V, 100 C), TT (0.70 V,
-              ``dpe_func_fast.lib``, and the       0 C) and FF (0.77 V, 25 C);
+              ``dpe_func_fast.lib``, and the       25 C) and FF (0.77 V, 0 C);
               same with ``shift``                  the late views, for setup
 timing model  ``dpe_func_slow_early.lib`` and      the early views, for hold
 (early)       the same for each mode and corner

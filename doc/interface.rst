@@ -41,7 +41,7 @@ pwdata     in     32     pclk   APB write data
 prdata     out    32     pclk   APB read data
 pready     out    1      pclk   APB ready
 pslverr    out    1      pclk   APB error
-scan_en    in     1             scan shift enable, 0 in functional use
+scan_en    in     1      clk    scan shift enable, 0 in functional use
 scan_in    in     17            scan chain inputs, [15:0] clk, [16] pclk
 scan_out   out    17            scan chain outputs, [15:0] clk, [16] pclk
 =========  =====  =====  =====  ==============================================
@@ -59,9 +59,12 @@ The three stream ports follow the same rules.
 - A transfer takes place at a rising clk edge at which valid and ready are
   both 1.
 - Once valid is 1, it stays 1 with data and tag unchanged until the
-  transfer. The block relies on this for its inputs and keeps it on res_*.
-- Ready may be 1 while valid is 0. act_ready, wgt_ready and res_valid are
-  registers, so none of them depends on the other side in the same cycle.
+  transfer. The block relies on this for its inputs and keeps it on res_*
+  except when rst_n clears res_valid (Resets at the ports).
+- A source may withdraw a block or weight while rst_n holds its ready at 0.
+- Ready may be 1 while valid is 0, and res_valid can rise while res_ready
+  is 0. act_ready, wgt_ready and res_valid are registers, so none of them
+  depends on the other side in the same cycle.
 - act_ready and wgt_ready follow the fill level of their skid only. They
   do not follow res_ready, so a source can keep sending while the results are
   held, until the skid is full.
@@ -151,13 +154,15 @@ Let s0 be the first clk edge that samples rst_n low and d0 the first that
 samples it high. "From edge e" below means from just after e.
 
 - act_ready, wgt_ready and res_valid are 0 from s4 until d5. Transfers at
-  s4 and before are still taken, and a block accepted then is dropped by the
-  reset. A beat taken at s4 or before is a valid beat.
+  s4 and before are still taken, and an activation block accepted then is
+  dropped by the reset. A beat taken at s4 or before is a valid beat.
 - act_ready and wgt_ready are 1 again from d5 on, so the first transfer can
   take place at d6.
-- Every block, weight and beat that was inside the block when the reset
-  arrived is dropped. The weight banks keep their contents but neither is
-  ready, so the first activation after a reset waits for a weight set.
+- Every block and beat that was inside the block when the reset arrived is
+  dropped, and so is every weight whose bank write would fall after s5. A
+  weight taken at s1 or before can still reach its bank. The weight banks
+  keep their contents but neither is ready, so the first activation after a
+  reset waits for a weight set.
 
 Let q0 be the first pclk edge that samples presetn low and r0 the first that
 samples it high. pready is 0 from q2 until r2 and 1 from r2 on. An access
@@ -221,13 +226,14 @@ Bits     Field        Write 1
 
 A write with bit 0 or bit 1 set starts a request to clk for each bit that
 is set. STATUS.pending reads 1 from the end of the write until both sides
-of every started request have returned to idle, about 5 pclk cycles with clk
-running. A write with neither bit set does nothing.
+of every started request have returned to idle, 5 pclk cycles with clk
+running at 1.0 ns. A write with neither bit set does nothing.
 
 The clear acts on the errors at one clk edge, 3 to 4 clk edges after the
-request rises on pclk. The snapshot loads all three counters into a clk register at
-one clk edge, and the pclk copies that BLOCKS, BEATS and STALLS read are
-loaded from it at one pclk edge before STATUS.pending falls.
+request rises on pclk. The snapshot loads all three counters into a clk
+register at one clk edge, 3 to 4 clk edges after the request rises on pclk,
+as the clear does. The pclk copies that BLOCKS, BEATS and STALLS read are
+loaded from that register at one pclk edge before STATUS.pending falls.
 
 Counters
 --------
@@ -240,12 +246,12 @@ BEATS       result transfers at the port
 STALLS      clk edges at which the stalled stages held
 ==========  =========================================================
 
-The counters are 32 bits wide, count on clk, wrap, and are cleared by
-rst_n. An event reaches its counter within two clk cycles. STALLS counts
-every held edge whether or not work is in flight, so it keeps counting while
-res_ready is low at idle. The registers read over APB hold the last
-snapshot. presetn clears them to 0, and rst_n leaves them alone until the
-next snapshot.
+The counters are 32 bits wide, count on clk and wrap. rst_n clears the
+counters, and STALLS counts the held edges from d4 on (Resets at the ports).
+It counts every held edge whether or not work is in flight, so it keeps
+counting while res_ready is low at idle. The registers read over APB hold
+the last snapshot. presetn clears them to 0 until a snapshot requested after
+it, and rst_n leaves them alone until the next snapshot.
 
 
 Where requests meet
@@ -267,8 +273,8 @@ Where requests meet
      - An error set before the clear edge is cleared, one after it stays.
        The order against the APB write is free.
    * - Snapshot and counted events at nearby edges
-     - The three counters are copied at the same clk edge, so they agree
-       with one another. An event in the last two cycles before that edge
+     - The three counters are copied at the same clk edge (CTRL), so they
+       agree with one another. An event at that edge or at the edge before
        falls into the next snapshot. The order against the APB write is free.
    * - Read of BLOCKS, BEATS or STALLS while a snapshot is pending
      - Returns the old or the new copy. All three change at one pclk edge,

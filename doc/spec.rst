@@ -312,6 +312,13 @@ Release is symmetric. If f0 is the first edge that samples res_ready high,
 f4 is the first advance edge again, so the number of held edges equals the
 number of low samples.
 
+The stall registers of the top have no reset, so res_ready samples from the
+last 4 edges of rst_n still hold the block after it. With d0 the first edge
+that samples rst_n high, a low sample at d1 holds the top's stages at d5,
+the first edge after the internal reset, and STALLS counts it. The tile's
+own stall register is cleared by the tile reset, which changes nothing,
+because the tiles are off and empty until a block arrives after the reset.
+
 The stall acts through the stage clock gates, not through flop enables.
 Each stage's valid flag is clocked through a gate that only the stall
 closes, and its data through a gate that the incoming valid opens (see
@@ -339,13 +346,17 @@ Buffers
 =======
 
 The collection buffer is what the stall latency sizes. Its write side
-follows the stall, and its read side follows res_ready itself. When
-res_ready falls, nothing leaves from e0 on, while beats are still written at
-the advance edges e0, e1, e2 and e3. The buffer must hold these 4 beats in
-addition to the beat in the output register. A res_ready pattern that rises
-and falls again does not add to this, because over any run of edges the
-write side advances on the same res_ready samples as the read side, 4 edges
-later. The buffer has 8 entries, twice the need.
+follows the stall, and its read side follows res_ready itself. The output
+register loads a beat from the buffer whenever it is empty, whatever
+res_ready is, and otherwise when its beat leaves. When res_ready falls, no
+beat leaves the block from e0 on, while beats are still written at the
+advance edges e0, e1, e2 and e3. With res_ready high before e0, the beat
+written at e0 − 1 is still in the buffer at e0, because the full output
+register does not take it. The buffer must hold these 4 beats and the beat
+written at e0 − 1, 5 in all, besides the beat in the output register. A
+res_ready pattern that rises and falls again does not add to this, because
+over any run of edges the write side advances on the same res_ready samples
+as the read side, 4 edges later. The buffer has 8 entries.
 
 The input skids are not sized by the stall. Each holds 4 entries behind its
 port register. Ready is registered and counts the block that may still
@@ -479,12 +490,19 @@ Tile enable
 ===========
 
 The top raises the tile enable as soon as a block or a weight is in either
-port register or skid. Blocks and weights issue only once the enable has
-reached the tile root gates, 3 edges later. The top drops the enable after 16 advance edges in a row with
-no block waiting, nothing issued and no token running. This is longer than
-the 9 edges that the column pipeline or the token chain needs to empty, so a
-tile is never stopped with work in it. A block that arrives while the tiles
-are off issues 2 edges later than it would otherwise.
+port register or skid, and rst_n turns it off. It drops the enable at the
+edge after 16 advance edges in a row with nothing in a port register or
+skid, nothing issued and no token left to issue. Held edges neither count
+nor restart the count. This is longer than the 9 edges that the column
+pipeline or the token chain needs to empty, so a tile is never stopped with
+work in it.
+
+Blocks and weights issue only once the enable has been on at each of the 3
+edges before, when it has reached the tile root gates. A block that arrives
+while the tiles are off, or at the edge at which the enable drops, issues 2
+edges later than it would otherwise. For example, a block taken at P while
+the tiles are off turns the enable on at P + 1 and issues at P + 4 at the
+earliest, against P + 2 with the tiles on.
 
 
 Clocks and clock gating
@@ -515,12 +533,13 @@ The clk tree has three levels.
 
 Every gate's enable is ORed with the local reset, so every flop sees reset,
 and every gate's test enable is scan_en. There are two exceptions, both in
-front of flops that have no reset. The weight bank gates stay shut during
-reset, so a weight set loaded before rst_n is still in its bank afterwards.
-The gate of the counter snapshot on clk stays shut too, because a core reset
-must not change the snapshot while pclk may be copying it. All gates are ICGx1_ASAP7_75t_R behind the
-``dpe_clock_gate`` wrapper, which with ``dpe_sync`` is the only place where
-kit cells are named.
+front of flops that have no reset. The reset never opens the weight bank
+gates, so a weight set loaded before rst_n is still in its bank afterwards,
+while a write already on its way can still open them (see Resets). The
+reset never opens the gate of the counter snapshot on clk either, because a
+core reset must not change the snapshot while pclk may be copying it. All
+gates are ICGx1_ASAP7_75t_R behind the ``dpe_clock_gate`` wrapper, which
+with ``dpe_sync`` is the only place where kit cells are named.
 
 At idle, with no valid input, no weight load and pclk running, only the top
 tree up to the tile root gates, the free-running registers and the pclk
@@ -559,7 +578,11 @@ Each reset alone does the following.
      - emptied, so accepted blocks and pending beats are dropped
      - unchanged, traffic keeps flowing
    * - weight banks
-     - contents kept, both banks not ready, both pointers 0
+     - contents kept, and a weight whose bank write falls at s5 or earlier
+       is still written. Both banks not ready, both pointers 0.
+     - unchanged
+   * - record of written columns, row hold and ``pass_last`` spacing
+     - cleared
      - unchanged
    * - accumulators
      - restart from +0
@@ -613,21 +636,39 @@ Modes and scan
 
 There are two modes. In func, scan_en is 0, which the test protocol
 guarantees, and the functional constraints of both levels hold it there by
-case analysis. In shift, both clocks run at 10 ns and scan_en is a clocked
-input inside the shift port budget (4 ns at the top, on both clocks, and
-5 ns at the tile), so its switch between the last shift and the capture edge
-is timed at test speed. In shift the tester drives clk and pclk from one
-timing edge at the same period, so scan_en's paths into the scan enables of
-the pclk registers (chain 16 and the pclk clock gates) are timed as
-synchronous paths with their setup and hold checks. Every other path between
-the clocks keeps the 1 ns crossing bound of the functional mode with no hold
-check, since in shift every scan flop takes SI and no chain crosses between
-the clocks. Under the bound, those scan_en paths could not meet the 4 ns
-shift budget that the port limits ask for. A run of the sign-off's
-constrained, exceptions and sdc checks on top route 6 with these constraints
-passed. Hold repair at both levels runs with scan_en released, so that
+case analysis. clk and pclk are asynchronous in func, so every path between
+them has a 1 ns bound and no hold check.
+
+In shift, both clocks run at 10 ns, and the tester drives clk and pclk from
+one timing edge, at the shift edges and at the capture edge alike. The
+switch of scan_en between the last shift and the capture edge is timed at
+test speed. In shift mode scan_en is an input on clk with the 4 ns budget at
+the top (5 ns at the tile). Its paths into the scan enables of the pclk
+registers (chain 16 and the pclk clock gates) are timed as synchronous
+paths, since the tester drives both clocks from one edge. Every other path
+between the clocks keeps the 1 ns bound of the functional mode. Under the
+bound, those scan_en paths could not meet the 4 ns shift budget that the
+port limits ask for.
+
+The paths between the clocks also keep their hold checks in shift, in both
+directions. At the capture edge scan_en is 0, so the first stage of a
+synchroniser takes D from flops of the other clock that the same tester edge
+launches. The first stages of the CTRL request synchroniser on clk
+(``u_apb_regs.u_request_sync``), fed from the pclk flops ``clear_request``
+and ``snapshot_request``, are clocked about 100 ps after the clk port
+registers' mean, which itself lies well after pclk's (integration notes,
+Clocks and port budgets). Without the check they could take the value
+launched at the capture edge itself, not the one that test generation
+predicts. From clk to pclk the clk launch comes after the pclk capture, so
+that direction holds with margin. The layout flow restores the hold check
+from pclk to clk in its repair sessions, which read the functional
+constraints (flow/top/session.tcl, ``read_flow_constraints``), so that
+repair pads these paths.
+
+Hold repair at both levels runs with scan_en released, so that
 its paths into the SE pins are repaired too: tile sign-off 3 found 9 of them
-6.4 ps short at FF when the tile's repair held scan_en at 0. Its tree at the top is sized for slew and load only,
+6.4 ps short at FF when the tile's repair held scan_en at 0. The scan_en
+tree at the top is sized for slew and load only,
 with a BUFx4f for each group of up to 48 loads in a 60 um bin and a BUFx12f
 over up to 16 of those in a 180 um bin. An earlier 1 ns bound in func left
 the tiles' scan_en trees, which the tile constraints never timed, 1,079.8 ps
@@ -720,7 +761,7 @@ on res_out_data when the token arrives with no hops left, with k =
 tok_in_col[0], and passes res_in_data on otherwise.
 
 The west edge holds 432 pins on 81 um, one every 0.19 um, or about every
-fourth M4 track. West and east pins are on M4, south pins on M5.
+fourth M4 track. West and east pins are on M4, south pins on M3.
 
 Tile views
 ----------

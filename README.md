@@ -10,12 +10,14 @@ four FP32 accumulators. That is 512 multiply-accumulates per cycle. Results
 leave as 128-bit beats of four FP32 sums, and an APB register set gives status
 and counters.
 
-![Final tile of tile route 3, signed off](runs/tile_route.png)
+![Final tile of tile route 3](runs/tile_route.png)
 
-The RTL is frozen, with the outline in the specification. Both levels are
-signed off from one commit: at commit e340b61 a whole `signoff run` gives
-SIGNOFF PASS for the tile (tile sign-off 9, on tile route 3) and for the top
-(top sign-off 9, on top route 10), each with `--record` in runs/signoff.csv.
+The RTL is frozen, with the outline in the specification. The design is not
+signed off. Both levels give SIGNOFF PASS, and the clock over both levels
+misses its limits (integration notes, Known limits). At commit e340b61 a
+whole `signoff run` gives SIGNOFF PASS for the tile (tile sign-off 9, on
+tile route 3) and for the top (top sign-off 9, on top route 10), each with
+`--record` in runs/signoff.csv.
 The tile's run ended before the top's started, as the top's levels check
 needs. The top passes 29 checks, setup and hold in both modes at
 every corner, the clock pin slew, electrical with every tile input within
@@ -76,12 +78,13 @@ runs. The figures below come from commit e340b61 (top route 10, tile route
 | Top setup at SS, extracted, tile views | 0 ps | +49.9 ps | top sign-off 9 (runs/top_signoff.rst) |
 | Top hold, extracted, both modes | 0 ps | +4.9 ps at SS, +11.9 ps at TT, +5.8 ps at FF | top sign-off 9 |
 | Clock pin slew at TT (top) | 60 ps | 34.6 ps, no pin over | top sign-off 9 (its timing tables) |
-| Port registers about their mean (top) | 50 ps | 29.0 ps at SS, 17.6 at TT, 16.1 at FF | top sign-off 9 (its timing tables) |
+| Port registers about their mean (top) | 30 ps | 29.0 ps at SS, 17.6 at TT, 16.1 at FF | top sign-off 9 (its timing tables) |
 | Port buffers (top) | every port | every port | top sign-off 9 |
 | Static IR drop | 1% tile, 2% top, 3% in all | tile 0.21%; top 1.08% VDD, 1.60% VSS; both levels 1.30% VDD and 1.81% VSS | tile sign-off 9, top sign-off 9, `make own-ir` on top route 10 |
-| Sustained rate | act_rate_pct at least 99 | 100 | bench `+test=workload` |
-| Stall latency | at most 4 cycles | 4 on the RTL, 4 on the final gate-level netlist | bench `+test=stall_latency`; `make own-stall-latency` on top route 10 |
+| Sustained rate on 32-block passes that keep one weight block per column | act_rate_pct at least 99 | 100 | bench `+test=workload` |
+| One activation block per cycle on dot products of 128 or more elements with their own weights | 1 block per cycle | 4 blocks per 32 cycles, not met, bounded by the weight port and the four accumulators (specification, Throughput) | bench `+test=weight_rate` |
 | Weight-limited rate (fresh set per 4 blocks) | 4 blocks per 32 cycles | 4 | bench `+test=weight_rate` |
+| Stall latency | at most 4 cycles | 4 on the RTL, 4 on the final gate-level netlist | bench `+test=stall_latency`; `make own-stall-latency` on top route 10 |
 | Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,127 top, 464,583 in all (synthesis) | tile sign-off 9, top sign-off 9 |
 | Tile utilisation | 58% at the start | 58.4% at the floorplan, 67% after the global route's repair | tile route 3 |
 | Outline | aspect 1.0 to 1.2, channels at most 12 um | 399.276 x 371.520 um (148,340 um2), aspect 1.075, channels 11.88 and 11.34 um | top sign-off 9 (goals) |
