@@ -123,12 +123,18 @@ puts $summary "cells swapped to RVT for hold: $slowed"
 # 49 ps over 320 ps at SS on the extracted routes; the repair and reroute of
 # their nets (TOP_ECO_ROUTE) had its detailed route at 30% after 10 minutes,
 # and LVT drivers met the limit. A round that takes hold below zero, or
-# below its level before the round, is undone.
+# below its level before the round, is undone. The pin over its limit is
+# often a load at the far end of a long wire, so the swap takes the cell that
+# drives the pin's net, not the pin's own cell.
 proc slew_violators {path} {
   report_check_types -max_slew -violators > $path
   set drivers {}
   foreach line [split [read_file $path] "\n"] {
-    if {[regexp {^(\S+)/\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> cell]} {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_full_name [get_cells -of_objects $driver]]
       if {[lsearch -exact $drivers $cell] < 0} {
         lappend drivers $cell
       }
