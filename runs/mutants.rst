@@ -100,3 +100,9 @@ and left 26, 28, 97 and 108, the cases argued above.
 Top sign-off 9 set aside and redrew 7 and 10 (all) by rule, and left 26,
 28, 97, 103 and 108, the cases argued above; top sign-off 8 on the same
 databases left the same five.
+
+Top sign-off 11, with the snapshot sweep at the end of the apb run, set
+aside and redrew 7 and 10 (all) by rule and left 26, 28 and 108, the cases
+argued above. Its proof found control mutants 97 and 103 equivalent to the
+RTL, as the arguments above say they are, so it counted 108 alone among 20
+control mutants (95.0%).

@@ -75,6 +75,14 @@ release run 2 (tile)  sign-off     +5.5      0         +7.4       0         0   
 release run 2 (top)   sign-off     +49.9     0         +5.8       n/a       0      3,418        release.rst
 release run 3 (tile)  sign-off     +5.5      0         +7.4       0         0      4,171        release.rst
 release run 3 (top)   sign-off     +49.9     0         +5.8       n/a       0      3,418        release.rst
+tile sign-off 11      sign-off     +5.5      0         +7.4       0         0      4,171        tile_signoff.rst
+top route 13          placement    +66.4     0         -20.4      n/a       n/a    n/a          top_route.rst
+top route 13          clock tree   +17.2     0         +3.1       n/a       n/a    n/a          top_route.rst
+top route 13          global rt.   +0.0      0         +7.9       11        n/a    n/a          top_route.rst
+top route 13          final        +12.6     0         +2.8       n/a       0      n/a          top_route.rst
+top route 13          ECO          +12.6     0         +2.8       n/a       0      n/a          top_route.rst
+top sign-off 10       sign-off     +12.6     0         +2.8       n/a       0      3,442        top_signoff.rst
+top sign-off 11       sign-off     +12.6     0         +2.8       n/a       0      3,442        top_signoff.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).

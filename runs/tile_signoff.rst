@@ -168,3 +168,15 @@ The same database at commit ada8590, the commit of top route 12, with
 ``--record`` and ``-j 4`` beside the top's detailed route: SIGNOFF PASS with
 27 checks in about 16 minutes, with the figures of tile sign-off 4 (setup
 +5.5 ps, hold +7.4 ps, power 14.70 mW), and runs/signoff.csv unchanged.
+
+
+Tile sign-off 11
+================
+
+The tile rebuilt from an empty build folder at commit 1d07d23 on 8 threads
+(tile-final and tile-views in 42 minutes), then the whole run with
+``--record`` and ``-j 6`` beside the top's stages of top route 13: SIGNOFF
+PASS with 27 checks in 8 minutes, with the figures of tile sign-off 4
+(setup +5.5 ps, hold +7.4 ps, power 14.70 mW, 28,341 cells against the
+locked planned 28,000 and its bar of 1.5 times that), and runs/signoff.csv
+unchanged.

@@ -667,3 +667,57 @@ levels).
 
 .. image:: top_congestion12.png
 
+
+
+Top route 13
+============
+
+The top from synthesis on, at commit 1d07d23 on 8 threads, for two changes
+to the top alone: BLOCKS counts an activation block at its transfer
+(``dpe_skid``), and the repair sessions restore the hold check from pclk to
+clk that shift mode now keeps (flow/top/session.tcl). The tile was rebuilt
+from an empty build folder at the same commit (tile sign-off 11).
+Synthesis gave 11,130 cells, three more than top route 10. From there the
+placement differs::
+
+    stage                hold buffers   leaf pads   setup (SS)   hold (FF)   overflow
+    placement                                        +66.4 ps     -20.4 ps
+    clock tree + repair         3,542        230      +17.2 ps     +3.1 ps
+    first global route            351        207      +4.2 ps    -27.1 ps   (before repair)
+    second global route            16                  -6.9 ps     +3.9 ps   (before repair)
+    last global route                                  +0.0 ps     +7.9 ps         11
+
+At the clock tree stage the top's 4,779 clk registers read 523.3 to 584.4 ps
+at SS (553.7 to 593.8 ps on top route 10) and the tile pins 370.8 to
+384.5 ps, as before. The clock tree repair padded the two first stages of
+the CTRL request synchroniser with 7 hold buffers each, for hold at
+FF of +18.2 and +32.6 ps against clear_request and snapshot_request and
++116.9 ps to spare under the 1 ns crossing bound at SS, at placement
+parasitics. The second global route's one setup miss (-6.9 ps) was that
+bound on ``first_stage[0]``, where the first repair had added hold buffers;
+the setup repair took one out.
+
+The last global route left an overflow of 11, against 2 on top route 10,
+and its setup slack at SS was 0.0 ps. We started the detailed route anyway,
+since a second placement did not fit the session, and it converged: 5,608
+violations after the first pass, then 909, 634 and 11, then 1 (an M2
+spacing) through five more passes, and 0 in the sixth stubborn-tile pass,
+in 1 hour 25 minutes, peak memory 17.1 GB. Routed wire: 306.3 mm on M6,
+121.2 mm on M3, 118.4 mm on M4, 57.7 mm on M7, 41.2 mm on M5 and 9.3 mm on
+M2 (649.9 mm). Per 2 um bin the busiest layer reaches 0.65 of its tracks,
+median 0.19.
+
+On the extracted routes setup was +12.6 ps at SS and hold +2.8 ps at FF and
+-12.9 ps at SS. The final stage's hold round swapped 4 cells to RVT, for
++5.0 ps at SS. Its slew round then swapped one cell to LVT, and top sign-off
+10 failed electrical on one pin: place12079/A, a BUFx3 input 150 um from its
+driver, at 329.4 ps at SS against 320. The round had swapped the load
+itself, since it took the cell of the pin over its limit. With the round
+taking the net's driver instead (commit febc2f1) the final stage ran again
+on the same routed database and swapped the driver place12080 (BUFx3) to
+LVT. That left no slew, capacitance or fanout miss, with setup and hold as
+before in the flow's own timing.
+
+.. image:: top_route13.png
+
+.. image:: top_congestion13.png

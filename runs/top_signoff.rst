@@ -617,7 +617,7 @@ So the check fails on one arc, by 0.1 ps over its 3 ps, in both modes:
 res_valid's rising output at SS, at its SDC load of 10 fF. Without the
 derates the model writer's own arc reads 700.6 ps there against 702.8 ps
 flat (-2.2 ps); the adder (34.2 ps) is 0.9 ps short of the flat run's
-derate effect (35.1 ps). The other arcs at 10 fF (the res_ ports) read
+derate effect (35.1 ps). The other arcs at 10 fF (the ``res_*`` ports) read
 -0.4 to -3.0 ps, those at 5 fF are within 1.4 ps, and every input arc is
 within 0.05 ps. The
 check compares at the SDC's loads only; the tables away from them follow
@@ -734,3 +734,119 @@ broadcast and weight sequencer data gates, the drain's capture, entry,
 token and output gates, and the APB copy, snapshot and two counter gates;
 in each tile the bank, row, result, stage, convert, multiply, tree, act,
 weight and both token gates.
+
+
+Top sign-off 10
+===============
+
+The whole run with ``--record`` and ``-j 12`` on the final databases of top
+route 13's first final stage, after tile sign-off 11 had ended, at commit
+1d07d23: SIGNOFF FAIL in 27 minutes, with 28 checks passing and electrical
+failing on one pin::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst place12079/A 0.3294 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst place12079/A 0.3294 ns (at most 0.32)
+
+place12079 is a BUFx3 150 um east of its driver place12080, an RVT BUFx3 at
+(46, 102) um whose net also reaches u_tile_x1y1/act_data[24], 36.3 fF in
+all. The final stage's slew round had swapped the load instead of the
+driver (runs/top_route.rst, Top route 13), so the final stage ran again
+with the round fixed. Its record rows were overwritten by top sign-off 11.
+
+
+Top sign-off 11
+===============
+
+The whole run again with ``--record`` and ``-j 10`` on top route 13's final
+databases after the second final stage, at commit febc2f1, in 31 minutes,
+beside flat timing sessions (two of which the kernel stopped for memory,
+see Own checks on top route 13): SIGNOFF PASS with 29 checks passing (not
+applicable: frozen, antenna, rebuilt, faults, record). The figures::
+
+    slack        setup +12.6 ps at SS in func (u_wgt_skid.read_pointer[1]_reg to
+                 u_weight_seq.gen_row[3].data[2]_reg); hold +7.8 ps at SS, +8.1 ps at TT
+                 and +2.8 ps at FF, in both modes
+    shift hold   from clear_request and snapshot_request to the first stages of
+                 u_apb_regs.u_request_sync: +159.4 and +190.5 ps at SS, +64.2 and
+                 +83.7 ps at TT, +15.1 and +23.7 ps at FF; their 1 ns bound leaves
+                 +126.9 ps at SS (the worst setup of shift mode at SS)
+    clocks       pass; clock pin slew at most 29.5 ps at TT (limit 60) over 4,923 pins;
+                 the clk port registers within 44.8 ps of their mean at SS (the
+                 check's bar is 50 ps, the specification's 30 ps: event_sample[0]_reg
+                 at 587.7 against 542.9 ps), 20.8 ps at TT and 18.8 ps at FF
+    electrical   no slew, capacitance or fanout miss at any corner, tile inputs included
+    ir           1.16% on VDD (8.1 mV), 1.59% on VSS (11.1 mV), against 2%
+    power        255.29 mW at TT, each tile with the 14.7 mW of its own run
+    mutants      93.3% of all (28 of 30) and 95.0% of control mutants (19 of 20) caught;
+                 survivors 26, 28 and 108, and 97 and 103 proved equivalent (runs/mutants.rst)
+    drc          pass on the 304 of 1,520 windows that the run drew, 0 judged markers
+    crossings    8 of 8 items
+    levels       pass, with tile sign-off 11's run on the same GDS and RTL
+    bench        16 of 16 items, the apb run with its snapshot sweep among them
+    lvs, routing, goals, equiv, gatesim, coverage: pass
+
+Against top sign-off 9 on top route 10, setup at SS fell from +49.9 to
++12.6 ps and the port registers' spread at SS rose from 29.0 to 44.8 ps;
+hold, IR and power are within a few percent. runs/signoff.csv has the dpe
+rows of this run.
+
+
+Own checks on top route 13
+==========================
+
+On the final databases of top route 13 (after its second final stage) and
+the rebuilt tile route 3, at commit febc2f1:
+
+- Flat timing (tests/own/flat_timing.tcl), three sessions at a time on 4
+  threads each beside top sign-off 11. The kernel stopped the func FF and
+  shift FF sessions for memory (three sessions of about 10 GB each beside
+  the sign-off), and both ran again on their own::
+
+      func  SS  setup +5.5 ps, hold +0.0 ps                      PASS
+      func  TT  setup +199.0 ps, hold +2.8 ps                    PASS
+      func  FF  setup +285.3 ps, hold -5.6 ps on 3 endpoints     FAIL
+      shift SS  setup +126.9 ps, hold +0.0 ps                    PASS
+      shift TT  setup +432.0 ps, hold +2.8 ps                    PASS
+      shift FF  setup +594.0 ps, hold -5.6 ps on 3 endpoints     FAIL
+
+  The three misses are scan inputs into their first flops: scan_in[9] into
+  u_apb_regs.u_request_sync.first_stage[0]_reg/SI (-5.6 ps), scan_in[5]
+  into u_broadcast.gen_row[0].data[66]_reg (-2.4 ps) and scan_in[10] into
+  u_stall_ctrl.u_reset_sync.first_stage_reg (-1.4 ps). The input budgets
+  count from the register that ``at_mean_arrival`` picks, which in the flat
+  design is a tile flop near the mean of all 49,707 flops
+  (u_tile_x0y1/g_column[0].u_column.u_accum.b_capture_mask[0], 304.2 ps
+  early at FF), while the sign-off picks one of the top's own registers and
+  passes these paths. On top route 10 the same paths passed flat with
+  +2.5 ps at FF. The port buffer, the long-wire buffer and the capture flop
+  of scan_in[9] are RVT already, so no Vt swap is left on that path. The
+  miss stands in signoff/pending.
+- Clock tree over both levels (tests/own/clock_tree.tcl)::
+
+      SS  insertion 485.6 to 631.8 ps (FAIL, limit 600), skew 146.2 ps (FAIL)
+      TT  insertion 364.7 to 468.4 ps, skew 103.7 ps (FAIL)
+      FF  insertion 294.5 to 378.8 ps, skew 84.3 ps (PASS)
+      adjacent tile clock pins within 12.9 ps (SS), 12.6 ps (TT), 12.1 ps (FF)
+
+  The top's registers alone read 487.4 to 631.8 ps at SS, the tiles 485.6
+  to 615.0 ps; the latest is u_weight_seq.error_missing_reg.
+- Static IR over both levels (tests/own/ir_levels.py): PASS, top 1.16% on
+  VDD and 1.59% on VSS, tile 0.21%, both levels 1.37% and 1.79% (limit 3%).
+- Idle power (tests/own/power.tcl, TT, every pin annotated): 2.764 mW idle
+  against 256.048 mW sustained, 1.08% (limit 15%). Idle: top 1.649 mW in its
+  clock tree, 0.173 in registers, 0.198 in logic, 39 of its 54 clock gates
+  closed; tiles 0.389, 0.190 and 0.165 mW, 480 of 576 closed.
+- Stall latency on the final gate-level netlist: 4 cycles, limit 4.
+- Scan shift through all 17 chains of the final netlists: chains 0 to 15 of
+  3,106 or 3,107 flops, chain 16 of 144, SCAN PASS.
+- Four-state reset, the tile's scan shift and the Vt shares (make
+  own-final): pass, LVT 25.1% and RVT 74.9% of both levels, SLVT 0%.
+- Hand-off views (make handoff, then make check-views): the LEF, the GDS
+  labels and the netlist name the same 557 signal ports on the planned
+  sides (302 west and 135 east on M4, 120 south on M5), and every arc of the
+  late and early views, func and shift, is within 2.6 ps of the flat
+  extracted run with the derates at SS and 2.2 ps at FF (944 comparisons;
+  worst res_valid's rising output at 10 fF, 791.3 against 793.8 ps at SS).
+- Not run on top route 13: ``make own-clock-gating``, whose figures in the
+  README and the integration notes are top route 10's.
