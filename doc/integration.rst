@@ -9,18 +9,19 @@ its APB port, clocks, resets and scan ports on the south edge. The macro is
 399.276 by 371.520 um (the specification's section Sizes). The ports are
 listed in the Southerly-DPE interface description, section Ports.
 
-The design is not signed off. Both levels give SIGNOFF PASS (top sign-off 9
-and tile sign-off 9, on top route 10 and tile route 3 at commit e340b61),
-and the clock over both levels misses its limits (Known limits). The views
-and figures below come from those final databases unless a line names
-another run.
+The design is not signed off. Both levels give SIGNOFF PASS (top sign-off
+11 on top route 13 at commit febc2f1, tile sign-off 11 on tile route 3 at
+commit 1d07d23), and the clock over both levels, the spread of the port
+registers at SS and the flat hold at FF on three scan inputs miss their
+limits (Known limits). The views and figures below come from those final
+databases unless a line names another run.
 
 
 Pins
 ====
 
 Signal pins sit on the die edge, 0.084 um deep. The counts are from the
-abstract LEF of top route 10 (the views check), the spans from that of top
+abstract LEF of top route 13 (the views check), the spans from that of top
 route 3, whose pins were placed by the same floorplan.
 
 =====  =====  =====  ===================================================  ================
@@ -51,22 +52,23 @@ pclk    10 ns   10 ns      asynchronous to clk
 Every port budget counts from the mean clock arrival at the top's own
 registers (the tiles' are left out), not from the clk pin. The SDC takes it with ``at_mean_arrival``
 once the tree is built, and the port registers must arrive within 30 ps of
-it. The operand buffer and the vector unit must therefore be clocked to
-match that arrival. On top route 10 (top sign-off 9, commit e340b61) the means are:
+it (one misses at SS on top route 13, Known limits). The operand buffer and
+the vector unit must therefore be clocked to match that arrival. On top
+route 13 (top sign-off 11, commit febc2f1) the means are:
 
 ======  ==========  ===========  ========================  ===========================
 Corner  clk mean    pclk mean    clk port registers off    clk insertion, both levels
 ======  ==========  ===========  ========================  ===========================
-SS      541.5 ps    134.3 ps     29.0 ps at most           493.0 to 642.0 ps
-TT      413.6 ps    98.6 ps      17.6 ps at most           373.4 to 485.6 ps
-FF      339.6 ps    78.8 ps      16.1 ps at most           304.5 to 395.2 ps
+SS      542.9 ps    135.0 ps     44.8 ps at most           485.6 to 631.8 ps
+TT      416.0 ps    99.0 ps      20.8 ps at most           364.7 to 468.4 ps
+FF      342.5 ps    79.1 ps      18.8 ps at most           294.5 to 378.8 ps
 ======  ==========  ===========  ========================  ===========================
 
 Each mean is over the top's own registers of that clock, each register's
 arrival taken midway between early and late; the third column is the
 farthest that a clk port register lies from it (the sign-off clocks check,
 func mode). The insertion comes from tests/own/clock_tree.tcl on top route
-10, with the 5% derates: the earliest early and the latest late arrival.
+13, with the 5% derates: the earliest early and the latest late arrival.
 
 ==============================  ======  ==========  ==========  =======
 Ports                           Clock   Max delay   Driver      Load
@@ -98,7 +100,9 @@ CTRL request synchroniser on clk take their data from pclk flops, and clk
 reaches the top's registers well after pclk at every corner (table above),
 so without the check they could take the value launched at the capture edge
 itself. The layout flow restores the hold check from pclk to clk in its
-repair sessions, so that repair pads these paths.
+repair sessions, so that repair pads these paths. On top route 13 their hold
+in shift mode is +159.4 ps at SS, +64.2 ps at TT and +15.1 ps at FF, and
+the 1 ns bound leaves them +126.9 ps at SS (top sign-off 11).
 
 
 The result sink
@@ -225,11 +229,12 @@ progress. A CTRL request written while clk is stopped stays pending until
 clk runs.
 
 With no valid input, no weight load and pclk running, the block takes
-2.75 mW against 255.9 mW on the sustained workload, 1.08% (TT, every pin
-annotated, tests/own/power.tcl on top route 10 and tile route 3). Most of the idle power is the top's clock tree up to the tiles'
-root gates (1.64 mW of the top's 2.01 mW). Over the idle window 519 of the
-630 clock gates pass no edge, and the tiles' root gates pass 0.35% of the
-clk edges (runs/top_signoff.rst, Clock gating at idle and by level). Each
+2.76 mW against 256.0 mW on the sustained workload, 1.08% (TT, every pin
+annotated, tests/own/power.tcl on top route 13 and tile route 3). Most of
+the idle power is the top's clock tree up to the tiles' root gates
+(1.65 mW of the top's 2.02 mW). Over the idle window 519 of the 630 clock
+gates pass no edge. On top route 10 the tiles' root gates passed 0.35% of
+the clk edges (runs/top_signoff.rst, Clock gating at idle and by level). Each
 tile's flops sit behind two gating levels, its root gate and one stage
 gate, and the top's behind one; each level adds its gate's delay, about 20
 to 25 ps at SS, 15 to 18 ps at TT and 11 to 14 ps at FF.
@@ -294,33 +299,48 @@ Known limits
 
 - The clock over both levels misses the specification's limits at SS and
   TT, counted as the latest late arrival less the earliest early one with
-  the 5% derates (tests/own/clock_tree.tcl on top route 10): insertion
-  493.0 to 642.0 ps at SS against 600, skew 149.0 ps at SS and 112.2 ps at
-  TT against 100. FF passes (304.5 to 395.2 ps, 90.7 ps), and adjacent tile
-  clock pins are within 13.6 ps. The port budgets count from the top's
+  the 5% derates (tests/own/clock_tree.tcl on top route 13): insertion
+  485.6 to 631.8 ps at SS against 600, skew 146.2 ps at SS and 103.7 ps at
+  TT against 100. FF passes (294.5 to 378.8 ps, 84.3 ps), and adjacent tile
+  clock pins are within 12.9 ps. The port budgets count from the top's
   registers' mean arrival, so the synchronous interfaces are not affected
   beyond the figures in Clocks and port budgets.
+- One clk port register lies 44.8 ps from the port registers' mean at SS,
+  against 30 ps: ``u_apb_regs.event_sample[0]_reg``, which counts blocks
+  for BLOCKS from act_valid and act_ready, at 587.7 ps against a mean of
+  542.9 ps (top sign-off 11, clocks check, whose own bar of 50 ps it
+  passes). It is 20.8 ps at TT and 18.8 ps at FF. Its path from act_valid
+  keeps at least 299.8 ps of setup and 36.1 ps of hold in the sign-off, so
+  the act port's budgets stand.
+- Flat timing of the block with its 16 tiles misses hold at FF by up to
+  5.6 ps on three scan inputs into their first flops (scan_in[9], scan_in[5]
+  and scan_in[10]), in func and shift mode (tests/own/flat_timing.tcl on top
+  route 13). The flat run takes the input budgets from a tile flop near the
+  mean of all flops, 304.2 ps early at FF, where the sign-off takes them from
+  the top's own registers as the budgets are defined, and passes these paths
+  (at least +2.8 ps at FF). A tester that drives scan_in against the top's
+  mean arrival therefore has the sign-off's margin.
 - The timing models carry the block's 5% derates as adders on each port arc
   (Hand-off views). Against the flat extracted run with the derates, on top
-  route 10's views, every arc of both views is within 2.5 ps at SS and
-  2.3 ps at FF in func and shift mode. The outputs read early, by up to
-  2.5 ps (res_tag[0]'s rising output at its SDC load of 10 fF, 700.8
-  against 703.2 ps at SS), which is the model writer's own difference
-  without the derates (runs/top_signoff.rst, Timing views: the model
-  writer's state). The check compares at the SDC's loads only.
+  route 13's views, every arc of both views is within 2.6 ps at SS and
+  2.2 ps at FF in func and shift mode. The outputs read early, by up to
+  2.6 ps (res_valid's rising output at its SDC load of 10 fF, 791.3 against
+  793.8 ps at SS), which is the model writer's own difference without the
+  derates (runs/top_signoff.rst, Timing views: the model writer's state).
+  The check compares at the SDC's loads only.
 - The clock pins' clock tree path arcs in the timing models are the model
-  writer's and carry no adders, and they do not read as insertion delays:
-  in ``dpe_func_slow.lib`` of top route 10 clk's min_clock_tree_path is
-  509.3 ps rising and 570.1 ps falling, its max_clock_tree_path 370.9 and
-  422.6 ps, the min above the max, where the flat run puts the top's
-  registers at 558.8 to 604.5 ps late at SS. The chip's clock tree should
-  take the block's insertion from Clocks and port budgets, not from these
-  arcs.
+  writer's and carry no adders: in ``dpe_func_slow.lib`` of top route 13
+  clk's min_clock_tree_path is 326.2 ps rising and its max_clock_tree_path
+  590.6 ps, where the flat run puts the top's registers at 554.7 to
+  631.8 ps late at SS. The chip's clock tree should take the block's
+  insertion from Clocks and port budgets, not from these arcs.
 - The sign-off drc check runs the deck on a draw of the windows, 304 of the
-  top's 1,520 and 36 of the tile's 81, not on the whole die at once. Every
-  window of both levels has run at least once on the final layouts, the
-  top's in the draws of one whole run and 37 seeds and the tile's in ten
-  seeds, with no judged marker; the markers left lie in the rules that
-  stock blocks break too (runs/drc_coverage.rst).
+  top's 1,520 and 36 of the tile's 81, not on the whole die at once. On top
+  route 13 the top's deck ran on the 304 windows of top sign-off 11 only,
+  with no judged marker. Every window of both levels ran at least once on
+  the final layouts of release 1.0 (top route 10), the top's in the draws of
+  one whole run and 37 seeds and the tile's in ten seeds, with no judged
+  marker; the markers left lie in the rules that stock blocks break too
+  (runs/drc_coverage.rst).
 - The macro takes a share of the chip's IR budget, with one bump site per
   rail every 40 um taken as a point on an M9 strap.

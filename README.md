@@ -12,92 +12,100 @@ and counters.
 
 ![Final tile of tile route 3](runs/tile_route.png)
 
-The RTL is frozen, with the outline in the specification. The design is not
-signed off. Both levels give SIGNOFF PASS, and the clock over both levels
-misses its limits (integration notes, Known limits). At commit e340b61 a
-whole `signoff run` gives SIGNOFF PASS for the tile (tile sign-off 9, on
-tile route 3) and for the top (top sign-off 9, on top route 10), each with
-`--record` in runs/signoff.csv.
-The tile's run ended before the top's started, as the top's levels check
-needs. The top passes 29 checks, setup and hold in both modes at
-every corner, the clock pin slew, electrical with every tile input within
-320 ps, the static IR drop, lvs, drc on the windows that it drew, routing,
-levels and goals among them.
+The design is not signed off. Both levels give SIGNOFF PASS, and the clock
+over both levels, the spread of the top's port registers at SS and the flat
+hold at FF on three scan inputs miss their limits (integration notes, Known
+limits). Tile sign-off 11 (commit 1d07d23, on the tile rebuilt as tile route
+3) and top sign-off 11 (commit febc2f1, on top route 13) each give SIGNOFF
+PASS, with `--record` in runs/signoff.csv. The two commits differ only in
+the top's final stage script, which the tile does not read, and the tile's
+run ended before the top's started, as the top's levels check needs. The
+top passes 29 checks, setup and hold in both modes at every corner, the
+clock pin slew, electrical with every tile input within 320 ps, the static
+IR drop, lvs, drc on the windows that it drew, routing, levels and goals
+among them.
 
-Of the own checks, the flat timing of both levels passes in both modes at
-every corner, and the IR drop over both levels, idle power, stall latency,
+Of the own checks, the IR drop over both levels, idle power, stall latency,
 scan shift through all 17 chains, four-state reset and Vt shares pass on the
-final databases. The clock over both levels does not, and stays in
-signoff/pending after five attempts: on top route 10 the insertion reaches
-642.0 ps at SS against 600, and the skew is 149.0 ps at SS and 112.2 ps at
-TT against 100 (FF passes). With the 5% derates the tiles alone give at
-least 0.1 P + 72.7 ps of skew at SS for tile pins at P, and the tree
-builder's tree reaches the top's registers at 554 to 594 ps at SS, after
-which the tile root is padded (specification, What limits the skew over both
-levels). A tree of our own to the top's clock gates and ungated registers
-(`TOP_GATE_TREE=1`) was routed in top route 12 (commit ada8590): insertion
-390.8 to 514.5 ps at SS, within 600 at every corner, and skew 123.8 ps at
-SS, 107.5 ps at TT and 95.5 ps at FF, with the tiles alone at 119.4 ps at
-SS. Its routed database missed hold on scan_in[0] by 23.0 ps at FF after
-the Vt swaps, and the repair on the routed database did not route clean, so
-it was not signed off and the option is off by default (runs/top_route.rst,
-Top route 12). Tile sign-off 10 at commit ada8590 passed with the figures
-of tile sign-off 9.
+final databases. The flat timing of both levels passes in both modes at SS
+and TT and misses hold at FF by 5.6 ps on three scan inputs into their first
+flops, in func and shift mode. The sign-off passes the same paths, because
+it takes the input budgets from the top's own registers' mean, where the
+flat run takes them from a tile flop near the mean of all flops. The clock
+over both levels does not pass either, and stays in signoff/pending after
+five attempts: on top route 13 the insertion reaches 631.8 ps at SS against
+600, and the skew is 146.2 ps at SS and 103.7 ps at TT against 100 (FF
+passes). With the 5% derates the tiles alone give at least 0.1 P + 72.7 ps
+of skew at SS for tile pins at P, and the tree builder's tree reaches the
+top's registers at 523 to 584 ps at SS, after which the tile root is padded
+(specification, What limits the skew over both levels). A tree of our own
+to the top's clock gates and ungated registers (`TOP_GATE_TREE=1`) was
+routed in top route 12 (commit ada8590): insertion 390.8 to 514.5 ps at SS,
+within 600 at every corner, and skew 123.8 ps at SS, 107.5 ps at TT and
+95.5 ps at FF, with the tiles alone at 119.4 ps at SS. Its routed database
+missed hold on scan_in[0] by 23.0 ps at FF after the Vt swaps, and the
+repair on the routed database did not route clean, so it was not signed off
+and the option is off by default (runs/top_route.rst, Top route 12). The
+top's clk port registers lie within 44.8 ps of their mean at SS against the
+specification's 30 ps: the register that counts blocks for BLOCKS now
+samples the act port's transfer, so it became a port register, and its
+leaf of the tree is late.
 
-signoff/pending holds that row alone; there is no bench pending list.
+signoff/pending holds a row for each of those three misses and one for the
+rate on dot products with their own weights, which the weight port bounds
+(specification, Throughput). There is no bench pending list.
 
-Release 1.0, tagged v1.0: `OPENROAD_THREADS=8 SIGNOFF_JOBS=14 make signoff`
-from a clean clone of commit a4ceda9 with `build/` empty ran through in one
-invocation in 5 h 28 min (release run 3, runs/release.rst). The build gave
-every database of both levels byte for byte as tile route 3 and top route
-10, both sign-offs passed with `--record` rows the same as those in
-runs/signoff.csv, and every own check that it runs gave the figures below;
-own-clock fails at SS and TT as the table gives, so make exits non-zero.
-`make handoff` and `make check-views` on the same build passed, with the
-views of the table. The tagged commit differs from a4ceda9 only in this
-README, the integration notes and the records under runs/. Every drc
-window of both levels has run at least once on the final layouts, the
-top's 1,520 in thirty-eight draws and the tile's 81 in ten, with no judged
-marker (runs/drc_coverage.rst, which lists each of the top's draws'
-windows in runs/drc_top_windows.txt).
+Top route 13 counts a block for BLOCKS at its transfer, and keeps the hold
+checks between clk and pclk in shift mode, with the CTRL request
+synchroniser's first stages padded by the flow's repair (runs/top_route.rst,
+Top route 13). It has had no release run of `make signoff` from a clean
+clone, and its drc has run only on the 304 windows that the sign-off drew.
 
-Open at the release: the clock over both levels (above, and the one row of
-signoff/pending). The integration notes list the known limits with their
-figures (doc/integration.rst, Known limits).
+Release 1.0, tagged v1.0, holds top route 10, from before those two
+changes: `OPENROAD_THREADS=8 SIGNOFF_JOBS=14 make signoff` from a clean
+clone of commit a4ceda9 with `build/` empty ran through in one invocation
+in 5 h 28 min (release run 3, runs/release.rst), with every database of both
+levels byte for byte as tile route 3 and top route 10. Every drc window of
+both levels ran at least once on those final layouts, the top's 1,520 in
+thirty-eight draws and the tile's 81 in ten, with no judged marker
+(runs/drc_coverage.rst, which lists each of the top's draws' windows in
+runs/drc_top_windows.txt). The tile was rebuilt for top route 13 with the
+same sign-off figures, but its GDS was not compared with the one that those
+draws read.
 
 runs/top_route.rst, runs/top_signoff.rst and runs/tile_signoff.rst give the
-runs. The figures below come from commit e340b61 (top route 10, tile route
+runs. The figures below come from commit febc2f1 (top route 13, tile route
 3) unless a row names another run.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +5.5 ps | tile sign-off 9 (runs/tile_signoff.rst) |
-| Tile hold, extracted, both modes | 0 ps | +7.4 ps | tile sign-off 9 |
-| Top setup at SS, extracted, tile views | 0 ps | +49.9 ps | top sign-off 9 (runs/top_signoff.rst) |
-| Top hold, extracted, both modes | 0 ps | +4.9 ps at SS, +11.9 ps at TT, +5.8 ps at FF | top sign-off 9 |
-| Clock pin slew at TT (top) | 60 ps | 34.6 ps, no pin over | top sign-off 9 (its timing tables) |
-| Port registers about their mean (top) | 30 ps | 29.0 ps at SS, 17.6 at TT, 16.1 at FF | top sign-off 9 (its timing tables) |
-| Port buffers (top) | every port | every port | top sign-off 9 |
-| Static IR drop | 1% tile, 2% top, 3% in all | tile 0.21%; top 1.08% VDD, 1.60% VSS; both levels 1.30% VDD and 1.81% VSS | tile sign-off 9, top sign-off 9, `make own-ir` on top route 10 |
+| Tile setup at SS, 1.0 ns, 5% OCV, 30 ps uncertainty, extracted | 0 ps | +5.5 ps | tile sign-off 11 (runs/tile_signoff.rst) |
+| Tile hold, extracted, both modes | 0 ps | +7.4 ps | tile sign-off 11 |
+| Top setup at SS, extracted, tile views | 0 ps | +12.6 ps | top sign-off 11 (runs/top_signoff.rst) |
+| Top hold, extracted, both modes | 0 ps | +7.8 ps at SS, +8.1 ps at TT, +2.8 ps at FF; in shift mode from the pclk request flops to the CTRL request synchroniser +159.4 ps at SS, +64.2 ps at TT, +15.1 ps at FF | top sign-off 11 |
+| Clock pin slew at TT (top) | 60 ps | 29.5 ps, no pin over | top sign-off 11 (its clocks check) |
+| Port registers about their mean (top) | 30 ps | 44.8 ps at SS (fails, u_apb_regs.event_sample[0]_reg), 20.8 at TT, 18.8 at FF | top sign-off 11 (its clocks check) |
+| Port buffers (top) | every port | every port | top sign-off 11 |
+| Static IR drop | 1% tile, 2% top, 3% in all | tile 0.21%; top 1.16% VDD, 1.59% VSS; both levels 1.37% VDD and 1.79% VSS | tile sign-off 11, top sign-off 11, `make own-ir` on top route 13 |
 | Sustained rate on 32-block passes that keep one weight block per column | act_rate_pct at least 99 | 100 | bench `+test=workload` |
 | One activation block per cycle on dot products of 128 or more elements with their own weights | 1 block per cycle | 4 blocks per 32 cycles, not met, bounded by the weight port and the four accumulators (specification, Throughput) | bench `+test=weight_rate` |
 | Weight-limited rate (fresh set per 4 blocks) | 4 blocks per 32 cycles | 4 | bench `+test=weight_rate` |
-| Stall latency | at most 4 cycles | 4 on the RTL, 4 on the final gate-level netlist | bench `+test=stall_latency`; `make own-stall-latency` on top route 10 |
-| Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,127 top, 464,583 in all (synthesis) | tile sign-off 9, top sign-off 9 |
+| Stall latency | at most 4 cycles | 4 on the RTL, 4 on the final gate-level netlist | bench `+test=stall_latency`; `make own-stall-latency` on top route 13 |
+| Cells | about 28,000 per tile, 14,000 top, 460,000 in all | 28,341 per tile, 11,130 top, 464,586 in all (synthesis) | tile sign-off 11, top sign-off 11 |
 | Tile utilisation | 58% at the start | 58.4% at the floorplan, 67% after the global route's repair | tile route 3 |
-| Outline | aspect 1.0 to 1.2, channels at most 12 um | 399.276 x 371.520 um (148,340 um2), aspect 1.075, channels 11.88 and 11.34 um | top sign-off 9 (goals) |
-| SLVT share | at most 35% | 0%; LVT 25.1%, RVT 74.9% of both final levels (tests/own/vt_share.py) | final databases of top route 10 and tile route 3 |
+| Outline | aspect 1.0 to 1.2, channels at most 12 um | 399.276 x 371.520 um (148,340 um2), aspect 1.075, channels 11.88 and 11.34 um | top sign-off 11 (goals) |
+| SLVT share | at most 35% | 0%; LVT 25.1%, RVT 74.9% of both final levels (tests/own/vt_share.py) | final databases of top route 13 and tile route 3 |
 | Line and branch coverage | 90% | tile 98.9% and 98.6%, top 100% and 100% | signoff `--only coverage` |
-| Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 85.0% | tile sign-off 9, top sign-off 9 |
-| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 493.0 to 642.0 ps at SS (fails), 373.4 to 485.6 ps at TT, 304.5 to 395.2 ps at FF; skew 149.0 ps at SS and 112.2 ps at TT (fail), 90.7 ps at FF; top route 12, not signed off: 390.8 to 514.5 ps and 123.8 ps at SS, 107.5 ps at TT, 95.5 ps at FF | tests/own/clock_tree.tcl on top routes 10 and 12 |
-| Timing views against flat timing with the derates | a few ps (check: 3 ps) | all 944 arc comparisons within 2.5 ps at SS and 2.3 ps at FF (late and early views, func and shift), worst res_tag[0] rise at 10 fF | `tests/own/views_agree.py` on top route 10's views written again with the SPEF read after the model writer (runs/top_signoff.rst, Timing views: the model writer's state) |
-| Adjacent tile clock pins | 30 ps | 13.6 ps at SS, 13.1 at TT, 12.6 at FF, extracted | tests/own/clock_tree.tcl on top route 10 |
-| Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +193.8 at TT, +278.2 at FF; hold +13.7 ps at SS, +2.5 ps at FF; shift passes at SS, TT and FF | tests/own/flat_timing.tcl on top route 10 |
-| Idle power ratio | at most 15% | 1.08% (2.75 mW idle, 255.9 mW sustained, TT, all nets annotated); idle: clock tree 2.03 mW, registers 0.36, logic 0.36; 519 of 630 clock gates pass no edge, the tiles' root gates 0.35% of clk; each gating level adds 20 to 25 ps at SS | tests/own/power.tcl and tests/own/clock_gating.tcl on top route 10 and tile route 3 |
-| Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 9 |
-| Top power, sustained workload (TT) | | 255.2 mW, each tile counted with its own run; 255.9 mW flat at gate level | top sign-off 9; tests/own/power.tcl on top route 10 |
+| Mutants caught | 85% and 70% | tile 100% and 95%; top 93.3% and 95.0% | tile sign-off 11, top sign-off 11 |
+| Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 485.6 to 631.8 ps at SS (fails), 364.7 to 468.4 ps at TT, 294.5 to 378.8 ps at FF; skew 146.2 ps at SS and 103.7 ps at TT (fail), 84.3 ps at FF; top route 12, not signed off: 390.8 to 514.5 ps and 123.8 ps at SS, 107.5 ps at TT, 95.5 ps at FF | tests/own/clock_tree.tcl on top routes 13 and 12 |
+| Timing views against flat timing with the derates | a few ps (check: 3 ps) | all 944 arc comparisons within 2.6 ps at SS and 2.2 ps at FF (late and early views, func and shift), worst res_valid rise at 10 fF | `tests/own/views_agree.py` (`make check-views`) on top route 13's views |
+| Adjacent tile clock pins | 30 ps | 12.9 ps at SS, 12.6 at TT, 12.1 at FF, extracted | tests/own/clock_tree.tcl on top route 13 |
+| Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +199.0 at TT, +285.3 at FF; hold +0.0 ps at SS, +2.8 ps at TT, -5.6 ps at FF (fails on 3 scan inputs); shift passes at SS and TT and misses hold at FF on the same 3 paths | tests/own/flat_timing.tcl on top route 13 |
+| Idle power ratio | at most 15% | 1.08% (2.76 mW idle, 256.0 mW sustained, TT, all nets annotated); idle: clock tree 2.04 mW, registers 0.36, logic 0.36; 519 of 630 clock gates pass no edge; each gating level adds 20 to 25 ps at SS (top route 10) | tests/own/power.tcl on top route 13 and tile route 3; tests/own/clock_gating.tcl on top route 10 |
+| Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 11 |
+| Top power, sustained workload (TT) | | 255.3 mW, each tile counted with its own run; 256.0 mW flat at gate level | top sign-off 11; tests/own/power.tcl on top route 13 |
 
 ## Tools
 
@@ -148,7 +156,7 @@ The stages take their thread count from `OPENROAD_THREADS` (default 4). The
 tile and the top up to its clock tree stage came out on 12 threads the same
 as in the signed-off runs, which ran on other counts, but the top's clock
 tree repair and what follows depend on it:
-top route 10 ran them on 8 threads, so `OPENROAD_THREADS=8` reproduces it
+top routes 10 and 13 ran them on 8 threads, so `OPENROAD_THREADS=8` reproduces them
 (runs/release.rst; release runs 2 and 3 built both levels on 8 threads). The top's detailed route needs about 16 GB of memory
 and 2 hours on 8 threads; keep other large sessions (flat timing, power)
 off the machine while it runs.
