@@ -233,11 +233,12 @@ With no valid input, no weight load and pclk running, the block takes
 annotated, tests/own/power.tcl on top route 13 and tile route 3). Most of
 the idle power is the top's clock tree up to the tiles' root gates
 (1.65 mW of the top's 2.02 mW). Over the idle window 519 of the 630 clock
-gates pass no edge. On top route 10 the tiles' root gates passed 0.35% of
-the clk edges (runs/top_signoff.rst, Clock gating at idle and by level). Each
+gates pass no edge, and the tiles' root gates pass 0.35% of the clk edges
+(runs/top_signoff.rst, Clock gating at idle and by level). Each
 tile's flops sit behind two gating levels, its root gate and one stage
 gate, and the top's behind one; each level adds its gate's delay, about 20
-to 25 ps at SS, 15 to 18 ps at TT and 11 to 14 ps at FF.
+to 25 ps at SS, 14 to 18 ps at TT and 11 to 14 ps at FF (tests/own/clock_gating.tcl
+on top route 13).
 
 
 Hand-off views

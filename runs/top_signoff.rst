@@ -848,5 +848,9 @@ the rebuilt tile route 3, at commit febc2f1:
   late and early views, func and shift, is within 2.6 ps of the flat
   extracted run with the derates at SS and 2.2 ps at FF (944 comparisons;
   worst res_valid's rising output at 10 fF, 791.3 against 793.8 ps at SS).
-- Not run on top route 13: ``make own-clock-gating``, whose figures in the
-  README and the integration notes are top route 10's.
+- Clock gating levels (``make own-clock-gating``, three sessions on 3
+  threads each beside a CI run): every gate traced, PASS at SS, TT and FF.
+  Mean gate delay at SS 25.0 ps for the tiles' root gates, 21.7 ps for
+  their stage gates and 20.2 ps for the top's clk gates (14.3 to 18.0 ps at
+  TT, 11.0 to 13.8 ps at FF). In the idle window of the power run the
+  tiles' root gates pass 0.35% of the clk edges, as on top route 10.

@@ -103,7 +103,7 @@ runs. The figures below come from commit febc2f1 (top route 13, tile route
 | Timing views against flat timing with the derates | a few ps (check: 3 ps) | all 944 arc comparisons within 2.6 ps at SS and 2.2 ps at FF (late and early views, func and shift), worst res_valid rise at 10 fF | `tests/own/views_agree.py` (`make check-views`) on top route 13's views |
 | Adjacent tile clock pins | 30 ps | 12.9 ps at SS, 12.6 at TT, 12.1 at FF, extracted | tests/own/clock_tree.tcl on top route 13 |
 | Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +199.0 at TT, +285.3 at FF; hold +0.0 ps at SS, +2.8 ps at TT, -5.6 ps at FF (fails on 3 scan inputs); shift passes at SS and TT and misses hold at FF on the same 3 paths | tests/own/flat_timing.tcl on top route 13 |
-| Idle power ratio | at most 15% | 1.08% (2.76 mW idle, 256.0 mW sustained, TT, all nets annotated); idle: clock tree 2.04 mW, registers 0.36, logic 0.36; 519 of 630 clock gates pass no edge; each gating level adds 20 to 25 ps at SS (top route 10) | tests/own/power.tcl on top route 13 and tile route 3; tests/own/clock_gating.tcl on top route 10 |
+| Idle power ratio | at most 15% | 1.08% (2.76 mW idle, 256.0 mW sustained, TT, all nets annotated); idle: clock tree 2.04 mW, registers 0.36, logic 0.36; 519 of 630 clock gates pass no edge; each gating level adds 20 to 25 ps at SS | tests/own/power.tcl and tests/own/clock_gating.tcl on top route 13 and tile route 3 |
 | Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 11 |
 | Top power, sustained workload (TT) | | 255.3 mW, each tile counted with its own run; 256.0 mW flat at gate level | top sign-off 11; tests/own/power.tcl on top route 13 |
 
