@@ -22,18 +22,30 @@ set_load 10 [get_ports {res_valid res_data* res_tag*}]
 set outside [at_mean_arrival clk]
 set outside_apb [at_mean_arrival pclk]
 
+# Minimum delay of the clk inputs
+# The flow's hold repair counts them INPUT_HOLD_MARGIN ps earlier (set by
+# read_flow_constraints in flow/top/session.tcl): the flat timing run of the
+# top with its 16 tiles takes the budgets from the register nearest the mean
+# of all flops, tiles included, which lies earlier than the top's own mean
+# at FF (8.7 ps on top route 13). Sign-off, the views and the flat run read 0.
+if {[info exists ::INPUT_HOLD_MARGIN]} {
+  set input_min [expr {-$::INPUT_HOLD_MARGIN}]
+} else {
+  set input_min 0
+}
+
 # Activation and weight load
 set stream_inputs [get_ports {act_valid act_tag* act_data* wgt_valid wgt_tag* wgt_data*}]
 set stream_outputs [get_ports {act_ready wgt_ready}]
 set_input_delay {*}$outside -max 400 $stream_inputs
-set_input_delay {*}$outside -min 0 $stream_inputs
+set_input_delay {*}$outside -min $input_min $stream_inputs
 set_output_delay {*}$outside -max 400 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # Results
 set result_outputs [get_ports {res_valid res_data* res_tag*}]
 set_input_delay {*}$outside -max 450 [get_ports res_ready]
-set_input_delay {*}$outside -min 0 [get_ports res_ready]
+set_input_delay {*}$outside -min $input_min [get_ports res_ready]
 set_output_delay {*}$outside -max 500 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
@@ -55,7 +67,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set clk_chain_inputs [get_ports $clk_chain_inputs]
 set clk_chain_outputs [get_ports $clk_chain_outputs]
 set_input_delay {*}$outside -max 4000 $clk_chain_inputs
-set_input_delay {*}$outside -min 0 $clk_chain_inputs
+set_input_delay {*}$outside -min $input_min $clk_chain_inputs
 set_output_delay {*}$outside -max 4000 $clk_chain_outputs
 set_output_delay {*}$outside -min 0 $clk_chain_outputs
 set_input_delay {*}$outside_apb -max 4000 [get_ports {scan_in[16]}]

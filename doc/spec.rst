@@ -964,6 +964,24 @@ buffers after the tree and 100.9 ps of clock pin slew where a pad drove a
 leaf 100 um wide. Hold repair may use the kit's hold buffers (HBxp67), which
 are kept out of the tree builder's reach.
 
+The port registers are the top's clk registers that capture from a
+functional input or launch to a functional output (443 of them; the scan
+ports carry data only in shift mode). They are held to the mean of the
+top's clk registers, which the port budgets count from. The leaf levelling
+moves whole groups, so a port register that shares its leaf net with other
+registers would follow them towards the late end. At the end of the clock
+tree stage and of the first global route's repair, therefore, each port
+register more than 12 ps early at SS or FF gets BUFx12 pads in front of it,
+shared by the port registers of one leaf net that need the same count, and
+each one more than 12 ps late moves its clock pin up its branch, past the
+buffers above it, to the net whose arrival is nearest the mean at both
+corners within 50 um of a pin of that net (flow/top/session.tcl,
+``level_port_registers``). A pin moved by odb makes the next insert_buffer
+of the session stop with EST-0104, so the moves are the session's last
+change, and the next stage's repair times them. The flat clock check holds
+each port register within 30 ps of the port registers' own mean and of the
+top registers' mean at SS, TT and FF.
+
 =========================================  ===========
 Item                                       Limit
 =========================================  ===========
@@ -1095,6 +1113,15 @@ arithmetic. It feeds its sample register, res_valid, the buffer read pointer
 and the enable of the output register's clock gate, so its fanout is a few
 pins, not the 133 output flops. Minimum port delays are 0, so every input
 needs a little hold delay at the fast corner, which the flow adds.
+
+The flow's hold repair counts the minimum delay of every clk input 15 ps
+lower than the SDC does (``TOP_INPUT_HOLD_MARGIN``, read by
+``read_flow_constraints``), on top of the repair's 10 ps margin. The flat
+timing run of the top with its 16 tiles takes the budgets from the register
+nearest the mean of all flops, tiles included, which lies earlier than the
+top's own mean at FF (8.7 ps on top route 13), so an input path that meets
+hold in the top's own timing with less than that to spare misses it there.
+Sign-off, the views and the flat run read the SDC's 0.
 
 
 Eight lanes

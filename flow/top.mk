@@ -39,6 +39,10 @@ TOP_PLACE_DENSITY := 0.55
 # Hold is repaired with the margin that flat timing reads worse across the
 # tile boundary than the tile views do.
 TOP_HOLD_MARGIN := 10
+# The clk inputs' paths are repaired against minimum delays this much lower (ps):
+# the flat timing run counts them from a reference earlier at FF than the
+# top's own mean (8.7 ps on top route 13), and the routed wires take a few ps
+TOP_INPUT_HOLD_MARGIN := 15
 TOP_LAYER_ADJUSTMENT := 0.25
 # 1: the top's clock gates and ungated registers on a tree of our own instead of
 # the tree builder's (flow/top/gate_tree.tcl). Routed in top route 12, where it
@@ -65,7 +69,7 @@ top_env = DESIGN_NAME=$(TOP) BUILD_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_DIR) \
 	TOP_WEST_STRIP=$(TOP_WEST_STRIP) TOP_EAST_STRIP=$(TOP_EAST_STRIP) TOP_SOUTH_STRIP=$(TOP_SOUTH_STRIP) \
 	TOP_CHANNEL=$(TOP_CHANNEL) TOP_ROW_HALO=$(TOP_ROW_HALO) TOP_REPEATER_COLUMN=$(TOP_REPEATER_COLUMN) TOP_MIN_ROW=$(TOP_MIN_ROW) \
 	TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_MIN_LAYER=$(TOP_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
-	TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN) \
 	TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_GATE_TREE=$(TOP_GATE_TREE) TOP_SDC_FUNC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT)
 top_sources = $(call content,$(COMMON_SOURCES) flow/top/libraries.tcl $(1))
 top_lef = $(call content,$(TOP_TILE_LEF))
@@ -79,10 +83,10 @@ top_settings.synth = $(TOP_RTL) $(TOP_CLOCK_PERIOD) $(TOP_CELL_ESTIMATE)
 top_settings.floorplan = $(TOP_WEST_STRIP) $(TOP_EAST_STRIP) $(TOP_SOUTH_STRIP) $(TOP_CHANNEL) \
 	$(TOP_ROW_HALO) $(TOP_REPEATER_COLUMN) $(TOP_MIN_ROW) $(TOP_TAP_DISTANCE)
 top_settings.place = $(TOP_PLACE_DENSITY) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER)
-top_settings.repair = $(TOP_HOLD_MARGIN)
+top_settings.repair = $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN)
 top_settings.clock = $(TOP_GATE_TREE)
-top_settings.global_route = $(TOP_LAYER_ADJUSTMENT) $(TOP_HOLD_MARGIN)
-top_settings.eco = $(TOP_ECO_SETUP_MARGIN)
+top_settings.global_route = $(TOP_LAYER_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN)
+top_settings.eco = $(TOP_ECO_SETUP_MARGIN) $(TOP_INPUT_HOLD_MARGIN)
 
 $(TOP_DIR)/settings/%: FORCE
 	@mkdir -p $(@D)

@@ -174,6 +174,9 @@ level_clock clk_leaf $leaf_aim mean 12 10 5 -placement
 # The top's registers level with the tiles' own registers
 level_roots clk_cts -placement
 
+# The port registers level with the mean of the top's registers, last (see level_port_registers)
+level_port_registers clk_port 12 3 -placement
+
 # Late arrivals at the tile pins and at the top's registers, at the slow corner
 estimate_parasitics -placement
 set report [open $::env(TOP_BUILD)/reports/5_1_cts_arrivals.txt w]

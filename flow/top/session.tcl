@@ -19,8 +19,11 @@ proc top_layer_settings {} {
 # keep its tree buffered and to give the shift paths their hold repair.
 # Shift mode also checks hold from pclk to clk at its capture edge, which the
 # functional constraints drop, so the flow restores that check to repair it.
+# The clk inputs' minimum delays are TOP_INPUT_HOLD_MARGIN lower, the flat
+# timing run's earlier reference (see the functional SDC).
 proc read_flow_constraints {} {
   set ::env(SDC_FILE) $::env(TOP_SDC_FUNC)
+  set ::INPUT_HOLD_MARGIN $::env(TOP_INPUT_HOLD_MARGIN)
   read_constraints func
   unset_case_analysis [get_ports scan_en]
   unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
@@ -312,4 +315,172 @@ proc record {summary label} {
   flush $summary
   puts $line
   return [list $setup $hold]
+}
+
+# The top's clk registers on the functional port paths: those that capture
+# from an input and those that launch to an output. The scan ports are left
+# out, since their paths carry data only in shift mode, at 10 ns, and the
+# flow leaves scan_en free, which would make every scan flop a port register.
+proc port_register_pins {} {
+  set functional {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend functional $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [top_register_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set found [dict create]
+  foreach {side point} {from endpoint to startpoint} {
+    set ports [lmap port $functional {
+      expr {[get_property $port direction] eq ($side eq "from" ? "input" : "output") ? $port : [continue]}
+    }]
+    foreach end [find_timing_paths -$side $ports -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+      set cell [get_full_name [get_cells -of_objects [get_property $end $point]]]
+      if {[dict exists $registers $cell]} {
+        dict set found $cell [dict get $registers $cell]
+      }
+    }
+  }
+  if {![dict size $found]} {
+    error "no clk register on a functional port path"
+  }
+  return [dict values $found]
+}
+
+# Port registers near the mean of the top's registers
+# The port budgets count from the mean clock arrival at the top's registers,
+# and the specification keeps the port registers within 30 ps of it at every
+# corner. The leaf levelling pads whole groups towards the late end of the
+# tree, and a port register that shares a leaf net with other registers
+# follows them: on top route 13, u_apb_regs.event_sample[0] sat 44.8 ps after
+# the mean at SS (top sign-off 11) behind its group's pads and a split buffer,
+# and u_drain's res_valid and read pointer registers about 34 ps after it.
+# A late port register moves its clock pin up its branch, past the buffers
+# above it, to the net whose arrival at the buffer's input is nearest the
+# mean at both corners, within 50 um of a pin of that net. Early port
+# registers on one leaf net that need the same number of pads share a
+# BUFx12 chain in front of them (about 25 ps a pad at SS and 14 at FF).
+proc clock_net_distance {net inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set nearest 1e9
+  foreach iterm [$net getITerms] {
+    set other [[$iterm getInst] getBBox]
+    set distance [expr {abs(([$other xMin] + [$other xMax]) / 2000.0 - $x)
+      + abs(([$other yMin] + [$other yMax]) / 2000.0 - $y)}]
+    set nearest [expr {min($nearest, $distance)}]
+  }
+  return $nearest
+}
+
+# Arrivals of the port registers against the mean of the top's registers:
+# {pin slow fast} for each, in ps
+proc port_register_offsets {port_pins} {
+  set registers [top_register_pins]
+  set slow_mean [mean [lmap pin $registers {arrival $pin}]]
+  set fast_mean [mean [lmap pin $registers {early_arrival $pin}]]
+  set offsets {}
+  foreach pin $port_pins {
+    lappend offsets [list $pin [expr {[arrival $pin] - $slow_mean}] [expr {[early_arrival $pin] - $fast_mean}]]
+  }
+  return [list $slow_mean $fast_mean $offsets]
+}
+
+proc report_port_registers {label port_pins} {
+  lassign [port_register_offsets $port_pins] slow_mean fast_mean offsets
+  set slow_sorted [lsort -real -index 1 $offsets]
+  set fast_sorted [lsort -real -index 2 $offsets]
+  puts [format "%s: %d port registers, mean of the top's registers %.1f ps at SS and %.1f ps at FF, port registers from it %+.1f to %+.1f ps at SS (%s) and %+.1f to %+.1f ps at FF (%s)" \
+    $label [llength $port_pins] $slow_mean $fast_mean [lindex $slow_sorted 0 1] [lindex $slow_sorted end 1] \
+    [get_full_name [lindex $slow_sorted end 0]] [lindex $fast_sorted 0 2] [lindex $fast_sorted end 2] \
+    [get_full_name [lindex $fast_sorted end 0]]]
+  return $offsets
+}
+
+# Pads for the early ones come first, in rounds. The moves of late clock pins
+# come last in a session: after a pin is moved by odb, the next insert_buffer
+# stops with EST-0104 (inconsistent parasitics state), so the moves are the
+# session's last change to the netlist, and the next stage's repair times them.
+proc level_port_registers {label window rounds parasitics} {
+  set slow_pad 25.0
+  set fast_pad 14.0
+  set port_pins [port_register_pins]
+  set pads 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics $parasitics
+    set early [dict create]
+    foreach entry [report_port_registers "$label round $round" $port_pins] {
+      lassign $entry pin slow fast
+      set off [expr {max(abs($slow), abs($fast))}]
+      if {$off <= $window || $slow > $window || $fast > $window} continue
+      # Pads that bring it nearest the mean at both corners
+      set best 0
+      set best_off $off
+      for {set count 1} {$count <= 4} {incr count} {
+        set predicted [expr {max(abs($slow + $count * $slow_pad), abs($fast + $count * $fast_pad))}]
+        if {$predicted < $best_off} {
+          set best $count
+          set best_off $predicted
+        }
+      }
+      if {$best} {
+        dict lappend early "[get_full_name [get_nets -of_objects $pin]] $best" $pin
+      }
+    }
+    if {![dict size $early]} break
+    dict for {key pins} $early {
+      lassign $key net count
+      for {set pad 0} {$pad < $count} {incr pad} {
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::primary_vt -load_pins $pins \
+          -buffer_name ${label}_pad_$pads -net_name ${label}_pad_net_$pads
+        incr pads
+      }
+    }
+    puts "$label round $round: [dict size $early] groups of early port registers padded"
+  }
+
+  # Late ones up their branch
+  estimate_parasitics $parasitics
+  lassign [port_register_offsets $port_pins] slow_mean fast_mean offsets
+  set moves {}
+  foreach entry $offsets {
+    lassign $entry pin slow fast
+    if {$slow <= $window && $fast <= $window} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set register [$iterm getInst]
+    set net [$iterm getNet]
+    set best_net ""
+    set best_off [expr {max(abs($slow), abs($fast))}]
+    while {1} {
+      set driver [clock_tree_driver $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {[string match clk_core_root* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} break
+      set input_iterm [clock_tree_input $inst]
+      set input [sta::find_pin [$inst getName]/[[$input_iterm getMTerm] getName]]
+      set slow [expr {[arrival $input] - $slow_mean}]
+      set fast [expr {[early_arrival $input] - $fast_mean}]
+      set net [$input_iterm getNet]
+      set off [expr {max(abs($slow), abs($fast))}]
+      if {$off < $best_off && [clock_net_distance $net $register] <= 50} {
+        set best_net $net
+        set best_off $off
+      }
+      if {$slow < -$window} break
+    }
+    if {$best_net ne ""} {
+      lappend moves $iterm $best_net
+    }
+  }
+  foreach {iterm net} $moves {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics $parasitics
+  report_port_registers "$label after [expr {[llength $moves] / 2}] clock pins moved up and $pads pads" $port_pins
 }

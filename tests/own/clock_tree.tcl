@@ -15,6 +15,7 @@ set lines [list "flat clock tree, mode func, corner $corner"]
 set insertion_limit [flat_input CLOCK_INSERTION_LIMIT 600]
 set skew_limit [flat_input CLOCK_SKEW_LIMIT 100]
 set pair_limit [flat_input CLOCK_PAIR_LIMIT 30]
+set port_limit [flat_input CLOCK_PORT_LIMIT 30]
 
 proc ps {value} {
   return [format %.1f $value]
@@ -180,6 +181,73 @@ if {[catch {
     }
   }
   note "largest adjacent difference [ps $worst] ps"
+
+  # Port registers
+  # The top's clk registers that capture from a functional input or launch
+  # to a functional output (the scan ports carry data only in shift mode),
+  # each at the middle of its late and early arrival, as the SDC's
+  # at_mean_arrival takes it. Each must lie within the limit of the port
+  # registers' own mean and of the mean of all the top's clk registers,
+  # which the budgets count from.
+  set functional_inputs {}
+  set functional_outputs {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name]} continue
+    if {[get_property $port direction] eq "input"} {
+      lappend functional_inputs $port
+    } else {
+      lappend functional_outputs $port
+    }
+  }
+  set top_middle [dict create]
+  foreach entry $top {
+    lassign $entry name late early
+    dict set top_middle $name [expr {($late + $early) / 2}]
+  }
+  set port_registers [dict create]
+  foreach {side ports point} [list from $functional_inputs endpoint to $functional_outputs startpoint] {
+    foreach end [find_timing_paths -$side $ports -path_delay min -group_path_count 100000 \
+        -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+      set pin [get_property $end $point]
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      set clock_pin "$cell/CLK"
+      if {[dict exists $top_middle $clock_pin]} {
+        dict set port_registers $clock_pin [dict get $top_middle $clock_pin]
+      }
+    }
+  }
+  if {[dict size $port_registers] == 0} {
+    error "no clk register of the top on a functional port path"
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_registers]] / [dict size $port_registers]}]
+  set top_mean [expr {[tcl::mathop::+ {*}[dict values $top_middle]] / [dict size $top_middle]}]
+  set offsets {}
+  dict for {name middle} $port_registers {
+    lappend offsets [list $name [expr {$middle - $port_mean}] [expr {$middle - $top_mean}]]
+  }
+  note [format "clk port registers of the top: %d, mean %s ps; mean of all %d top clk registers %s ps" \
+    [dict size $port_registers] [ps $port_mean] [dict size $top_middle] [ps $top_mean]]
+  set over 0
+  foreach {index label} {1 "their own mean" 2 "the top registers' mean"} {
+    set sorted [lsort -real -index $index $offsets]
+    set first [lindex $sorted 0]
+    set last [lindex $sorted end]
+    note [format "  from %s: %+.1f ps (%s) to %+.1f ps (%s)" $label [lindex $first $index] [lindex $first 0] \
+      [lindex $last $index] [lindex $last 0]]
+    foreach entry $offsets {
+      if {abs([lindex $entry $index]) > $port_limit} {
+        incr over
+        if {$over <= 10} {
+          fail [format "port register %s at %+.1f ps from %s, beyond %s ps" [lindex $entry 0] \
+            [lindex $entry $index] $label $port_limit]
+        }
+      }
+    }
+  }
+  if {$over > 10} {
+    fail "[expr {$over - 10}] more port register offsets beyond $port_limit ps"
+  }
 } message]} {
   fail "stopped: $message"
 }
