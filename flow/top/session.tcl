@@ -411,6 +411,7 @@ proc level_port_registers {label window rounds parasitics} {
   set fast_pad 14.0
   set port_pins [port_register_pins]
   set pads 0
+  set padded [dict create]
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics $parasitics
     set early [dict create]
@@ -440,17 +441,24 @@ proc level_port_registers {label window rounds parasitics} {
           -buffer_name ${label}_pad_$pads -net_name ${label}_pad_net_$pads
         incr pads
       }
+      foreach pin $pins {
+        dict set padded [get_full_name $pin] 1
+      }
     }
     puts "$label round $round: [dict size $early] groups of early port registers padded"
   }
 
   # Late ones up their branch
+  # A register padded above is left where it is, since moving it up again
+  # would leave its pad without a load, which the detailed router refuses
+  # (DRT-0222, a pin that no guide visits).
   estimate_parasitics $parasitics
   lassign [port_register_offsets $port_pins] slow_mean fast_mean offsets
   set moves {}
+  set remaining [dict create]
   foreach entry $offsets {
     lassign $entry pin slow fast
-    if {$slow <= $window && $fast <= $window} continue
+    if {($slow <= $window && $fast <= $window) || [dict exists $padded [get_full_name $pin]]} continue
     set iterm [sta::sta_to_db_pin $pin]
     set register [$iterm getInst]
     set net [$iterm getNet]
@@ -473,13 +481,23 @@ proc level_port_registers {label window rounds parasitics} {
       }
       if {$slow < -$window} break
     }
-    if {$best_net ne ""} {
+    # The last load of a net stays too, for the same reason
+    set from [[$iterm getNet] getName]
+    if {![dict exists $remaining $from]} {
+      dict set remaining $from [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+    }
+    if {$best_net ne "" && [dict get $remaining $from] > 1} {
       lappend moves $iterm $best_net
+      dict incr remaining $from -1
     }
   }
   foreach {iterm net} $moves {
+    set from [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
+    if {[llength [$from getITerms]] < 2} {
+      error "moving [[$iterm getInst] getName] up left [$from getName] without a load"
+    }
   }
   estimate_parasitics $parasitics
   report_port_registers "$label after [expr {[llength $moves] / 2}] clock pins moved up and $pads pads" $port_pins
