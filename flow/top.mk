@@ -39,10 +39,23 @@ TOP_PLACE_DENSITY := 0.55
 # Hold is repaired with the margin that flat timing reads worse across the
 # tile boundary than the tile views do.
 TOP_HOLD_MARGIN := 10
-# The clk inputs' paths are repaired against minimum delays this much lower (ps):
-# the flat timing run counts them from a reference earlier at FF than the
-# top's own mean (8.7 ps on top route 13), and the routed wires take a few ps
-TOP_INPUT_HOLD_MARGIN := 15
+# The clk inputs' paths are repaired against minimum delays this much lower (ps),
+# since the flat timing run counts them from a reference earlier at FF than the
+# top's own mean (8.7 ps on top route 13). 0 by default: top route 14 ran with
+# 15, and the routed wires took up to 19 ps of it from the scan inputs into the
+# synchronisers' first stages, so that the flat run missed hold by 7.9 ps at FF
+TOP_INPUT_HOLD_MARGIN ?= 0
+# 1: the port registers levelled to the mean of the top's registers at the end
+# of the clock tree stage and of the first global route's repair
+# (level_port_registers in flow/top/session.tcl). Off by default: in top route
+# 14 the levelling left the late branch at +21.6 ps at the first global route,
+# and the later repair and routed wires took it to 41.1 ps at SS
+TOP_PORT_LEVELLING ?= 0
+# 1: the global route's repair runs its slew and capacitance repair again after
+# the setup repair, whose buffer removal can hand a removed buffer's loads to
+# the net above (a BUFx5 on 59 pins at 411.9 ps in top route 14's first try).
+# Off by default, so that the flow builds top route 13
+TOP_GRT_SLEW_AFTER_SETUP ?= 0
 TOP_LAYER_ADJUSTMENT := 0.25
 # 1: the top's clock gates and ungated registers on a tree of our own instead of
 # the tree builder's (flow/top/gate_tree.tcl). Routed in top route 12, where it
@@ -70,6 +83,7 @@ top_env = DESIGN_NAME=$(TOP) BUILD_DIR=$(TOP_DIR) TOP_BUILD=$(TOP_DIR) \
 	TOP_CHANNEL=$(TOP_CHANNEL) TOP_ROW_HALO=$(TOP_ROW_HALO) TOP_REPEATER_COLUMN=$(TOP_REPEATER_COLUMN) TOP_MIN_ROW=$(TOP_MIN_ROW) \
 	TOP_TAP_DISTANCE=$(TOP_TAP_DISTANCE) TOP_MIN_LAYER=$(TOP_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) \
 	TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_INPUT_HOLD_MARGIN=$(TOP_INPUT_HOLD_MARGIN) \
+	TOP_PORT_LEVELLING=$(TOP_PORT_LEVELLING) TOP_GRT_SLEW_AFTER_SETUP=$(TOP_GRT_SLEW_AFTER_SETUP) \
 	TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_GATE_TREE=$(TOP_GATE_TREE) TOP_SDC_FUNC=$(TOP_SDC_FUNC) TOP_SDC_SHIFT=$(TOP_SDC_SHIFT)
 top_sources = $(call content,$(COMMON_SOURCES) flow/top/libraries.tcl $(1))
 top_lef = $(call content,$(TOP_TILE_LEF))
@@ -84,8 +98,8 @@ top_settings.floorplan = $(TOP_WEST_STRIP) $(TOP_EAST_STRIP) $(TOP_SOUTH_STRIP) 
 	$(TOP_ROW_HALO) $(TOP_REPEATER_COLUMN) $(TOP_MIN_ROW) $(TOP_TAP_DISTANCE)
 top_settings.place = $(TOP_PLACE_DENSITY) $(TOP_MIN_LAYER) $(TOP_MAX_LAYER)
 top_settings.repair = $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN)
-top_settings.clock = $(TOP_GATE_TREE)
-top_settings.global_route = $(TOP_LAYER_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN)
+top_settings.clock = $(TOP_GATE_TREE) $(TOP_PORT_LEVELLING)
+top_settings.global_route = $(TOP_LAYER_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN) $(TOP_PORT_LEVELLING) $(TOP_GRT_SLEW_AFTER_SETUP)
 top_settings.eco = $(TOP_ECO_SETUP_MARGIN) $(TOP_INPUT_HOLD_MARGIN)
 
 $(TOP_DIR)/settings/%: FORCE
@@ -185,7 +199,14 @@ $(TOP_DIR)/7_detail_route.odb: $(TOP_DIR)/6_global_route.odb $(call top_sources,
 # route then held 1,737 M1 and M2 spacing violations through two passes
 # unchanged, and was stopped.
 TOP_ECO_ROUTE ?= 0
-TOP_ROUTED := $(if $(filter 1,$(TOP_ECO_ROUTE)),7_2_eco_route,7_detail_route)
+# Hold buffers on the routed and extracted top where the flow's constraints,
+# with the clk inputs' hold margin, still miss, and routes of their nets
+# (flow/top/eco_hold.tcl); off by default. On top route 14 it put 4 hold
+# buffers on scan inputs, and its detailed route, which visits the whole die,
+# held 1,392 M1 and M2 spacing violations through its second pass unchanged,
+# as the ECO of top route 12 had, and was stopped
+TOP_ECO_HOLD ?= 0
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO_ROUTE)),7_2_eco_route,$(if $(filter 1,$(TOP_ECO_HOLD)),7_3_eco_hold,7_detail_route))
 top_settings.final = $(TOP_ROUTED)
 
 $(TOP_DIR)/7_1_extract.spef: $(TOP_DIR)/7_detail_route.odb $(call top_sources,flow/top/session.tcl flow/top/extract.tcl)
@@ -196,6 +217,10 @@ $(TOP_DIR)/7_2_eco_route.odb: $(TOP_DIR)/7_detail_route.odb $(TOP_DIR)/7_1_extra
 	$(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco_route.tcl \
 	flow/top/port_buffers.tcl flow/top/port_names.tcl flow/top/clock_leaves.tcl)
 	$(call run_stage,$(TOP_DIR),7_2_eco_route,$(top_env) $(openroad_tcl) flow/top/eco_route.tcl)
+
+$(TOP_DIR)/7_3_eco_hold.odb: $(TOP_DIR)/7_detail_route.odb $(TOP_DIR)/7_1_extract.spef $(TOP_DIR)/settings/repair \
+	$(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco_hold.tcl)
+	$(call run_stage,$(TOP_DIR),7_3_eco_hold,$(top_env) $(openroad_tcl) flow/top/eco_hold.tcl)
 
 $(TOP_DIR)/8_1_extract.spef: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/settings/final \
 	$(call top_sources,flow/top/session.tcl flow/top/extract.tcl)

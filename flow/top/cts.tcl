@@ -174,8 +174,11 @@ level_clock clk_leaf $leaf_aim mean 12 10 5 -placement
 # The top's registers level with the tiles' own registers
 level_roots clk_cts -placement
 
-# The port registers level with the mean of the top's registers, last (see level_port_registers)
-level_port_registers clk_port 12 3 -placement
+# With TOP_PORT_LEVELLING=1 the port registers level with the mean of the
+# top's registers, last (see level_port_registers)
+if {$::env(TOP_PORT_LEVELLING)} {
+  level_port_registers clk_port 12 3 -placement
+}
 
 # Late arrivals at the tile pins and at the top's registers, at the slow corner
 estimate_parasitics -placement

@@ -50,8 +50,11 @@ repair_timing -setup -verbose
 # Setup repair may take buffers out, which hands their loads to the net
 # above: in top route 14's first try the second repair removed two, so that
 # one BUFx5 drove 59 pins at 411.9 ps against the 320 ps slew limit after the
-# last global route. The slew and capacitance repair therefore runs again.
-repair_design -slew_margin 25 -cap_margin 20
+# last global route. With TOP_GRT_SLEW_AFTER_SETUP=1 the slew and capacitance
+# repair runs again.
+if {$::env(TOP_GRT_SLEW_AFTER_SETUP)} {
+  repair_design -slew_margin 25 -cap_margin 20
+}
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 20 -verbose
 
 # A data input that hold repair left bare gets its port buffer now, before
@@ -60,9 +63,10 @@ set port_buffer_data_exempt 0
 set port_buffer_prefix port_buffer_${to}
 source [file join [file dirname [info script]] port_buffers.tcl]
 
-# The port registers level with the mean of the top's registers, last (see
-# level_port_registers); the second global route's repair times the moves
-if {$::env(TOP_GRT_LEAVES)} {
+# With TOP_PORT_LEVELLING=1 the port registers level with the mean of the
+# top's registers, last (see level_port_registers); the second global route's
+# repair times the moves
+if {$::env(TOP_GRT_LEAVES) && $::env(TOP_PORT_LEVELLING)} {
   level_port_registers clk_route_port 12 3 -global_routing
 }
 detailed_placement
