@@ -52,7 +52,7 @@ pclk    10 ns   10 ns      asynchronous to clk
 Every port budget counts from the mean clock arrival at the top's own
 registers (the tiles' are left out), not from the clk pin. The SDC takes it with ``at_mean_arrival``
 once the tree is built, and the port registers must arrive within 30 ps of
-it (one misses at SS on top route 13, Known limits). The operand buffer and
+it (nine miss at SS on top route 13, Known limits). The operand buffer and
 the vector unit must therefore be clocked to match that arrival. On top
 route 13 (top sign-off 11, commit febc2f1) the means are:
 
@@ -306,13 +306,19 @@ Known limits
   clock pins are within 12.9 ps. The port budgets count from the top's
   registers' mean arrival, so the synchronous interfaces are not affected
   beyond the figures in Clocks and port budgets.
-- One clk port register lies 44.8 ps from the port registers' mean at SS,
-  against 30 ps: ``u_apb_regs.event_sample[0]_reg``, which counts blocks
-  for BLOCKS from act_valid and act_ready, at 587.7 ps against a mean of
-  542.9 ps (top sign-off 11, clocks check, whose own bar of 50 ps it
-  passes). It is 20.8 ps at TT and 18.8 ps at FF. Its path from act_valid
-  keeps at least 299.8 ps of setup and 36.1 ps of hold in the sign-off, so
-  the act port's budgets stand.
+- The clk port registers lie up to 44.8 ps from the top registers' mean
+  arrival at SS, and 47.2 ps from their own mean, against 30 ps, nine of
+  them beyond it (tests/own/clock_tree.tcl and top sign-off 11's clocks
+  check, whose own bar of 50 ps they pass). The worst is
+  ``u_apb_regs.event_sample[0]_reg``, which counts blocks for BLOCKS from
+  act_valid and act_ready, at 587.7 ps against a mean of 542.9 ps; the
+  result side's registers ``u_drain.res_valid_reg``, the drain's read
+  pointer and ``u_stall_ctrl.ready_sample_reg``, which sample res_ready,
+  lie about 37 ps after that mean, and ``u_act_skid.in_ready_reg`` about
+  29 ps. At TT they lie within 20.8 ps of it and at FF within 18.8 ps. Each
+  of these paths keeps setup and hold in the sign-off with the budgets as
+  defined, so the port budgets stand, with that much less margin for the
+  chip's own clock spread.
 - Flat timing of the block with its 16 tiles misses hold at FF by up to
   5.6 ps on three scan inputs into their first flops (scan_in[9], scan_in[5]
   and scan_in[10]), in func and shift mode (tests/own/flat_timing.tcl on top

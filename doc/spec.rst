@@ -966,21 +966,23 @@ are kept out of the tree builder's reach.
 
 The port registers are the top's clk registers that capture from a
 functional input or launch to a functional output (443 of them; the scan
-ports carry data only in shift mode). They are held to the mean of the
-top's clk registers, which the port budgets count from. The leaf levelling
-moves whole groups, so a port register that shares its leaf net with other
-registers would follow them towards the late end. At the end of the clock
-tree stage and of the first global route's repair, therefore, each port
-register more than 12 ps early at SS or FF gets BUFx12 pads in front of it,
-shared by the port registers of one leaf net that need the same count, and
-each one more than 12 ps late moves its clock pin up its branch, past the
-buffers above it, to the net whose arrival is nearest the mean at both
-corners within 50 um of a pin of that net (flow/top/session.tcl,
+ports carry data only in shift mode). The budgets count from the mean of
+the top's clk registers, and the leaf levelling moves whole groups, so a
+port register that shares its leaf net with other registers follows them
+towards the late end. The flat clock check holds each port register within
+30 ps of the port registers' own mean and of the top registers' mean at
+SS, TT and FF. With ``TOP_PORT_LEVELLING=1`` the flow levels them at the
+end of the clock tree stage and of the first global route's repair: each
+port register more than 12 ps early at SS or FF gets BUFx12 pads in front
+of it, shared by the port registers of one leaf net that need the same
+count, and each one more than 12 ps late moves its clock pin up its branch,
+past the buffers above it, to the net whose arrival is nearest the mean at
+both corners within 50 um of a pin of that net (flow/top/session.tcl,
 ``level_port_registers``). A pin moved by odb makes the next insert_buffer
 of the session stop with EST-0104, so the moves are the session's last
-change, and the next stage's repair times them. The flat clock check holds
-each port register within 30 ps of the port registers' own mean and of the
-top registers' mean at SS, TT and FF.
+change, and the next stage's repair times them. The option is off: in top
+route 14 the branch that the levelling left at +21.6 ps at the first global
+route came out about 20 ps later on the routed database.
 
 =========================================  ===========
 Item                                       Limit
@@ -1114,14 +1116,16 @@ and the enable of the output register's clock gate, so its fanout is a few
 pins, not the 133 output flops. Minimum port delays are 0, so every input
 needs a little hold delay at the fast corner, which the flow adds.
 
-The flow's hold repair counts the minimum delay of every clk input 15 ps
-lower than the SDC does (``TOP_INPUT_HOLD_MARGIN``, read by
-``read_flow_constraints``), on top of the repair's 10 ps margin. The flat
-timing run of the top with its 16 tiles takes the budgets from the register
-nearest the mean of all flops, tiles included, which lies earlier than the
-top's own mean at FF (8.7 ps on top route 13), so an input path that meets
-hold in the top's own timing with less than that to spare misses it there.
-Sign-off, the views and the flat run read the SDC's 0.
+The flat timing run of the top with its 16 tiles takes the budgets from
+the register nearest the mean of all flops, tiles included, which lies
+earlier than the top's own mean at FF (8.7 ps on top route 13), so an
+input path that meets hold in the top's own timing with less than that to
+spare misses it there. ``TOP_INPUT_HOLD_MARGIN`` makes the flow's hold
+repair count the clk inputs' minimum delays that much lower than the SDC
+(``read_flow_constraints``); sign-off, the views and the flat run read the
+SDC's 0. It is 0 by default: top route 14 ran with 15 ps, and the routed
+wires took up to 19 ps of it from the scan inputs into the synchronisers'
+first stages.
 
 
 Eight lanes

@@ -24,6 +24,10 @@ tests/own/scan_shift_top.sh           SI pins of two flops of chain 3 swapped; o
 tests/own/flat_timing.tcl and         top SPEF missing; one tile's SPEF left out; the       missing input; 33928 drivers without
 tests/own/clock_tree.tcl              insertion limit lowered to 100 ps; a netlist path     parasitics; insertion above 100 ps;
                                       that does not exist                                   missing input
+tests/own/clock_tree.tcl, port        top route 13's final top, the layout before the      9 port registers beyond 30 ps at SS, up to
+registers                             port register levelling                              +47.2 ps from their own mean and +44.8 ps
+                                                                                           from the top registers' mean
+                                                                                           (u_apb_regs.event_sample[0]_reg)
 flow/top/scan_description.py          the placed top with one flop's SI pin disconnected    scan_in[16]: u_apb_regs.stalls_copy[25]_reg
                                       (u_apb_regs.stalls_copy[28]_reg)                      continues on 0 outputs; no description
 model/test_model.py                   16 broken copies of the model (ties away from        every copy failed at least one test

@@ -83,10 +83,20 @@ top route 13          final        +12.6     0         +2.8       n/a       0   
 top route 13          ECO          +12.6     0         +2.8       n/a       0      n/a          top_route.rst
 top sign-off 10       sign-off     +12.6     0         +2.8       n/a       0      3,442        top_signoff.rst
 top sign-off 11       sign-off     +12.6     0         +2.8       n/a       0      3,442        top_signoff.rst
+top route 14          clock tree   +17.2     0         +3.1       n/a       n/a    n/a          top_route.rst
+top route 14          global rt.   -0.7      -0.00     +3.2       4         n/a    n/a          top_route.rst
+top route 14          final        +42.0     0         -15.1      n/a       0      n/a          top_route.rst
+top route 14          ECO          +42.0     0         -9.1       n/a       0      n/a          top_route.rst
+top sign-off 12       sign-off     +42.0     0         +2.7       n/a       0      3,449        top_signoff.rst
+top route 14          hold ECO     +42.0     0         +2.7       n/a       1,392  n/a          top_route.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).
 The DRC count is the detailed router's. The tile sign-off row gives the
 figures of the whole sign-off run, whose area leaves out taps and fill. The
 top's overflow is CUGR's total wire overflow after its last stage. The
-top's area is not listed, since the tiles dominate its design area.
+top's area is not listed, since the tiles dominate its design area. Top
+route 14's rows other than its sign-off give hold in the flow's own timing,
+whose clk inputs count 15 ps more (``TOP_INPUT_HOLD_MARGIN``); its hold ECO
+row gives the hold before the ECO's new routes, and the router's count after
+its first pass, when it was stopped.

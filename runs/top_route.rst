@@ -721,3 +721,106 @@ before in the flow's own timing.
 .. image:: top_route13.png
 
 .. image:: top_congestion13.png
+
+
+Top route 14
+============
+
+The top from top route 13's placement (the same database, byte for byte),
+at commit cefa97d on 8 threads, for two mends of the top alone. The port
+registers are levelled to the mean of the top's clk registers at the end of
+the clock tree stage and of the first global route's repair
+(``level_port_registers`` in flow/top/session.tcl), and the clk inputs'
+hold is repaired against minimum delays 15 ps lower than the SDC's
+(``TOP_INPUT_HOLD_MARGIN``), the margin that the flat timing run's earlier
+reference needs. The tile is tile route 3 as rebuilt for top route 13.
+Hold in the table is the flow's own, with the inputs' 15 ps::
+
+    stage                hold buffers   leaf pads   setup (SS)   hold (FF)   overflow
+    placement                                        +66.4 ps     -20.4 ps
+    clock tree + repair         3,591        230      +17.2 ps     +3.1 ps
+    first global route            353        199      +3.4 ps    -26.1 ps        3   (before repair)
+    second global route            18                  -7.3 ps     +0.9 ps        6   (before repair)
+    last global route                                  -0.7 ps     +3.2 ps        4
+
+The clock tree stage left the 443 port registers at -10.1 to +14.4 ps
+from the top registers' mean at SS and -6.5 to +18.6 ps at FF (placement
+parasitics), and the levelling changed nothing there: no port register was
+more than 12 ps early, and no move up a branch came nearer the mean. At
+the first global route, after the wide leaves' split and the leaf
+levelling, they read -16.2 to +33.8 ps at SS, the late end being
+``u_apb_regs.event_sample[0]_reg`` as in top sign-off 11. The levelling put
+four BUFx12 pads in front of early port_data registers of both skids and
+moved event_sample[0]'s clock pin up its branch, for -12.4 to +21.6 ps at
+SS and -13.5 to +4.1 ps at FF (the late end now
+``u_stall_ctrl.ready_sample_reg``). The input margin cost 49 more hold
+buffers at the clock tree stage than top route 13 (3,542).
+
+Two earlier tries of this run stopped:
+
+- In the first, the second global route's setup repair took out two
+  buffers on the path into ``u_weight_seq.gen_row[0].u_data_gate``, which
+  left one BUFx5 driving 59 pins at 411.9 ps against the 320 ps slew limit
+  after the last global route (top route 13's repair had taken out one, on
+  another path). The slew and capacitance repair now runs again after the
+  setup repair. The detailed route had just started and was stopped.
+- In the second, the levelling at the first global route padded the
+  early registers and then moved two of them up past their own new pad,
+  which left that pad with no load. The detailed router stopped at once
+  with DRT-0222 (a pin that no guide visits). A register padded in the
+  session is no longer moved, and a net keeps its last load (commit
+  cefa97d).
+
+The detailed router converged to 0 violations in 1 hour 23 minutes on 8
+threads (5,529 violations after the first pass, then 986, 682, 7, 5, 5, 4,
+4 and 0), peak memory 17.2 GB. Routed wire: 306.1 mm on M6, 119.7 mm on M3,
+117.1 mm on M4, 57.9 mm on M7, 40.5 mm on M5 and 8.6 mm on M2 (649.9 mm).
+Per 2 um bin the busiest layer reaches 0.65 of its tracks, median 0.19.
+
+On the extracted routes setup was +42.0 ps at SS, and hold in the flow's
+own timing -15.1 ps at FF and -32.9 ps at SS on four endpoints, all of them
+scan inputs into their first flops (scan_in[9], scan_in[10], scan_in[5],
+and at SS scan_in[4]); with the SDC's minimum delays those are 15 ps
+better. The final stage's hold round swapped 8 cells to RVT, for -9.1 ps at
+FF and -14.9 ps at SS in the flow's timing, and its slew round one driver
+to LVT. The three worst paths were those of top route 13's flat miss:
+scan_in[9] reaches u_apb_regs.u_request_sync.first_stage[0]_reg/SI through
+its port buffer and one repair buffer for the long wire from the south
+edge, both RVT, with no hold buffer, and that flop's clock arrives 46.6 ps
+after u_drain.gen_capture[0].valid_reg's at FF. The repair before the
+detailed route had left these paths a few ps above the margin, and the
+routed wires took up to 19 ps of it.
+
+Top sign-off 12 on this database passes (runs/top_signoff.rst), but the own
+checks show both misses still there: the flat run misses hold on scan_in[9]
+by 2.0 ps at SS, 4.5 ps at TT and 7.9 ps at FF (and on scan_in[10] and
+scan_in[5] at FF), where top route 13 missed only at FF, by 5.6 ps, and the
+clk port registers lie up to 41.1 ps from the top
+registers' mean at SS (``u_stall_ctrl.ready_sample_reg``, with
+u_drain.res_valid_reg, the drain's read pointer and event_sample[1] on the
+same branch at +40 ps). At the first global route the levelling had left
+that branch at +21.6 ps in the global route's parasitics, so the second
+global route's repair and the routed wires moved it about 20 ps later.
+
+A hold ECO on the routed database (flow/top/eco_hold.tcl, ``TOP_ECO_HOLD=1``,
+in a copy of the build) then ran on top route 14's routed and extracted
+database: hold repair in the flow's timing put 4 hold buffers on the nets
+of scan_in[9], scan_in[10], scan_in[5] and scan_in[4], for +2.7 ps at FF
+before the new routes, only those cells were placed, and only their 8 nets
+lost their wires. Its detailed route, which visits the whole die, read
+1,392 violations after its first pass in 31 minutes (921 metal spacing on
+M1 and 471 on M2, with the routed wire unchanged at 649.9 mm), and the
+same 1,392 through 60% of its second pass, as the ECO of top route 12 had;
+it was stopped as not converging. The markers were not read.
+``TOP_ECO_HOLD`` stays 0, so that the flow builds the signed-off top
+route 14 without it.
+
+Top route 14 was therefore not adopted. Its three changes are behind
+switches that are off by default (``TOP_PORT_LEVELLING``,
+``TOP_INPUT_HOLD_MARGIN``, ``TOP_GRT_SLEW_AFTER_SETUP``; commit cdb4809),
+so that the flow builds top route 13 again, which stays the signed-off top.
+Top route 14 ran at commit cefa97d, where all three were on.
+
+.. image:: top_route14.png
+
+.. image:: top_congestion14.png

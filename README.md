@@ -46,10 +46,13 @@ within 600 at every corner, and skew 123.8 ps at SS, 107.5 ps at TT and
 missed hold on scan_in[0] by 23.0 ps at FF after the Vt swaps, and the
 repair on the routed database did not route clean, so it was not signed off
 and the option is off by default (runs/top_route.rst, Top route 12). The
-top's clk port registers lie within 44.8 ps of their mean at SS against the
-specification's 30 ps: the register that counts blocks for BLOCKS now
-samples the act port's transfer, so it became a port register, and its
-leaf of the tree is late.
+top's clk port registers lie up to 44.8 ps from the top registers' mean and
+47.2 ps from their own mean at SS against the specification's 30 ps, nine
+of them beyond it: the register that counts blocks for BLOCKS now samples
+the act port's transfer, so it became a port register on a late leaf of the
+tree, and eight more sit on late branches at 31 to 40 ps
+(tests/own/clock_tree.tcl, which now holds the port registers to 30 ps at
+every corner).
 
 signoff/pending holds a row for each of those three misses and one for the
 rate on dot products with their own weights, which the weight port bounds
@@ -58,8 +61,15 @@ rate on dot products with their own weights, which the weight port bounds
 Top route 13 counts a block for BLOCKS at its transfer, and keeps the hold
 checks between clk and pclk in shift mode, with the CTRL request
 synchroniser's first stages padded by the flow's repair (runs/top_route.rst,
-Top route 13). It has had no release run of `make signoff` from a clean
-clone, and its drc has run only on the 304 windows that the sign-off drew.
+Top route 13). Top route 14 (commit cefa97d) laid the top out again with the
+port registers levelled to the mean in the flow and the clk inputs' hold
+repaired with the flat run's margin. It passed sign-off (top sign-off 12),
+but its port registers still read 41.1 ps at SS and its flat hold missed by
+7.9 ps at FF, and a hold ECO on its routed database did not route clean, so
+it was not adopted: those options are off by default (commit cdb4809), and
+the flow builds top route 13 (runs/top_route.rst, Top route 14). Top route
+13 has had no release run of `make signoff` from a clean clone, and its drc
+has run only on the 304 windows that the sign-off drew.
 
 Release 1.0, tagged v1.0, holds top route 10, from before those two
 changes: `OPENROAD_THREADS=8 SIGNOFF_JOBS=14 make signoff` from a clean
@@ -86,7 +96,7 @@ runs. The figures below come from commit febc2f1 (top route 13, tile route
 | Top setup at SS, extracted, tile views | 0 ps | +12.6 ps | top sign-off 11 (runs/top_signoff.rst) |
 | Top hold, extracted, both modes | 0 ps | +7.8 ps at SS, +8.1 ps at TT, +2.8 ps at FF; in shift mode from the pclk request flops to the CTRL request synchroniser +159.4 ps at SS, +64.2 ps at TT, +15.1 ps at FF | top sign-off 11 |
 | Clock pin slew at TT (top) | 60 ps | 29.5 ps, no pin over | top sign-off 11 (its clocks check) |
-| Port registers about their mean (top) | 30 ps | 44.8 ps at SS (fails, u_apb_regs.event_sample[0]_reg), 20.8 at TT, 18.8 at FF | top sign-off 11 (its clocks check) |
+| Port registers about their mean (top) | 30 ps | from the top registers' mean 44.8 ps at SS (fails, u_apb_regs.event_sample[0]_reg, seven more beyond 30), 20.8 at TT, 18.8 at FF; from their own mean 47.2, 23.2 and 16.6 ps | top sign-off 11 (its clocks check); tests/own/clock_tree.tcl on top route 13 |
 | Port buffers (top) | every port | every port | top sign-off 11 |
 | Static IR drop | 1% tile, 2% top, 3% in all | tile 0.21%; top 1.16% VDD, 1.59% VSS; both levels 1.37% VDD and 1.79% VSS | tile sign-off 11, top sign-off 11, `make own-ir` on top route 13 |
 | Sustained rate on 32-block passes that keep one weight block per column | act_rate_pct at least 99 | 100 | bench `+test=workload` |
@@ -102,7 +112,7 @@ runs. The figures below come from commit febc2f1 (top route 13, tile route
 | Clock insertion and skew, both levels | 600 ps, 100 ps | insertion 485.6 to 631.8 ps at SS (fails), 364.7 to 468.4 ps at TT, 294.5 to 378.8 ps at FF; skew 146.2 ps at SS and 103.7 ps at TT (fail), 84.3 ps at FF; top route 12, not signed off: 390.8 to 514.5 ps and 123.8 ps at SS, 107.5 ps at TT, 95.5 ps at FF | tests/own/clock_tree.tcl on top routes 13 and 12 |
 | Timing views against flat timing with the derates | a few ps (check: 3 ps) | all 944 arc comparisons within 2.6 ps at SS and 2.2 ps at FF (late and early views, func and shift), worst res_valid rise at 10 fF | `tests/own/views_agree.py` (`make check-views`) on top route 13's views |
 | Adjacent tile clock pins | 30 ps | 12.9 ps at SS, 12.6 at TT, 12.1 at FF, extracted | tests/own/clock_tree.tcl on top route 13 |
-| Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +199.0 at TT, +285.3 at FF; hold +0.0 ps at SS, +2.8 ps at TT, -5.6 ps at FF (fails on 3 scan inputs); shift passes at SS and TT and misses hold at FF on the same 3 paths | tests/own/flat_timing.tcl on top route 13 |
+| Flat timing, dpe with 16 tiles, extracted | 0 ps | func setup +5.5 ps at SS, +199.0 at TT, +285.3 at FF; hold +0.0 ps at SS, +2.8 ps at TT, -5.6 ps at FF (fails on 3 scan inputs); shift passes at SS and TT and misses hold at FF on the same 3 paths; top route 14, not adopted, missed by 7.9 ps at FF | tests/own/flat_timing.tcl on top routes 13 and 14 |
 | Idle power ratio | at most 15% | 1.08% (2.76 mW idle, 256.0 mW sustained, TT, all nets annotated); idle: clock tree 2.04 mW, registers 0.36, logic 0.36; 519 of 630 clock gates pass no edge; each gating level adds 20 to 25 ps at SS | tests/own/power.tcl and tests/own/clock_gating.tcl on top route 13 and tile route 3 |
 | Tile power, sustained workload (TT) | | 14.70 mW | tile sign-off 11 |
 | Top power, sustained workload (TT) | | 255.3 mW, each tile counted with its own run; 256.0 mW flat at gate level | top sign-off 11; tests/own/power.tcl on top route 13 |
@@ -138,7 +148,7 @@ Vt shares. It prints `N passed, N failed` at the end.
                        # our own, routed in top route 12 but not signed off)
     make top-views     # top: LEF, and late and early Liberty in func and shift at SS, TT and FF
     make own-flat      # flat timing of dpe with its 16 tiles, func and shift at SS and FF
-    make own-clock     # insertion and skew over both levels at SS, TT and FF, adjacent tile pins
+    make own-clock     # insertion and skew over both levels at SS, TT and FF, adjacent tile pins, port registers
     make own-clock-gating  # each clock gating level's gate delay and the insertion of the flops behind it
     make own-power     # idle against sustained power from gate-level activity, by level, kind and clock gate
     make own-ir        # static drop per rail over both levels, each tile's current spread along its straps
