@@ -811,7 +811,14 @@ lost their wires. Its detailed route, which visits the whole die, read
 1,392 violations after its first pass in 31 minutes (921 metal spacing on
 M1 and 471 on M2, with the routed wire unchanged at 649.9 mm), and the
 same 1,392 through 60% of its second pass, as the ECO of top route 12 had;
-it was stopped as not converging. The markers were not read.
+it was stopped as not converging. A detailed route of top route 14's
+routed database with no change at all, in a session of its own on 6
+threads, then read the same figures: 293 violations at 20% of its first
+pass, 1,175 at 70% and 1,392 at its end (921 M1 and 471 M2 metal spacing),
+as the ECO's route had at each step. So the violations come from routing
+the routed database again in a new session, not from the ECO's cells or
+their nets, and an ECO on the routed top needs another way to route its
+nets. The markers were not read; that run was stopped in its second pass.
 ``TOP_ECO_HOLD`` stays 0, so that the flow builds the signed-off top
 route 14 without it.
 
