@@ -66,6 +66,17 @@ TOP_LAYER_ADJUSTMENT := 0.25
 TOP_GATE_TREE ?= 0
 # The timing ECO swaps cells to LVT on paths with less setup slack than this, in ps
 TOP_ECO_SETUP_MARGIN := 5
+# The ECO on the routed and extracted top (flow/top/eco_ports.tcl): clk port
+# registers more than TOP_ECO_PORT_WINDOW ps after the top registers' mean
+# move their clock pins up their branch, those more than
+# TOP_ECO_PORT_EARLY_WINDOW ps before it get a pad, and hold is repaired to
+# TOP_ECO_HOLD_MARGIN ps with the clk inputs' minimum delays
+# TOP_ECO_INPUT_HOLD_MARGIN ps lower, for the flat timing run of both levels
+TOP_ECO_PORTS ?= 1
+TOP_ECO_PORT_WINDOW := 20
+TOP_ECO_PORT_EARLY_WINDOW := 20
+TOP_ECO_INPUT_HOLD_MARGIN := 20
+TOP_ECO_HOLD_MARGIN := 2
 
 TOP_SDC_FUNC := constraints/dpe.func.sdc
 TOP_SDC_SHIFT := constraints/dpe.shift.sdc
@@ -101,6 +112,7 @@ top_settings.repair = $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN)
 top_settings.clock = $(TOP_GATE_TREE) $(TOP_PORT_LEVELLING)
 top_settings.global_route = $(TOP_LAYER_ADJUSTMENT) $(TOP_HOLD_MARGIN) $(TOP_INPUT_HOLD_MARGIN) $(TOP_PORT_LEVELLING) $(TOP_GRT_SLEW_AFTER_SETUP)
 top_settings.eco = $(TOP_ECO_SETUP_MARGIN) $(TOP_INPUT_HOLD_MARGIN)
+top_settings.eco_ports = $(TOP_ECO_PORT_WINDOW) $(TOP_ECO_PORT_EARLY_WINDOW) $(TOP_ECO_INPUT_HOLD_MARGIN) $(TOP_ECO_HOLD_MARGIN)
 
 $(TOP_DIR)/settings/%: FORCE
 	@mkdir -p $(@D)
@@ -206,7 +218,8 @@ TOP_ECO_ROUTE ?= 0
 # held 1,392 M1 and M2 spacing violations through its second pass unchanged,
 # as the ECO of top route 12 had, and was stopped
 TOP_ECO_HOLD ?= 0
-TOP_ROUTED := $(if $(filter 1,$(TOP_ECO_ROUTE)),7_2_eco_route,$(if $(filter 1,$(TOP_ECO_HOLD)),7_3_eco_hold,7_detail_route))
+TOP_ROUTED := $(strip $(if $(filter 1,$(TOP_ECO_ROUTE)),7_2_eco_route,$(if $(filter 1,$(TOP_ECO_HOLD)),7_3_eco_hold,\
+	$(if $(filter 1,$(TOP_ECO_PORTS)),7_4_eco_ports_route,7_detail_route))))
 top_settings.final = $(TOP_ROUTED)
 
 $(TOP_DIR)/7_1_extract.spef: $(TOP_DIR)/7_detail_route.odb $(call top_sources,flow/top/session.tcl flow/top/extract.tcl)
@@ -221,6 +234,19 @@ $(TOP_DIR)/7_2_eco_route.odb: $(TOP_DIR)/7_detail_route.odb $(TOP_DIR)/7_1_extra
 $(TOP_DIR)/7_3_eco_hold.odb: $(TOP_DIR)/7_detail_route.odb $(TOP_DIR)/7_1_extract.spef $(TOP_DIR)/settings/repair \
 	$(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco_hold.tcl)
 	$(call run_stage,$(TOP_DIR),7_3_eco_hold,$(top_env) $(openroad_tcl) flow/top/eco_hold.tcl)
+
+# Port registers levelled and hold repaired with the clk inputs' margin on
+# the routed database, then every net routed again from its guide
+$(TOP_DIR)/7_4_eco_ports.odb: $(TOP_DIR)/7_detail_route.odb $(TOP_DIR)/7_1_extract.spef $(TOP_DIR)/settings/eco_ports \
+	$(top_flow_sdc) $(call top_sources,flow/top/session.tcl flow/top/eco_ports.tcl)
+	$(call run_stage,$(TOP_DIR),7_4_eco_ports,$(top_env) TOP_ECO_PORT_WINDOW=$(TOP_ECO_PORT_WINDOW) \
+		TOP_ECO_PORT_EARLY_WINDOW=$(TOP_ECO_PORT_EARLY_WINDOW) TOP_ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) \
+		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(openroad_tcl) flow/top/eco_ports.tcl)
+
+$(TOP_DIR)/7_4_eco_ports_route.odb: $(TOP_DIR)/7_4_eco_ports.odb \
+	$(call top_sources,flow/top/session.tcl flow/top/eco_detail_route.tcl)
+	$(call run_stage,$(TOP_DIR),7_4_eco_ports_route,$(top_env) TOP_ECO_FROM=7_4_eco_ports \
+		$(openroad_tcl) flow/top/eco_detail_route.tcl)
 
 $(TOP_DIR)/8_1_extract.spef: $(TOP_DIR)/$(TOP_ROUTED).odb $(TOP_DIR)/settings/final \
 	$(call top_sources,flow/top/session.tcl flow/top/extract.tcl)

@@ -117,6 +117,64 @@ for {set round 0} {$round < 6 && $hold < 0} {incr round} {
 }
 puts $summary "cells swapped to RVT for hold: $slowed"
 
+# Hold misses left with every data cell RVT: the leaf buffer that clocks the
+# launching register becomes RVT, which launches it later without a new
+# layout. The port levelling on the routed top left u_stall_ctrl.stall_root_reg
+# on a leaf whose other registers had moved up, and the new routes put that
+# leaf 11.6 ps later at SS and 9.1 ps at FF, so that hold from
+# u_stall_ctrl.stall_middle_reg into its SI pin missed by 0.2 ps at FF with
+# both flops RVT (top route 15). A leaf that clocks a port register stays, to
+# keep the port registers' spread, and a round that takes setup below its
+# level before the round, or hold below it, is undone.
+set launch_slowed 0
+if {$hold < 0} {
+  set port_leaves {}
+  foreach pin [port_register_pins] {
+    lappend port_leaves [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+for {set round 0} {$round < 3 && $hold < 0} {incr round} {
+  set cells {}
+  foreach scene {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max 0] {
+      # The path's pins run from its end back to the clock source: the first
+      # clock pin met is the launching register's
+      set clock_pin ""
+      foreach pin [[$path_end path] pins] {
+        if {[llength [get_property $pin clocks]] && [get_property $pin direction] eq "input"} {
+          set clock_pin $pin
+          break
+        }
+      }
+      if {$clock_pin eq ""} continue
+      set leaf [get_nets -of_objects $clock_pin]
+      if {[lsearch -exact $port_leaves [get_full_name $leaf]] >= 0} continue
+      foreach driver [get_pins -quiet -of_objects $leaf -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match BUF*_ASAP7_75t_L $master]} {
+          dict set cells [get_full_name $cell] [list $master [string range $master 0 end-1]R]
+        }
+      }
+    }
+  }
+  if {![dict size $cells]} break
+  swap_masters $cells 1
+  set setup_before $setup
+  set hold_before_round $hold
+  lassign [record $summary "launch clock round $round, [dict size $cells] leaf buffers to RVT ([join [dict keys $cells] {, }])"] setup
+  set hold [hold_both $summary]
+  if {$setup < min($margin, $setup_before) || $hold < $hold_before_round} {
+    swap_masters $cells 0
+    lassign [record $summary "launch clock round $round undone"] setup
+    set hold [hold_both $summary]
+    break
+  }
+  incr launch_slowed [dict size $cells]
+}
+puts $summary "leaf buffers swapped to RVT for hold: $launch_slowed"
+
 # Slew misses: an RVT cell that drives a pin over its slew limit becomes LVT,
 # which drives the same wire harder without a new layout. In top route 8
 # five tile-row bus buffers (BUFx3 and BUFx4, four tile pins each) were 7 to
