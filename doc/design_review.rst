@@ -84,7 +84,9 @@ exist yet.
        (``at_mean_arrival`` after the tree), and the port registers arrive
        within 30 ps of that mean. The specification derives about 470 ps for
        inputs and 320 ps of spare on outputs.
-     - signoff timing on the top in both modes, ``signoff run --early`` in CI
+     - signoff timing on the top in both modes, ``signoff run --early`` in CI;
+       tests/own/clock_tree.tcl (``make own-clock``) holds the clk port
+       registers within 30 ps of that mean at SS, TT and FF
    * - R7
      - At the fast corner, result and token chain data between tiles
        arrives about 36 ps after the launching edge, against about 36 ps of

@@ -10,10 +10,9 @@ its APB port, clocks, resets and scan ports on the south edge. The macro is
 listed in the Southerly-DPE interface description, section Ports.
 
 The design is not signed off. Both levels give SIGNOFF PASS (top sign-off
-11 on top route 13 at commit febc2f1, tile sign-off 11 on tile route 3 at
-commit 1d07d23), and the clock over both levels, the spread of the port
-registers at SS and the flat hold at FF on three scan inputs miss their
-limits (Known limits). The views and figures below come from those final
+13 on top route 15 at commit 7f57ca2, tile sign-off 11 on tile route 3 at
+commit 1d07d23), and the clock over both levels misses its limits (Known
+limits). The views and figures below come from those final
 databases unless a line names another run.
 
 
@@ -21,7 +20,7 @@ Pins
 ====
 
 Signal pins sit on the die edge, 0.084 um deep. The counts are from the
-abstract LEF of top route 13 (the views check), the spans from that of top
+abstract LEF of top route 15 (the views check), the spans from that of top
 route 3, whose pins were placed by the same floorplan.
 
 =====  =====  =====  ===================================================  ================
@@ -52,23 +51,23 @@ pclk    10 ns   10 ns      asynchronous to clk
 Every port budget counts from the mean clock arrival at the top's own
 registers (the tiles' are left out), not from the clk pin. The SDC takes it with ``at_mean_arrival``
 once the tree is built, and the port registers must arrive within 30 ps of
-it (nine miss at SS on top route 13, Known limits). The operand buffer and
-the vector unit must therefore be clocked to match that arrival. On top
-route 13 (top sign-off 11, commit febc2f1) the means are:
+it. The operand buffer and the vector unit must therefore be clocked to
+match that arrival. On top route 15 (top sign-off 13, commit 7f57ca2) the
+means are:
 
 ======  ==========  ===========  ========================  ===========================
 Corner  clk mean    pclk mean    clk port registers off    clk insertion, both levels
 ======  ==========  ===========  ========================  ===========================
-SS      542.9 ps    135.0 ps     44.8 ps at most           485.6 to 631.8 ps
-TT      416.0 ps    99.0 ps      20.8 ps at most           364.7 to 468.4 ps
-FF      342.5 ps    79.1 ps      18.8 ps at most           294.5 to 378.8 ps
+SS      543.1 ps    134.9 ps     22.6 ps at most           485.7 to 631.8 ps
+TT      416.2 ps    99.0 ps      13.1 ps at most           364.8 to 469.4 ps
+FF      342.6 ps    79.0 ps      16.4 ps at most           294.4 to 379.5 ps
 ======  ==========  ===========  ========================  ===========================
 
 Each mean is over the top's own registers of that clock, each register's
 arrival taken midway between early and late; the third column is the
 farthest that a clk port register lies from it (the sign-off clocks check,
 func mode). The insertion comes from tests/own/clock_tree.tcl on top route
-13, with the 5% derates: the earliest early and the latest late arrival.
+15, with the 5% derates: the earliest early and the latest late arrival.
 
 ==============================  ======  ==========  ==========  =======
 Ports                           Clock   Max delay   Driver      Load
@@ -100,9 +99,9 @@ CTRL request synchroniser on clk take their data from pclk flops, and clk
 reaches the top's registers well after pclk at every corner (table above),
 so without the check they could take the value launched at the capture edge
 itself. The layout flow restores the hold check from pclk to clk in its
-repair sessions, so that repair pads these paths. On top route 13 their hold
-in shift mode is +159.4 ps at SS, +64.2 ps at TT and +15.1 ps at FF, and
-the 1 ns bound leaves them +126.9 ps at SS (top sign-off 11).
+repair sessions, so that repair pads these paths. On top route 15 their hold
+in shift mode is +159.1 ps at SS, +65.2 ps at TT and +12.1 ps at FF, and
+the 1 ns bound leaves them +134.3 ps at SS (top sign-off 13).
 
 
 The result sink
@@ -229,16 +228,16 @@ progress. A CTRL request written while clk is stopped stays pending until
 clk runs.
 
 With no valid input, no weight load and pclk running, the block takes
-2.76 mW against 256.0 mW on the sustained workload, 1.08% (TT, every pin
-annotated, tests/own/power.tcl on top route 13 and tile route 3). Most of
+2.79 mW against 256.2 mW on the sustained workload, 1.09% (TT, every pin
+annotated, tests/own/power.tcl on top route 15 and tile route 3). Most of
 the idle power is the top's clock tree up to the tiles' root gates
-(1.65 mW of the top's 2.02 mW). Over the idle window 519 of the 630 clock
+(1.66 mW of the top's 2.04 mW). Over the idle window 519 of the 630 clock
 gates pass no edge, and the tiles' root gates pass 0.35% of the clk edges
 (runs/top_signoff.rst, Clock gating at idle and by level). Each
 tile's flops sit behind two gating levels, its root gate and one stage
 gate, and the top's behind one; each level adds its gate's delay, about 20
 to 25 ps at SS, 14 to 18 ps at TT and 11 to 14 ps at FF (tests/own/clock_gating.tcl
-on top route 13).
+on top route 15).
 
 
 Hand-off views
@@ -300,50 +299,29 @@ Known limits
 
 - The clock over both levels misses the specification's limits at SS and
   TT, counted as the latest late arrival less the earliest early one with
-  the 5% derates (tests/own/clock_tree.tcl on top route 13): insertion
-  485.6 to 631.8 ps at SS against 600, skew 146.2 ps at SS and 103.7 ps at
-  TT against 100. FF passes (294.5 to 378.8 ps, 84.3 ps), and adjacent tile
+  the 5% derates (tests/own/clock_tree.tcl on top route 15): insertion
+  485.7 to 631.8 ps at SS against 600, skew 146.2 ps at SS and 104.6 ps at
+  TT against 100. FF passes (294.4 to 379.5 ps, 85.1 ps), and adjacent tile
   clock pins are within 12.9 ps. The port budgets count from the top's
   registers' mean arrival, so the synchronous interfaces are not affected
   beyond the figures in Clocks and port budgets.
-- The clk port registers lie up to 44.8 ps from the top registers' mean
-  arrival at SS, and 47.2 ps from their own mean, against 30 ps, nine of
-  them beyond it (tests/own/clock_tree.tcl and top sign-off 11's clocks
-  check, whose own bar of 50 ps they pass). The worst is
-  ``u_apb_regs.event_sample[0]_reg``, which counts blocks for BLOCKS from
-  act_valid and act_ready, at 587.7 ps against a mean of 542.9 ps; the
-  result side's registers ``u_drain.res_valid_reg``, the drain's read
-  pointer and ``u_stall_ctrl.ready_sample_reg``, which sample res_ready,
-  lie about 37 ps after that mean, and ``u_act_skid.in_ready_reg`` about
-  29 ps. At TT they lie within 20.8 ps of it and at FF within 18.8 ps. Each
-  of these paths keeps setup and hold in the sign-off with the budgets as
-  defined, so the port budgets stand, with that much less margin for the
-  chip's own clock spread.
-- Flat timing of the block with its 16 tiles misses hold at FF by up to
-  5.6 ps on three scan inputs into their first flops (scan_in[9], scan_in[5]
-  and scan_in[10]), in func and shift mode (tests/own/flat_timing.tcl on top
-  route 13). The flat run takes the input budgets from a tile flop near the
-  mean of all flops, 304.2 ps early at FF, where the sign-off takes them from
-  the top's own registers as the budgets are defined, and passes these paths
-  (at least +2.8 ps at FF). A tester that drives scan_in against the top's
-  mean arrival therefore has the sign-off's margin.
 - The timing models carry the block's 5% derates as adders on each port arc
   (Hand-off views). Against the flat extracted run with the derates, on top
-  route 13's views, every arc of both views is within 2.6 ps at SS and
+  route 15's views, every arc of both views is within 2.6 ps at SS and
   2.2 ps at FF in func and shift mode. The outputs read early, by up to
-  2.6 ps (res_valid's rising output at its SDC load of 10 fF, 791.3 against
-  793.8 ps at SS), which is the model writer's own difference without the
+  2.6 ps (res_valid's rising output at its SDC load of 10 fF, 774.0 against
+  776.6 ps at SS), which is the model writer's own difference without the
   derates (runs/top_signoff.rst, Timing views: the model writer's state).
   The check compares at the SDC's loads only.
 - The clock pins' clock tree path arcs in the timing models are the model
-  writer's and carry no adders: in ``dpe_func_slow.lib`` of top route 13
+  writer's and carry no adders: in ``dpe_func_slow.lib`` of top route 15
   clk's min_clock_tree_path is 326.2 ps rising and its max_clock_tree_path
-  590.6 ps, where the flat run puts the top's registers at 554.7 to
+  590.6 ps, where the flat run puts the top's registers at 555.6 to
   631.8 ps late at SS. The chip's clock tree should take the block's
   insertion from Clocks and port budgets, not from these arcs.
 - The sign-off drc check runs the deck on a draw of the windows, 304 of the
   top's 1,520 and 36 of the tile's 81, not on the whole die at once. On top
-  route 13 the top's deck ran on the 304 windows of top sign-off 11 only,
+  route 15 the top's deck ran on the 304 windows of top sign-off 13 only,
   with no judged marker. Every window of both levels ran at least once on
   the final layouts of release 1.0 (top route 10), the top's in the draws of
   one whole run and 37 seeds and the tile's in ten seeds, with no judged

@@ -694,7 +694,9 @@ CTRL request, whose clocks arrive about 100 ps after the port registers'
 mean that the input budgets count from, while FF passed. The timing ECO on
 the routed top reads hold at SS as well as FF, and on such a path swaps the
 port buffer and the flop to RVT, which gave +1.4 ps at SS in the flow's own
-timing of top route 10.
+timing of top route 10. A hold miss that is left with every data cell of
+its path RVT makes the leaf buffer that clocks the launching register RVT,
+unless that leaf clocks a port register (flow/top/eco.tcl).
 
 Each top port that switches has a BUFx4 of its own next to it, inserted
 after global placement, unless all its neighbours are buffers or inverters:
@@ -971,18 +973,20 @@ the top's clk registers, and the leaf levelling moves whole groups, so a
 port register that shares its leaf net with other registers follows them
 towards the late end. The flat clock check holds each port register within
 30 ps of the port registers' own mean and of the top registers' mean at
-SS, TT and FF. With ``TOP_PORT_LEVELLING=1`` the flow levels them at the
-end of the clock tree stage and of the first global route's repair: each
-port register more than 12 ps early at SS or FF gets BUFx12 pads in front
-of it, shared by the port registers of one leaf net that need the same
-count, and each one more than 12 ps late moves its clock pin up its branch,
-past the buffers above it, to the net whose arrival is nearest the mean at
-both corners within 50 um of a pin of that net (flow/top/session.tcl,
-``level_port_registers``). A pin moved by odb makes the next insert_buffer
-of the session stop with EST-0104, so the moves are the session's last
-change, and the next stage's repair times them. The option is off: in top
-route 14 the branch that the levelling left at +21.6 ps at the first global
-route came out about 20 ps later on the routed database.
+SS, TT and FF. The ECO on the routed and extracted top levels them
+(flow/top/eco_ports.tcl): each port register more than 20 ps after the top
+registers' mean at SS or FF moves its clock pin up its branch, past the
+buffers above it, to the net whose arrival at the buffer's input is nearest
+the mean at both corners within 50 um of a pin of that net, and each one
+more than 20 ps before it gets a BUFx12 pad in front of it, shared by the
+port registers of one leaf net. The pins move through the timer's own
+commands, so that the hold repair after them times them, and every net is
+then routed again from its guide (flow/top/eco_detail_route.tcl), since a
+detailed route that starts from the routed wires of the top does not
+converge. The extracted parasitics of the nets whose pins changed are those
+of their old routes until then, so the new routes can move a leaf by some
+ps: the final stage's timing ECO takes what that leaves (section Modes and
+scan).
 
 =========================================  ===========
 Item                                       Limit
@@ -1120,12 +1124,14 @@ The flat timing run of the top with its 16 tiles takes the budgets from
 the register nearest the mean of all flops, tiles included, which lies
 earlier than the top's own mean at FF (8.7 ps on top route 13), so an
 input path that meets hold in the top's own timing with less than that to
-spare misses it there. ``TOP_INPUT_HOLD_MARGIN`` makes the flow's hold
-repair count the clk inputs' minimum delays that much lower than the SDC
-(``read_flow_constraints``); sign-off, the views and the flat run read the
-SDC's 0. It is 0 by default: top route 14 ran with 15 ps, and the routed
-wires took up to 19 ps of it from the scan inputs into the synchronisers'
-first stages.
+spare misses it there. The ECO on the routed and extracted top
+(flow/top/eco_ports.tcl) therefore repairs hold with the clk inputs'
+minimum delays 20 ps lower than the SDC's (``TOP_ECO_INPUT_HOLD_MARGIN``,
+through ``read_flow_constraints``), which covers that and what the new
+routes take; sign-off, the views and the flat run read the SDC's 0. The
+flow's repairs before the detailed route can take the same margin
+(``TOP_INPUT_HOLD_MARGIN``), which is 0, since the routed wires took up to
+19 ps of it (top route 14).
 
 
 Eight lanes

@@ -28,6 +28,8 @@ tests/own/clock_tree.tcl, port        top route 13's final top, the layout befor
 registers                             port register levelling                              +47.2 ps from their own mean and +44.8 ps
                                                                                            from the top registers' mean
                                                                                            (u_apb_regs.event_sample[0]_reg)
+flow/top/eco_detail_route.tcl,        top route 15's database after the port ECO with      stops before routing: 1 net of two or more
+nets without a guide                  the guides of clknet_3_7_0_clk_regs cleared          pins without a guide, clknet_3_7_0_clk_regs
 flow/top/scan_description.py          the placed top with one flop's SI pin disconnected    scan_in[16]: u_apb_regs.stalls_copy[25]_reg
                                       (u_apb_regs.stalls_copy[28]_reg)                      continues on 0 outputs; no description
 model/test_model.py                   16 broken copies of the model (ties away from        every copy failed at least one test

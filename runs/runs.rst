@@ -89,6 +89,10 @@ top route 14          final        +42.0     0         -15.1      n/a       0   
 top route 14          ECO          +42.0     0         -9.1       n/a       0      n/a          top_route.rst
 top sign-off 12       sign-off     +42.0     0         +2.7       n/a       0      3,449        top_signoff.rst
 top route 14          hold ECO     +42.0     0         +2.7       n/a       1,392  n/a          top_route.rst
+top route 15          port ECO     +12.6     0         +2.0       n/a       n/a    n/a          top_route.rst
+top route 15          final        +9.0      0         -8.7       n/a       0      n/a          top_route.rst
+top route 15          ECO          +9.0      0         +1.6       n/a       0      n/a          top_route.rst
+top sign-off 13       sign-off     +9.0      0         +1.6       n/a       0      3,451        top_signoff.rst
 ====================  ===========  ========  ========  =========  ========  =====  ===========  =================
 
 Area is the placed cell area, or the synthesised area where marked (syn).
@@ -99,4 +103,6 @@ top's area is not listed, since the tiles dominate its design area. Top
 route 14's rows other than its sign-off give hold in the flow's own timing,
 whose clk inputs count 15 ps more (``TOP_INPUT_HOLD_MARGIN``); its hold ECO
 row gives the hold before the ECO's new routes, and the router's count after
-its first pass, when it was stopped.
+its first pass, when it was stopped. Top route 15's port ECO row gives hold in
+the flow's own timing with the clk inputs' minimum delays 20 ps lower
+(``TOP_ECO_INPUT_HOLD_MARGIN``), before every net was routed again.

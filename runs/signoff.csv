@@ -7,19 +7,19 @@ dpe,bench_stall_to_delivery_edges,6
 dpe,bench_sustained_end_ns,981.5
 dpe,bench_sustained_start_ns,278.5
 dpe,bench_weight_limited_blocks_per_32,4
-dpe,cell_area_um2,3441.87
+dpe,cell_area_um2,3450.55
 dpe,core_area_um2,147508
 dpe,die_area_um2,148339
 dpe,excepted_endpoints,349
 dpe,exceptions,13
-dpe,hold_slack_ns,0.002788
+dpe,hold_slack_ns,0.001624
 dpe,max_delays_ns,1
 dpe,period_ns,1
-dpe,power_mw,255.288
-dpe,setup_slack_ns,0.012643
+dpe,power_mw,255.411
+dpe,setup_slack_ns,0.009042
 dpe,synth_cells,11130
 dpe,timed_endpoints,38143
-dpe,wire_length_um,649860
+dpe,wire_length_um,650222
 dpe_tile,bench_sustained_end_ns,810.5
 dpe_tile,bench_sustained_start_ns,107.5
 dpe_tile,cell_area_um2,4171.24

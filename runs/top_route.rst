@@ -831,3 +831,76 @@ Top route 14 ran at commit cefa97d, where all three were on.
 .. image:: top_route14.png
 
 .. image:: top_congestion14.png
+
+
+Top route 15
+============
+
+Top route 13's routed database, with the ECO on the routed and extracted
+top that levels the clk port registers and repairs hold with the clk
+inputs' 20 ps margin (flow/top/eco_ports.tcl, stage 7_4_eco_ports), then
+every net routed again from its guide (flow/top/eco_detail_route.tcl,
+stage 7_4_eco_ports_route), at commit 7f57ca2 on 8 threads. The flow at
+that commit rebuilt top route 13's stages from global placement to the last
+global route, on 8 threads, byte for byte as top route 13's files. Its
+detailed route stage, whose only inputs are that database and unchanged
+scripts, was not run again: top route 13's routed database, from the same
+input, was put in its place. The tile is tile route 3 as rebuilt for top
+route 13.
+
+The ECO, in the flow's own timing on the extracted routes (clk inputs'
+minimum delays 20 ps lower)::
+
+    port registers from the top registers' mean   SS                FF
+    before                                        -23.6 to +44.0 ps  -16.4 to +9.3 ps
+    after 14 pads and 9 clock pins moved up       -21.0 to +18.2 ps  -21.7 to +8.7 ps
+
+    hold at FF: -16.5 ps on 32 endpoints before, +2.0 ps after 53 hold buffers
+    setup at SS: +12.6 ps before and after
+
+The nine late port registers were ``u_apb_regs.event_sample[0]_reg``
+(+43.7 ps at SS), seven on one split leaf at +35.6 ps (``u_drain.res_valid_reg``,
+the drain's four read pointer registers, ``u_stall_ctrl.ready_sample_reg``
+and ``u_apb_regs.event_sample[1]_reg``) and ``u_act_skid.in_ready_reg``
+(+26.8 ps). Each moved its clock pin one buffer up its branch, to the net
+that drives that buffer. The 14 pads went in front of the drain's early
+result registers and the two skids' port_valid registers. Hold repair
+found 53 endpoints under its 2 ps margin and gave each one hold buffer:
+the scan inputs into their first flops (the worst scan_in[9] into
+``u_apb_regs.u_request_sync.first_stage[0]_reg/SI``, at -16.5 ps with the
+inputs' margin), the act port's data into ``u_act_skid``'s port registers,
+and scan paths inside the top such as the one into
+``u_drain.res_data[109]_reg/SI``.
+
+The ECO stage took 55 s. It ran again in a copy of the build at the same
+thread count and wrote the same database byte for byte. The detailed route
+from the guides converged to 0 violations in 1 hour 18 minutes on 8
+threads (5,447 violations after the first pass, then 913, 658, 5, 1, 1 and
+0), peak memory 17.1 GB, close to top route 13's own route from the same
+guides (5,608, 909, 634, 11, 1, 1, 0). Routed wire: 305.8 mm on M6,
+119.8 mm on M3, 117.4 mm on M4, 57.6 mm on M7, 40.7 mm on M5 and 8.8 mm on
+M2 (650.2 mm). Per 2 um bin the busiest layer reaches 0.65 of its tracks,
+median 0.19.
+
+On the extracted routes setup was +9.0 ps at SS and hold -8.7 ps at FF on
+one endpoint, ``u_stall_ctrl.stall_middle_reg`` into the SI pin of
+``u_stall_ctrl.stall_root_reg`` (+2.8 ps on top route 13). stall_root_reg
+and stall_east_reg had stayed on the split leaf whose seven port registers
+moved up, to ``clknet_3_7_0_clk_regs``; the new route of that net put the
+leaf buffer's input at its far end, 8.2 ps later at SS, and the two
+registers came out 11.6 ps later at SS and 9.1 ps at FF than on top route
+13. The ECO's timing could not see it, since the parasitics of the nets
+whose pins moved were still those of their old routes. The final stage's
+hold round swapped the two flops to RVT, for -0.2 ps at FF, and a
+slack-only sign-off run (``--only slack,corners,parasitics``) on that
+database failed hold at FF in func and shift mode by 0.15 ps on that path.
+The final stage's timing ECO now also swaps the leaf buffer that clocks the
+launching register to RVT when a hold miss is left with every data cell of
+its path RVT (flow/top/eco.tcl, in commit 7f57ca2): that took
+``clk_leaf_split_1317633`` to RVT, for +1.6 ps at FF with setup unchanged,
+and the slack-only run passed. Its slew round swapped one driver to LVT,
+as on top route 13.
+
+.. image:: top_route15.png
+
+.. image:: top_congestion15.png
